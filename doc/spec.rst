@@ -1,0 +1,467 @@
+.. ===========================================================================
+.. spec.rst : Hapuku-TRSV tile specification
+.. ===========================================================================
+
+========================================
+Hapuku-TRSV tile specification
+========================================
+
+1 Design
+========
+
+Hapuku-TRSV is one tile of a sparse-solver accelerator that carries 32
+identical tiles. The tile receives the rows of a lower-triangular matrix in
+compressed-row form, in row order, and returns for each row r
+
+   x(r) = (b(r) - S(r)) * d(r)
+
+where S(r) is the FP32 sum of L(r,c) * x(c) over the row's nonzeros, b(r) is
+the right-hand side and d(r) is the inverted diagonal. Results leave in row
+order. The tile is one flat level, ``trsv_tile``, implemented in ASAP7 at
+800 MHz with about 50,000 placed cells and 18 SRAM macros.
+
+The sizing parameter is ``LANES``, the number of multipliers (2 or 4, default
+4). The numerics of section 2 are defined on beats of four slots and do not
+depend on ``LANES``.
+
+The tile has five units, listed in the table below.
+
+=====================  =====================================================
+Unit                   Content
+=====================  =====================================================
+Ingress and fetch      input registers, row sequencer, classification, four
+                       lane FIFOs, operand buffers and the bank arbiter
+Solved-value cache     last 2,048 results in eight banks, done bits, result
+                       bypass
+Reorder buffer         state of 64 rows in flight, parked-group store,
+                       replay sequencer, in-order retirement to East
+Arithmetic             four multipliers, group adder tree, accumulate loops,
+                       final subtract and scale
+Miss port              request queue and value table for 16 outstanding
+                       misses
+=====================  =====================================================
+
+A byte-serial register ring on its own clock reaches the identification,
+control, status and counter registers (section 6).
+
+2 Numerics
+==========
+
+2.1 Arithmetic
+--------------
+
+Every operation is IEEE 754 binary32 with round to nearest, ties to even.
+There is no fused operation. The following rules apply to every add and
+multiply, including the final subtract and scale.
+
+- A subnormal operand is read as a zero of the same sign.
+- The result is rounded to 24 significant bits with an unbounded exponent.
+  A rounded magnitude below 2^-126 is flushed to a zero of the same sign as
+  the exact result.
+- A rounded magnitude of 2^128 or more gives an infinity of that sign.
+- A result that is NaN by IEEE 754 (any NaN operand, infinity times zero,
+  infinities of opposite sign added) is the quiet NaN 0x7FC00000.
+- The sign of an exact zero sum follows IEEE 754: x + (-x) is +0, and
+  (-0) + (-0) is -0. A product's sign is the exclusive OR of the operands'
+  signs, zeros included.
+- b - S is computed as b + (-S), with the sign of S inverted, zeros
+  included.
+
+2.2 Groups and the row sum
+--------------------------
+
+A group is the set of one row's nonzeros in one beat. A group's products
+q(k) = L * x are summed by the fixed tree
+
+   group sum = (q0 + q1) + (q2 + q3)
+
+over the group's slots k. An adder with one input absent passes the other
+unchanged, so a group in slots 2 and 3 sums to q2 + q3, and a group of one
+nonzero sums to its product.
+
+A group is parked if any of its nonzeros is of class near or miss
+(section 3.3), and streamed otherwise. The stream sum F(r) is taken over the
+row's streamed groups in order with two accumulators: groups 0, 2, 4 and so
+on of the streamed groups go to A0, groups 1, 3, 5 to A1, each accumulator
+starts with its first group's sum, and
+
+   F = A0 + A1     (A0 alone when the row has one streamed group)
+
+The parked sum P(r) is formed the same way over the row's parked groups.
+The row sum is
+
+   S = F + P       when the row has streamed and parked groups
+   S = F  or  P    when only one kind exists
+   S = +0          for a row with no nonzeros
+
+The classes depend only on the row index, the column and the window start,
+so every result is independent of timing, stalls and back-pressure.
+
+3 Input stream
+==============
+
+3.1 Header and beats
+--------------------
+
+A row is a header followed by its nonzeros. The header carries the row
+index r, the right-hand side b, the inverted diagonal d and the nonzero
+count n. Nonzeros arrive four to a beat, each as an FP32 value L and a
+32-bit column index c. Field positions are given in the interface
+description.
+
+3.2 Packing
+-----------
+
+A row's first nonzero is in slot 0 or slot 2 of a beat, at the first free
+half beat after the previous row's last nonzero. A beat therefore holds the
+nonzeros of at most two rows, and a row of n nonzeros occupies ceil(n/2)
+half beats. A slot of a half beat past the row's last nonzero is unused and
+its content is ignored. A row with n = 0 occupies no slot.
+
+Two exceptions keep the packing decidable from the data already received:
+
+- A row that starts a new window (section 4.5) starts at slot 0 of a new
+  beat. Slots 2 and 3 of the beat that ended the previous row are ignored.
+- The row-fetch unit may leave the second half of a beat unused only when
+  the next header is a new window or no further row follows.
+
+The tile processes a beat half by half. The first half is taken with the
+current row's header alone, and the second half is held until the next
+header shows whether it is used. A row whose last nonzero is in slot 0 or 1
+therefore completes without waiting for any later header.
+
+3.3 Classes and the window
+--------------------------
+
+The window start s is the row index of the first header after reset or
+after a new window starts. Each nonzero is classified when its beat enters
+the tile, by the table below.
+
+=======  ====================================  =============================
+Class    Condition                             Operand source
+=======  ====================================  =============================
+far      c >= s and 64 <= r - c <= 2048        solved-value cache, always
+                                               solved
+near     c >= s and 1 <= r - c <= 63           cache or result bypass, once
+                                               row c is done
+miss     c < s, or r - c > 2048                miss port
+error    c >= r                                none: the product is +0 and
+                                               the sticky error bit is set
+=======  ====================================  =============================
+
+The comparisons use r - c as a 33-bit signed difference, so column indices
+above r are always of class error.
+
+An error nonzero is a present slot with product +0. It does not make its
+group parked.
+
+3.4 Why far operands are always solved
+--------------------------------------
+
+A reorder-buffer slot is freed only when its row retires, so when row r is
+allocated every row up to r - 64 has retired and its value has been written
+to the cache. Cache slot (c mod 2048) is rewritten when row c + 2048
+completes. Every operand of a far nonzero is read from the cache when its
+beat is fetched in stream order (section 7.4), including the far operands
+of a group that is stored and replayed later, whose values are stored with
+it. Row c + 2048 cannot complete before all of its own beats are fetched,
+and those follow the beats of every older row in each lane. No reader of
+x(c) is left when the slot is rewritten.
+
+4 Ordering
+==========
+
+4.1 Rows in flight
+------------------
+
+A row is allocated a reorder-buffer (ROB) slot, r mod 64, when its header is
+accepted, and at most 64 rows are in flight. A row completes when its value
+is on the result bus, and retires when that value has been transferred on
+the East port (``sol_valid`` and ``sol_ready`` both high). Rows retire in
+row order. The oldest row in flight is the oldest row not yet retired.
+
+4.2 Done rule
+-------------
+
+The producer of a near operand c is done when c is below the oldest row in
+flight, or when ROB slot c mod 64 holds row c and its done bit is set. The
+done bit of a slot is cleared when a row is allocated to it and set when
+that row's value is written to the cache. A row that retired is therefore
+never mistaken for the younger row that took its slot.
+
+4.3 Parking, storing and replay
+-------------------------------
+
+Every group passes the multipliers exactly once. A parked group whose near
+producers are done and whose miss values are present when it reaches the
+issue stage is summed in the stream, into the row's parked loop. The first
+parked group of a row that is not ready is written to the parked-group
+store, and so is every later parked group of the same row, ready or not,
+together with the row's parked-loop state at that point. Streamed groups of
+the row continue in the stream.
+
+The parked-group store is a first-in first-out queue of 256 beats. The
+replay sequencer takes stored rows oldest first, one row at a time, restores
+the row's parked-loop state, and issues the row's stored groups in their
+stream order, each once all its operands are present. A row whose stored
+groups are all issued, and whose stream part has ended, completes with
+S = F + P. Replay groups enter the multipliers at a beat boundary with
+priority over the stream.
+
+The oldest row with stored groups depends only on older rows, which have no
+stored groups left, so replay cannot deadlock. Replay of a row may begin
+before the stream has stored all of that row's groups, so a row with more
+stored groups than the store holds also completes.
+
+4.4 Miss port
+-------------
+
+Each miss nonzero sends one request, in stream order, with its column. At
+most 16 requests are outstanding. Responses return in request order, each
+with the column echoed. A response whose echo does not match the oldest
+outstanding request, or that arrives with none outstanding, is dropped and
+sets a sticky status bit; the request stays outstanding. A miss value is
+held until the slot that needs it has taken it.
+
+4.5 New window
+--------------
+
+A header whose row index is not the previous header's plus one starts a new
+window. It is held until every row in flight has retired, and then sets
+s to its row index. The first header after reset starts a window without
+waiting. A job that must not read the previous job's results starts with a
+new window.
+
+After a new window starts the tile may request, as a miss, the value of a
+row that it has just sent East. The integration rule of the interface
+description makes that value readable through North before the fabric
+answers.
+
+5 Interfaces
+============
+
+All interfaces are valid/ready except the register ring. A transfer takes
+place on a rising edge of ``core_clk`` where valid and ready are both high.
+The ports, field positions, timing budgets and the rules for requests that
+meet on one resource are given in the document Hapuku-TRSV interface.
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The clocks and test modes are listed below. Setup uncertainty is 35 ps and
+hold uncertainty 8 ps in both modes, with 5% on-chip variation.
+
+=======  ============  =====================  ==============================
+Mode     core_clk      ring_clk               Held inputs
+=======  ============  =====================  ==============================
+func     1.25 ns       10 ns, asynchronous    test_mode = 0, scan_en = 0
+shift    10 ns         10 ns                  test_mode = 1, scan_en = 1
+=======  ============  =====================  ==============================
+
+6.2 Crossings
+-------------
+
+The ring and the core cross only through ``cdc_handshake``: a four-phase
+level handshake through ``sync_2ff`` with the request's address and data,
+and the response's data, held stable while they are read. Both sides leave
+request and acknowledge at 0 after either reset. The core side takes a
+request only after it has seen the request low since its own reset, so a
+request left over from before a core reset is never executed. A
+core-in-reset status is synchronized into the ring domain, and a ring access
+to a core register during a core reset completes at once with the status
+not ready.
+
+6.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through ``reset_sync``
+in its own domain. All other flip-flops reset synchronously or not at all,
+so each of them can be a scan flip-flop. The effect of each reset alone is
+given in the table below.
+
+==============  ============================================================
+Reset           Effect
+==============  ============================================================
+core_rst_n      empties the tile, the window and the miss state, returns the
+                core-side registers to their defaults and holds nz_ready,
+                hdr_ready, miss_rsp_ready, sol_valid and miss_req_valid low
+ring_rst_n      returns the ring-side registers and the ring's frame state
+                to their defaults; the core keeps running with its own
+                registers
+==============  ============================================================
+
+Each reset must be held low for at least 40 ns, which is four ``ring_clk``
+periods and 32 ``core_clk`` periods. That covers the two-stage release of
+its own ``reset_sync``, the synchronization of the core-in-reset status into
+the ring domain and the return of the handshake to idle.
+
+At chip level ``core_rst_n`` also resets the channel state of the row-fetch
+unit, the writeback unit and the fabric port facing this tile.
+
+6.4 Scan
+--------
+
+Full scan uses eight chains, seven on ``core_clk`` and one on ``ring_clk``,
+stitched by placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+No chain ends on a synchronizer's first stage. Clock gates use the kit's
+integrated clock gate with its test enable driven by ``test_mode`` or
+``scan_en``. The RTL declares the scan ports and ties the outputs low; the
+chains are added after the floorplan.
+
+7 Implementation
+================
+
+7.1 Pipeline
+------------
+
+The stream path of one beat is given below with its cycles, from the
+ingress register that holds the beat to the row's value on the result bus.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+classification and lane FIFO write          1
+lane FIFO read, write-through when empty    1
+bank arbitration                            1
+cache read into the operand buffer          2
+issue and multiply                          2
+group tree, two levels                      4
+accumulate                                  2
+pass combine (A0 + A1), then F + P          2 to 4
+b - S and scale by d                        4
+result register                             1
+total, against the bound of 24              20 to 22
+==========================================  ======
+
+F + P is skipped when only one kind exists. A dependency hop, from a
+producer on the result bus to a dependent row on the result bus with the
+dependent's groups already stored, takes the bypass into the replay
+staging register (1), the multiply (2), the tree (4), the accumulate (2),
+pass combine and F + P (4), b - S and scale (4) and the result register (1),
+18 cycles.
+
+7.2 Ingress
+-----------
+
+``trsv_ingress`` registers ``hdr_*`` and ``nz_*`` in two-entry skid buffers,
+so that each ready output comes from a flip-flop. The row sequencer
+allocates each header's ROB slot, writes {b, d} into the ROB, tracks the
+current and next row, classifies each slot, and writes one entry to each of
+the four lane FIFOs per processed beat. Unused slots are written as absent,
+so the four lanes stay aligned beat by beat. Each miss nonzero takes a miss
+table entry first, and the beat waits while the table has too few free
+entries.
+
+A row with no nonzeros, and the end of a row whose last beat also ends the
+next row, are carried as an empty beat that holds only the row-end marker,
+so that at most one row ends per beat at the issue stage.
+
+7.3 Lane FIFOs and operand buffers
+----------------------------------
+
+Lane k holds slot k of every beat: one ``sram_2p_64x64`` of 64 entries per
+lane, with a write-through path when the FIFO and its read register are
+empty. Each lane moves entries into an operand buffer of six entries, in
+order. An entry is resolved when its operand value is present. Far entries
+and done near entries read the cache. A near entry whose producer is not
+done compares its column with the result bus every cycle and takes the value
+from there. A miss entry takes the value from the miss table, at once if it
+is present and otherwise when the response arrives.
+
+7.4 Bank arbiter
+----------------
+
+Column c is kept in cache bank h(c), word c[10:4], half c[0], with
+
+   h(c) = c[3:1] xor (a * c[6:4]) xor (a^2 * c[9:7])
+
+where a * and a^2 * are products in GF(8) with a^3 = a + 1. The map is one
+to one on c mod 2048, and spreads power-of-two strides and strides such as
+14 and 18 over the banks.
+
+Each lane offers its two oldest unfetched entries that need the cache. Each
+bank grants one word a cycle with rotating priority, and reads of one word
+by several requesters are merged. The replay sequencer's reads have priority
+over the lanes. Granted data reaches the operand buffer two cycles after the
+grant.
+
+7.5 Issue
+---------
+
+The issue stage takes the beat at the head of all four operand buffers, or a
+replay beat, which has priority. For each group of a stream beat it decides:
+
+- streamed group: multiply and accumulate into F;
+- parked group, all operands present, row not storing: multiply and
+  accumulate into the row's parked loop;
+- otherwise: write to the parked store, marking the row as storing.
+
+At a row's first store the issue stage reserves a store entry for the
+row's parked-loop state and sends a marker down the pipeline behind the
+row's earlier groups. When the marker leaves the accumulate stage and the
+loop's last add has finished, the state is written into the reserved entry.
+A beat that ends one row and holds stored groups of the next is issued in
+one cycle. With ``LANES`` = 2 the two multipliers take slots 0 and 1, then
+2 and 3, and a beat issues every second cycle.
+
+7.6 Parked-group store and replay
+---------------------------------
+
+The store is four ``sram_1p_256x64`` banks, one per slot, used as a FIFO of
+256 entries. A group entry holds for each slot {L, x} when the operand is
+resolved, or {L, reference} when it is not (the near producer's column, or
+the miss table index), with four resolved bits and an entry kind kept in
+flip-flops. A state entry holds the row's A0, A1 and their count bits.
+Writes have priority over replay reads; a read that meets a write waits one
+cycle.
+
+The replay sequencer reads the state entry at the head, then the row's
+group entries, into a staging register. Pending slots are resolved by the
+done rule, the cache, the result bus and the miss table, as in the lanes.
+A resolved group is issued. The row's replay ends when its next entry
+belongs to another row, or the store is empty, and the row's stream part
+has ended. F then comes from the ROB.
+
+7.7 Accumulate and finish
+-------------------------
+
+``trsv_accum`` holds the stream loop (A0, A1 of F and of P for the current
+and the next row) and the replay loop (A0, A1 of P for the replayed row).
+One two-cycle adder serves each loop; a new group for an accumulator always
+arrives at least two cycles after the previous one, so the loop runs at one
+group a cycle without stalls. At a row's stream end, F is combined and
+either handed to ``trsv_finish`` with the stream-time P, or, for a row with
+stored groups, written to the ROB. ``trsv_finish`` forms F + P, b - S and
+the product with d, and drives the result bus, one row a cycle.
+
+7.8 Result bus and retirement
+-----------------------------
+
+The result bus carries {row, x} for one completed row a cycle. It writes the
+cache (a half-word masked write), sets the row's done bit, and reaches the
+operand buffers, the replay staging register and the ROB. The ROB writes x
+into its {F, x} macro and retires rows in order into the East output
+register.
+
+7.9 Memories
+------------
+
+The macros are listed below. All are behind the wrappers named in the
+table, which carry the kit's macros for synthesis and the tile's own models
+for simulation.
+
+====================  ==========================  ======  ====================
+Wrapper               Kit macro                   Count   Use
+====================  ==========================  ======  ====================
+sram_2p_64x64         fakeregfile_64x64           4       lane FIFOs
+sram_2p_64x64         fakeregfile_64x64           2       ROB {b, d}, {F, x}
+sram_2p_128x64        fakeregfile_128x64          8       solved-value cache
+sram_1p_256x64        fakeram_256x64              4       parked-group store
+====================  ==========================  ======  ====================
+
+A two-port macro reads the old word when a read and a write meet on one
+address in one cycle. The tile never relies on that case: a word is read
+only after its done bit or FIFO pointer shows that it was written.
