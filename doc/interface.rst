@@ -173,8 +173,9 @@ replay beat and stream beat at issue       replay first
 - A new job starts with a header that is not the previous header's row
   plus one, or after a core reset. Otherwise its rows continue the previous
   window and read its results.
-- The row-fetch unit leaves the second half of a beat unused only when the
-  next header starts a new window or no row follows.
+- The row-fetch unit leaves the second half of a beat unused only when a
+  new window starts before the next row with nonzeros, or when no row
+  follows.
 - ``core_rst_n`` also resets the partners' channel state facing the tile
   (the row-fetch unit, the writeback unit and the fabric port). A miss
   response owed before a core reset must not be delivered after it.

@@ -120,10 +120,13 @@ its content is ignored. A row with n = 0 occupies no slot.
 
 Two exceptions keep the packing decidable from the data already received:
 
-- A row that starts a new window (section 4.5) starts at slot 0 of a new
-  beat. Slots 2 and 3 of the beat that ended the previous row are ignored.
+- The first nonzero after a new window starts (section 4.5) is in slot 0
+  of a new beat, even when the row that starts the window has no nonzeros.
+  Slots 2 and 3 of the beat that ended the previous window's last row are
+  ignored.
 - The row-fetch unit may leave the second half of a beat unused only when
-  the next header is a new window or no further row follows.
+  a new window starts before the next row with nonzeros, or no further row
+  follows.
 
 The tile processes a beat half by half. The first half is taken with the
 current row's header alone, and the second half is held until the next
