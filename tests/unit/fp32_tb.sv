@@ -145,9 +145,11 @@ module tb;
       if (cycle >= LATENCY && cycle - LATENCY < mul_count) begin
         check_mul(cycle - LATENCY);
       end
+      // An absent operand is driven unknown, so that a four-state run shows
+      // whether it can reach the sum
       if (cycle < add_count) begin
-        add_a         = add_words[3 * cycle + 1];
-        add_b         = add_words[3 * cycle + 2];
+        add_a         = add_presence[cycle][0] ? add_words[3 * cycle + 1] : 'x;
+        add_b         = add_presence[cycle][1] ? add_words[3 * cycle + 2] : 'x;
         add_a_present = add_presence[cycle][0];
         add_b_present = add_presence[cycle][1];
       end else begin

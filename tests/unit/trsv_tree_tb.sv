@@ -124,11 +124,11 @@ module tb;
         check_beat(cycle - LATENCY);
       end
       if (cycle < count) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          value[slot]   = word(cycle, slot);
-          operand[slot] = word(cycle, slot + 4);
-        end
         control = 5'(word(cycle, 8));
+        for (int slot = 0; slot < 4; slot++) begin
+          value[slot]   = control[slot] ? word(cycle, slot) : 'x;
+          operand[slot] = control[slot] ? word(cycle, slot + 4) : 'x;
+        end
         present = control[3:0];
         split   = control[4];
       end else begin
