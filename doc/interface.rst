@@ -220,6 +220,15 @@ Status  Meaning
 2       no register at this address
 ======  =================================================================
 
+A read that ends with status 1 or 2 returns data 0. A write to a read-only
+register is ignored and answered with status 0. Frames that cannot be
+served are dropped without a response, in the cases below, so the master
+must time out and retry.
+
+- A command with hop count 0 that arrives while the tile still serves one.
+- A frame whose first byte arrives while the tile sends a response. A
+  response starts only between frames, in a cycle with no byte arriving.
+
 5.2 Registers
 -------------
 
@@ -277,5 +286,19 @@ both                the tile returns to its state after power-on reset.
 ==================  ======================================================
 
 A core register written through the ring takes effect within 8
-``ring_clk`` cycles of the command's last byte. An access in the first
-cycle after a reset's release is taken normally.
+``ring_clk`` cycles of the command's last byte. Counters count an event one
+``core_clk`` cycle after it, and a clear wins over an event in the same
+cycle. A set event wins over a write-1-to-clear of the same STATUS bit.
+
+The ring takes input bytes from the second ``ring_clk`` edge after
+``ring_rst_n`` rises, and the first valid byte after a ring reset is byte 0
+of a frame, so the ring reset must reach the master and every tile
+together. After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
+answer with status 1 until the release reaches the ring, at most 2
+``core_clk`` and 3 ``ring_clk`` cycles later. A frame that starts in the
+first ``ring_clk`` cycle after ``core_rst_n`` rises completes normally.
+
+When a core reset meets a core register access, the order is free: an
+access whose acknowledge the ring has already seen completes with status 0,
+and a write that it made is then cleared by the reset; otherwise the access
+completes with status 1.
