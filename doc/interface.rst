@@ -290,10 +290,13 @@ A core register written through the ring takes effect within 8
 ``core_clk`` cycle after it, and a clear wins over an event in the same
 cycle. A set event wins over a write-1-to-clear of the same STATUS bit.
 
-The ring takes input bytes from the second ``ring_clk`` edge after
-``ring_rst_n`` rises, and the first valid byte after a ring reset is byte 0
-of a frame, so the ring reset must reach the master and every tile
-together. After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
+A reset ends when its release has passed the two-stage synchronizer: at the
+second rising edge of its clock after the reset input rises. The ring takes
+its first byte after a ring reset at the next rising edge of ``ring_clk``,
+the third after ``ring_rst_n`` rises, and that byte is byte 0 of a frame,
+so the ring reset must reach the master and every tile together. The core
+ports likewise raise their ready outputs in the first ``core_clk`` cycle
+after the core reset ends. After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
 answer with status 1 until the release reaches the ring, at most 2
 ``core_clk`` and 3 ``ring_clk`` cycles later. A frame that starts in the
 first ``ring_clk`` cycle after ``core_rst_n`` rises completes normally.

@@ -449,6 +449,13 @@ operand buffers, the replay staging register and the ROB. The ROB writes x
 into its {F, x} macro and retires rows in order into the East output
 register.
 
+When the row on the result bus in cycle t is the oldest row in flight and
+the East register is free or being emptied, ``sol_valid`` is high with that
+row in cycle t + 1. The latency of section 7.1 is therefore measured at the
+ports as the cycles from the edge that transfers a row's last beat to the
+edge where its ``sol_valid`` is first high, less one. A dependency hop is
+the distance between the producer's and the dependent's ``sol_valid``.
+
 7.9 Memories
 ------------
 

@@ -1,0 +1,308 @@
+.. ===========================================================================
+.. flow.rst : trsv_tile implementation flow to placement
+.. ===========================================================================
+
+========================================
+Hapuku-TRSV implementation flow
+========================================
+
+1 Design flow
+=============
+
+The tile is implemented flat as one level, ``trsv_tile``, with 18 SRAM
+macros. Synthesis maps the RTL at the SS corner. The layout stages then run
+OpenROAD commands from the scripts in ``flow/``, each stage reading the
+database of the one before and saving its own, so that a change restarts the
+flow at the first stage that it touches. The tools that run each step and
+their versions are listed in ``tools/README.rst``.
+
+The stages are listed below with their scripts and results. Results are
+written under ``build/trsv_tile/``.
+
+==============  ==============================  ===============================
+Stage           Scripts                         Result
+==============  ==============================  ===============================
+technology      flow/tech/make_tech.tcl         build/tech/ (section 2)
+synthesis       tools/synth.tcl                 synth/trsv_tile.v, unit counts
+floorplan       flow/floorplan.tcl,             floorplan/2_floorplan.odb and
+                macros.tcl, pdn.tcl, pins.tcl,  .def, outline.txt, macros.txt
+                scan_swap.tcl
+placement       flow/place.tcl,                 place/3_place.odb, .def and .v,
+                scan_stitch.tcl                 timing and unit reports
+checks          flow/checks.tcl,                checks/, equiv/
+                scripts/check_floorplan.tcl
+==============  ==============================  ===============================
+
+The make targets ``synth``, ``floorplan`` and ``place`` build each stage.
+``ci-flow`` builds all three and then runs the checks of section 7. Every
+tool run uses 6 threads, so that runs repeat exactly.
+
+2 Technology setup
+==================
+
+2.1 Usable cells
+----------------
+
+The setup is generated at build time from the installed ASAP7 platform by
+``make tech`` and is never committed. It may only remove cells from the kit.
+A cell must have both a Liberty view and a LEF view to be listed. The lists
+are given in the next table.
+
+=============  ==============================================================
+List           Content
+=============  ==============================================================
+logic          LVT, RVT and SLVT cells of the AO, OA, SIMPLE, INVBUF and SEQ
+               groups, less the removals below
+clock          BUFx4, BUFx6f, BUFx8, BUFx12f and BUFx16f in LVT, and the
+               RVT ICGx1 that the RTL instantiates
+hold           HB1xp67 to HB4xp67 and BUFx2, in RVT
+tie            TIEHIx1 and TIELOx1, in RVT
+tap            TAPCELL, in RVT
+fill           DECAPx1 to DECAPx10, FILLER and FILLERxp5, in RVT
+=============  ==============================================================
+
+The removals from the logic list, and their reasons, are given in the next
+table. ``build/tech/removed.txt`` lists every removed cell with its reason.
+
+=============================  ==============================================
+Cells                          Reason
+=============================  ==============================================
+DFFHQx4, DFFLQx4               Q output without a scan twin
+DFFL*, SDFL*                   falling edge; every register is rising-edge
+SDFH*                          added by the scan swap after the floorplan
+DHL*, DLL*                     latches; none outside the clock gate
+ICG*, CKINVDC*                 clock cells
+HB*                            delay cells, kept for hold repair
+\*xp*, \*x1p*                  sub-unit drives crowd the M1 pin tracks
+SLVT BUF*, INV*, DFF*          keep the SLVT share below the 35% limit, since
+                               repair and the tree then never add SLVT cells
+TAPCELL, FILLER, DECAP, TIE*   physical and tie cells, placed by the flow
+=============================  ==============================================
+
+DFFASRHQNx1 stays in LVT and RVT for the two reset synchronizers, which are
+the only flops with asynchronous controls.
+
+2.2 Wire values
+---------------
+
+Per-layer resistance and capacitance start from the platform's own
+correlation values. M1 capacitance there is a placeholder of 1e-10 pF/um,
+which is replaced by the M2 value so that short local nets are not under
+counted. M8 and M9 carry only power and get the resistance of the
+extraction rules (8.45 and 8.89 mohm/um), without which the power-grid
+analysis cannot run. Signal wires are estimated at the mean of M2 to M5,
+where nets route at placement, and clock wires at M5, the lowest clock
+routing layer.
+
+Each layer also has a scale for resistance and one for capacitance, fitted
+to extraction of this block after routing so that estimated totals over nets
+longer than 20 um come within 5% of extracted ones. Until the first routed
+database exists every scale is 1.0.
+
+3 Stage margins
+===============
+
+Each stage's worst setup slack is held within a margin of the extracted
+post-route slack on the worst 200 endpoints. The margins and their basis are
+given in the next table.
+
+=========  ======  ==========================================================
+Stage      Margin  Basis
+=========  ======  ==========================================================
+synth      150 ps  Ideal clocks, fan-out wires and no scan mux. Twelve
+                   percent of the period covers the tree's skew (80 ps
+                   allowed), the scan mux (about 18 ps a path) and wire
+                   length beyond the estimate.
+place      60 ps   Five percent of the period. Placement still lacks the
+                   tree (skew and its buffers) and hold buffers; legalizing
+                   a block that meets timing has cost no slack.
+cts        40 ps   Clocks are propagated. What remains is the difference of
+                   estimated and extracted wires, seen at about 25 ps on a
+                   small block, plus size.
+grt        45 ps   Detailed routing has come out 20 to 45 ps better than
+                   global routing on ASAP7 blocks of this size.
+route      15 ps   The same extraction rules as sign-off; the remaining
+                   difference is corner handling of the parasitics (6 ps
+                   seen).
+=========  ======  ==========================================================
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The outline is computed from the measured synthesis netlist. Standard cell
+area is counted with every flop at the size of its scan twin, and the core
+is sized so that those cells and the macros fill 52% of it, with a width of
+1.5 times the height. The height is rounded to 2.16 um (eight rows and 45 M4
+tracks) and the width to 0.432 um (eight sites and nine M5 tracks). The die
+adds 2.16 um on each side. ``floorplan/outline.txt`` records the figures of
+each build.
+
+The first synthesis of the complete RTL gave the figures below.
+
+=========================  ===============
+Figure                     Value
+=========================  ===============
+scan cell area             10,162 um2
+macro area                 6,461 um2
+core                       217.7 x 146.9 um
+die                        222.0 x 151.2 um
+starting utilization       52.0%
+=========================  ===============
+
+4.2 Macro placement
+-------------------
+
+Macros are found by master name, and by instance name for the ROB
+(``u_rob.*``). Their pins all lie on one edge, the west edge in R0, so R0
+and MY (mirrored, pins east) are the only orientations used. The placement
+follows the data flow from west to east and is listed below.
+
+=============  ==================  =========================================
+Group          Macros              Place
+=============  ==================  =========================================
+lane FIFOs     I0 to I3,           one column flush with the west and north
+               fakeregfile_64x64   edges, MY, pins into the band
+cache banks    C0 to C3,           north edge, east of the FIFO channel, in
+               fakeregfile_128x64  pairs MY and R0 facing each other
+parked store   P0 to P3,           south edge, east of the FIFO channel, in
+               fakeram_256x64      facing pairs
+cache banks    C4 to C7            south edge after the parked store, in
+                                   facing pairs
+ROB            R0, R1,             flush with the east edge at mid height,
+               fakeregfile_64x64   R0, pins west toward the finish stage
+=============  ==================  =========================================
+
+Pairs stand back to back. The band between the north and south rows holds
+the fetch, multiplier, tree and accumulate logic, and every channel opens
+onto it. Lower left corners lie on a grid of 0.432 by 2.16 um from the core
+origin, where sites, rows and the M4 and M5 tracks agree with the macros'
+pin pitch.
+
+4.3 Channels and keep-outs
+--------------------------
+
+A facing pair sends the nets of both pin edges out through the channel's
+mouth on the vertical layers. M3, M5 and M7 offer 64.2 tracks per um, of
+which half is allowed to these nets, the rest going to straps and through
+routes. The width is therefore 2N / 32.1 um for N signal pins a macro,
+13.4 um for the cache pairs (210 pins each) and 9.1 um for the parked-store
+pairs (139 pins each).
+
+A single edge facing the band passes its nets across the channel on the
+horizontal layers, so only hold buffers need room there. With five hold
+buffers (0.058 um2 each) on each of 144 inputs, packed at 60% along the
+28 um edge, the FIFO and ROB channels are 2.6 um wide.
+
+Every channel is narrower than the 14 um row piece that still gets a tap. It
+carries a soft keep-out, which keeps global placement out and leaves the
+rows and their end taps in place. Macro edges without pins have a halo of
+1.08 um, within which tapcell cuts the rows.
+
+4.4 Pins
+--------
+
+Pins are placed by side, as the next table gives. Pins on the west and east
+edges use M6, so that the West inputs cross the FIFO column above its M4
+obstructions. Pins on the north and south edges use M5 and M7.
+
+======  ==========================================================  ======
+Side    Ports                                                       Layer
+======  ==========================================================  ======
+West    hdr_*, nz_*                                                 M6
+East    sol_*                                                       M6
+North   miss_*                                                      M5, M7
+South   ring_*, core_clk, ring_clk, core_rst_n, ring_rst_n,         M5, M7
+        scan_en, test_mode, scan_in, scan_out
+======  ==========================================================  ======
+
+``core_clk`` is fixed at the middle of the south edge, below the band that
+holds most of its registers.
+
+4.5 Power grid
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry power only, and the block's
+supply pins are its M9 straps. The layers of the grid are given below.
+
+=====  =========  ========  =========  ====================================
+Layer  Width      Pitch     Direction  Connection
+=====  =========  ========  =========  ====================================
+M1     0.018 um   rows      rails      M1 to M2
+M2     0.018 um   rows      rails      M2 to M5
+M5     0.120 um   5.4 um    vertical   to M4 macro rails and to M6
+M6     0.288 um   5.4 um    horizontal to M7, cut pitch 0.078 um
+M7     0.544 um   10.8 um   vertical   to M8
+M8     1.600 um   21.6 um   horizontal to M9, cut pitch 0.114 um
+M9     1.600 um   21.6 um   vertical   supply pins
+=====  =========  ========  =========  ====================================
+
+The macros bring VDD and VSS on M4 rails across their full width. The core
+M5 straps run over them, since the macros obstruct only M1 to M4, and a
+macro grid places the M4 to M5 vias. Default via arrays break the V6 cut
+spacing between M6 and M7 and leave M8 to M9 cuts off grid, hence the cut
+pitches in the table.
+
+Taps are placed at a distance of 25 um, inside the 30 um that the kit
+allows between a cell and its tap.
+
+5 Scan
+======
+
+After the floorplan, every DFFHQNx1 to x3 becomes the SDFHx1 to x3 of the
+same flavour under its own name, with SE on ``scan_en``. The reset
+synchronizer flops (DFFASRHQNx1) have no scan twin and stay.
+
+After a first global placement the scan flops are sorted by clock root.
+Those of ``core_clk`` form chains 0 to 6, in stripes of equal count across
+the core, each walked up and down in turn. Those of ``ring_clk`` form
+chain 7. A synchronizer's first stage (``*_sync.stage1*``) never ends a
+chain and is moved to the front if it would. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and the tie cell that held
+``scan_out[k]`` low is removed. SDFH has only the QN output, so the chains
+invert at every flop. A second, incremental placement follows, and design
+repair buffers ``scan_en`` and ``test_mode`` (held by case analysis in
+functional mode) into trees.
+
+6 Placement
+===========
+
+Global placement is timing driven at a target density of 0.60. After the
+scan chains, repair for slew, capacitance and fan-out and legalization
+follow. Timing is reported at SS in functional mode with the scan flops and
+clock gates in place, 5% OCV (10% on the typical-only macros) and 35 ps of
+setup uncertainty, with ideal clocks. ``place.units.txt`` groups the failing
+endpoints by the units where their paths start and end, with the logic depth
+of the worst path of each group.
+
+7 Checks
+========
+
+``make ci-flow`` fails on any of the faults below. Each check reads the
+placed database or its DEF.
+
+===============================  ===========================================
+Fault                            Check
+===============================  ===========================================
+constraint that matches nothing  checks.tcl, every query of the SDC, in
+                                 both modes
+unconstrained endpoint or port   checks.tcl, check_setup; only the reset
+                                 inputs may lack an input delay, as they are
+                                 bounded by set_max_delay
+illegal macro                    checks.tcl and the floorplan stage:
+                                 overlap, outside the core, orientation
+                                 other than R0 or MY, not fixed
+unconnected supply               checks.tcl: every supply pin on VDD or VSS,
+                                 and check_power_grid on both nets
+netlist differs from the RTL     equivalence check in functional mode,
+                                 scan_en held at 0, scan outputs removed
+early sign-off fails             signoff --early on the placed DEF
+floorplan or scan target missed  scripts/check_floorplan.tcl: utilization
+                                 52 +- 1% and aspect 1.5 at the floorplan,
+                                 keep-outs, pin sides and layers, macro
+                                 orientation and edges, eight chains with
+                                 their clocks, supply pins on M9, signal
+                                 pins no higher than M7
+===============================  ===========================================
