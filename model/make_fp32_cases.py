@@ -13,6 +13,8 @@ from fp32 import add, mul, neg  # noqa: E402
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)),
                         "..", "tests", "cases")
+if len(sys.argv) > 1:
+    CASE_DIR = sys.argv[1]
 RANDOM_PAIRS = 3000
 TREE_BEATS = 2000
 SEED = 20240611

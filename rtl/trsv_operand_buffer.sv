@@ -1,0 +1,380 @@
+// ============================================================================
+// trsv_operand_buffer.sv : six in-order entries of one lane
+// ============================================================================
+
+module trsv_operand_buffer
+  import trsv_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Lane FIFO. The spare bits of an entry are always zero and not stored.
+  input  logic        in_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  lane_entry_t in_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        in_take,
+
+  // Done rule and result bus. Waiting entries match the bus on row_index.
+  input  logic [6:0]  oldest_tag,
+  input  logic [63:0] done_bits,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  result_t     result,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Cache reads. Bit L of candidate_age is set when the candidate is at
+  // most L entries behind the head.
+  output logic [1:0]  candidate_valid,
+  output logic [2:0]  candidate_bank [2],
+  output logic [6:0]  candidate_word [2],
+  output logic [5:0]  candidate_age  [2],
+  input  logic [1:0]  candidate_grant,
+  input  logic [63:0] cache_read_data [8],
+
+  // Miss table
+  output logic [3:0]  miss_lookup_index,
+  input  logic        miss_lookup_present,
+  input  logic [31:0] miss_lookup_value,
+  output logic        miss_take,
+  output logic [3:0]  miss_take_index,
+  input  logic        miss_fill_valid,
+  input  logic [3:0]  miss_fill_index,
+  input  logic [31:0] miss_fill_value,
+
+  // Issue stage
+  output logic        head_valid,
+  output lane_head_t  head,
+  input  logic        head_pop
+);
+
+  localparam int DEPTH = 6;
+
+  typedef enum logic [2:0] {
+    READY       = 3'd0,
+    FETCH       = 3'd1,
+    WAIT_READ   = 3'd2,
+    WAIT_RESULT = 3'd3,
+    WAIT_MISS   = 3'd4
+  } entry_state_t;
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // Control fields are kept in age order and shift down on every pop, so
+  // the arbiter sees the entries without a rotation. The wide fields stay in
+  // place in a ring of slots, and position p lives in slot head_slot + p.
+  entry_state_t state     [DEPTH];
+  logic [10:0]  ref_index [DEPTH];
+  logic [2:0]   bank      [DEPTH];
+
+  half_meta_t   slot_meta    [DEPTH];
+  slot_class_t  slot_class   [DEPTH];
+  logic [31:0]  slot_value   [DEPTH];
+  logic [31:0]  slot_operand [DEPTH];
+
+  logic [2:0] head_slot;
+  logic [2:0] count;
+  logic       pop;
+  logic [2:0] slot_of [DEPTH];
+
+  function automatic logic [2:0] wrap(input logic [3:0] position);
+    wrap = (position >= 4'(DEPTH)) ? 3'(position - 4'(DEPTH)) : position[2:0];
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      slot_of[p] = wrap({1'b0, head_slot} + 4'(p));
+    end
+  end
+
+  assign pop     = head_pop & head_valid;
+  assign in_take = in_valid & ((count != 3'(DEPTH)) | pop);
+
+  // ==========================================================================
+  // Cache read candidates
+  // ==========================================================================
+
+  logic [DEPTH-1:0] fetch;
+  logic [2:0]       candidate_position [2];
+
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      fetch[p] = state[p] == FETCH;
+    end
+
+    candidate_valid = 2'b00;
+    for (int j = 0; j < 2; j++) begin
+      candidate_position[j] = 3'd0;
+    end
+    for (int p = DEPTH - 1; p >= 0; p--) begin
+      if (fetch[p]) begin
+        candidate_valid[1]    = candidate_valid[0];
+        candidate_position[1] = candidate_position[0];
+        candidate_valid[0]    = 1'b1;
+        candidate_position[0] = 3'(p);
+      end
+    end
+
+    for (int level = 0; level < DEPTH; level++) begin
+      logic [1:0] seen;
+      seen = 2'd0;
+      for (int p = 0; p <= level; p++) begin
+        seen = (seen == 2'd2) ? seen : seen + {1'b0, fetch[p]};
+      end
+      candidate_age[0][level] = seen != 2'd0;
+      candidate_age[1][level] = seen == 2'd2;
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      candidate_bank[j] = bank[candidate_position[j]];
+      candidate_word[j] = cache_word(ref_index[candidate_position[j]]);
+    end
+  end
+
+  // ==========================================================================
+  // Cache return
+  // ==========================================================================
+
+  // Data arrives two cycles after the grant: one cycle in the bank address
+  // register and one in the macro. The position follows the pops meanwhile.
+  logic        return_valid    [2][2];
+  logic [2:0]  return_position [2][2];
+  logic [2:0]  return_slot     [2][2];
+  logic [2:0]  return_bank     [2][2];
+  logic        return_half     [2][2];
+  logic [31:0] return_data     [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 2; j++) begin
+        return_valid[0][j] <= 1'b0;
+        return_valid[1][j] <= 1'b0;
+      end
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        return_valid[0][j] <= candidate_grant[j];
+        return_valid[1][j] <= return_valid[0][j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      return_position[0][j] <= candidate_position[j] - {2'd0, pop};
+      return_slot[0][j]     <= slot_of[candidate_position[j]];
+      return_bank[0][j]     <= candidate_bank[j];
+      return_half[0][j]     <= ref_index[candidate_position[j]][0];
+      return_position[1][j] <= return_position[0][j] - {2'd0, pop};
+      return_slot[1][j]     <= return_slot[0][j];
+      return_bank[1][j]     <= return_bank[0][j];
+      return_half[1][j]     <= return_half[0][j];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [63:0] word;
+      word           = cache_read_data[return_bank[1][j]];
+      return_data[j] = return_half[1][j] ? word[63:32] : word[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Miss value
+  // ==========================================================================
+
+  // Only the oldest waiting miss entry uses the lookup port, so one take at
+  // most leaves the lane a cycle. An entry popped unresolved is left for
+  // replay and must not take.
+  logic        miss_waiting;
+  logic [2:0]  miss_position;
+  logic        miss_capture;
+  logic [31:0] miss_value;
+
+  always_comb begin
+    miss_waiting  = 1'b0;
+    miss_position = 3'd0;
+    for (int p = DEPTH - 1; p >= 0; p--) begin
+      if (state[p] == WAIT_MISS) begin
+        miss_waiting  = 1'b1;
+        miss_position = 3'(p);
+      end
+    end
+  end
+
+  assign miss_lookup_index = ref_index[miss_position][3:0];
+  assign miss_capture = miss_waiting
+                      & (miss_lookup_present
+                         | (miss_fill_valid & (miss_fill_index == miss_lookup_index)))
+                      & !(pop & (miss_position == 3'd0));
+  assign miss_value      = miss_lookup_present ? miss_lookup_value : miss_fill_value;
+  assign miss_take       = miss_capture;
+  assign miss_take_index = miss_lookup_index;
+
+  // ==========================================================================
+  // Entry from the lane FIFO
+  // ==========================================================================
+
+  // A near entry checks the done rule once, on its way in, and watches the
+  // result bus in that cycle too. Its producer can become done later only
+  // through the result bus, which the waiting entry watches.
+  entry_state_t in_state;
+  logic         in_result;
+  logic [2:0]   in_position;
+  logic [2:0]   in_slot;
+
+  assign in_result   = (in_entry.cls == CLASS_NEAR) & result.valid
+                     & (result.row_index == in_entry.ref_index);
+  assign in_position = count - {2'd0, pop};
+  assign in_slot     = wrap({1'b0, head_slot} + {1'b0, count});
+
+  always_comb begin
+    case (in_entry.cls)
+      CLASS_FAR: begin
+        in_state = FETCH;
+      end
+      CLASS_NEAR: begin
+        if (in_result) begin
+          in_state = READY;
+        end else if (producer_done(in_entry.ref_index[6:0], oldest_tag, done_bits)) begin
+          in_state = FETCH;
+        end else begin
+          in_state = WAIT_RESULT;
+        end
+      end
+      CLASS_MISS: begin
+        in_state = WAIT_MISS;
+      end
+      default: begin
+        in_state = READY;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Control update
+  // ==========================================================================
+
+  entry_state_t     updated_state [DEPTH];
+  logic [DEPTH-1:0] result_hit;
+
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      result_hit[p]    = (state[p] == WAIT_RESULT) & result.valid
+                       & (result.row_index == ref_index[p]);
+      updated_state[p] = state[p];
+      for (int j = 0; j < 2; j++) begin
+        if (candidate_grant[j] & (candidate_position[j] == 3'(p))) begin
+          updated_state[p] = WAIT_READ;
+        end
+        if (return_valid[1][j] & (return_position[1][j] == 3'(p))) begin
+          updated_state[p] = READY;
+        end
+      end
+      if (result_hit[p] | (miss_capture & (miss_position == 3'(p)))) begin
+        updated_state[p] = READY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_slot <= 3'd0;
+      count     <= 3'd0;
+      for (int p = 0; p < DEPTH; p++) begin
+        state[p] <= READY;
+      end
+    end else begin
+      count <= count + {2'd0, in_take} - {2'd0, pop};
+      if (pop) begin
+        head_slot <= wrap({1'b0, head_slot} + 4'd1);
+      end
+      for (int p = 0; p < DEPTH; p++) begin
+        if (in_take & (in_position == 3'(p))) begin
+          state[p] <= in_state;
+        end else if (!pop) begin
+          state[p] <= updated_state[p];
+        end else if (p < DEPTH - 1) begin
+          state[p] <= updated_state[p+1];
+        end else begin
+          state[p] <= READY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < DEPTH; p++) begin
+      if (in_take & (in_position == 3'(p))) begin
+        ref_index[p] <= in_entry.ref_index;
+        bank[p]      <= cache_bank(in_entry.ref_index);
+      end else if (pop & (p < DEPTH - 1)) begin
+        ref_index[p] <= ref_index[p+1];
+        bank[p]      <= bank[p+1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot data
+  // ==========================================================================
+
+  // Each slot takes its operand from one of four sources: the two cache
+  // return channels, the result bus or the miss table. A loaded entry takes
+  // zero, or the result bus value when it resolves on the way in. A slot
+  // freed by a pop can be loaded in the same cycle, and the load then wins
+  // over a capture for the entry that leaves.
+  logic [DEPTH-1:0] take_return [2];
+  logic [DEPTH-1:0] take_result;
+  logic [DEPTH-1:0] take_miss;
+  logic [DEPTH-1:0] load;
+
+  always_comb begin
+    for (int s = 0; s < DEPTH; s++) begin
+      load[s] = in_take & (in_slot == 3'(s));
+      for (int j = 0; j < 2; j++) begin
+        take_return[j][s] = return_valid[1][j] & (return_slot[1][j] == 3'(s));
+      end
+      take_result[s] = 1'b0;
+      for (int p = 0; p < DEPTH; p++) begin
+        take_result[s] = take_result[s] | (result_hit[p] & (slot_of[p] == 3'(s)));
+      end
+      take_result[s] = load[s] ? in_result : take_result[s];
+      take_miss[s]   = miss_capture & (slot_of[miss_position] == 3'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < DEPTH; s++) begin
+      if (load[s]) begin
+        slot_meta[s]  <= in_entry.meta;
+        slot_class[s] <= in_entry.cls;
+        slot_value[s] <= in_entry.value;
+      end
+      if (load[s] | take_return[0][s] | take_return[1][s] | take_result[s] | take_miss[s]) begin
+        slot_operand[s] <= ({32{take_return[0][s]}} & return_data[0])
+                         | ({32{take_return[1][s]}} & return_data[1])
+                         | ({32{take_result[s]}}    & result.value)
+                         | ({32{take_miss[s]}}      & miss_value);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+
+  assign head_valid = (count != 3'd0)
+                    & ((state[0] == READY) | (state[0] == WAIT_RESULT)
+                       | (state[0] == WAIT_MISS));
+
+  assign head.entry.spare     = 6'd0;
+  assign head.entry.meta      = slot_meta[head_slot];
+  assign head.entry.cls       = slot_class[head_slot];
+  assign head.entry.ref_index = ref_index[0];
+  assign head.entry.value     = slot_value[head_slot];
+  assign head.resolved        = state[0] == READY;
+  assign head.operand         = slot_operand[head_slot];
+
+endmodule

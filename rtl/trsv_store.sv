@@ -1,0 +1,242 @@
+// ============================================================================
+// trsv_store.sv : parked-group store, four banks as one FIFO
+// ============================================================================
+
+module trsv_store
+  import trsv_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Entries reserved by the issue stage, in this order: half 0 state,
+  // half 0 group, half 1 state, half 1 group
+  input  logic [1:0]  reserve_state,
+  input  logic [1:0]  reserve_group,
+  input  logic        reserve_merged,
+  input  logic [63:0] reserve_word [4],
+  input  logic [3:0]  reserve_resolved,
+  output logic [7:0]  reserve_state_address [2],
+  output logic        space,
+
+  // Parked-loop state, into the bank pair of its half
+  input  logic [1:0]  state_write_valid,
+  input  logic [7:0]  state_write_address [2],
+  input  logic [63:0] state_write_sums [2],
+  input  logic [63:0] state_write_flags [2],
+
+  // Replay reads, data one cycle after the grant
+  output logic        empty,
+  output logic        head_state,
+  output logic        head_group,
+  input  logic        read_request,
+  output logic        read_grant,
+  output logic [63:0] read_word [4],
+  output logic        read_state,
+  output logic [1:0]  read_halves,
+  output logic [3:0]  read_resolved,
+
+  output logic [1:0]  ev_stored
+);
+
+  localparam logic [1:0] ENTRY_EMPTY = 2'd0;
+  localparam logic [1:0] ENTRY_GROUP = 2'd1;
+  localparam logic [1:0] ENTRY_STATE = 2'd2;
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic [8:0] used;
+  logic [2:0] reserve_count;
+
+  assign used          = write_pointer - read_pointer;
+  assign empty         = used == 9'd0;
+  assign reserve_count = {2'b00, reserve_state[0]} + {2'b00, reserve_group[0]}
+                       + {2'b00, reserve_state[1]} + {2'b00, reserve_group[1]};
+
+  // A beat reserves up to four entries, two states and two groups. Space
+  // is a register that allows for this cycle's reservation as well, so
+  // the issue stage can use it without waiting for the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      read_pointer  <= 9'd0;
+      space         <= 1'b1;
+    end else begin
+      write_pointer <= write_pointer + {6'd0, reserve_count};
+      read_pointer  <= read_pointer + {8'd0, read_grant};
+      space         <= used <= 9'(STORE_ENTRIES - 8);
+    end
+  end
+
+  // ==========================================================================
+  // Reserved addresses
+  // ==========================================================================
+
+  assign reserve_state_address[0] = write_pointer[7:0];
+  assign reserve_state_address[1] = write_pointer[7:0] + {7'd0, reserve_state[0]} + {7'd0, reserve_group[0]};
+
+  // ==========================================================================
+  // Group write, one cycle after the reservation
+  // ==========================================================================
+
+  // A group is written from registers in the next cycle, when any state
+  // write has been kept away by the issue stage. The group addresses are
+  // worked out then as well, from the registered reservation.
+  logic [7:0]  reserved_base;
+  logic [2:0]  reserved_count;
+  logic [1:0]  reserved_state;
+  logic [1:0]  reserved_group;
+  logic        reserved_merged;
+  logic [63:0] group_word [4];
+  logic [3:0]  group_resolved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_count <= 3'd0;
+      reserved_group <= 2'b00;
+    end else begin
+      reserved_count <= reserve_count;
+      reserved_group <= reserve_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_group != 2'b00) begin
+      reserved_base   <= write_pointer[7:0];
+      reserved_state  <= reserve_state;
+      reserved_merged <= reserve_merged;
+      group_word      <= reserve_word;
+      group_resolved  <= reserve_resolved;
+    end
+  end
+
+  logic [1:0] pair_write;
+  logic [7:0] pair_address [2];
+  logic [7:0] group_address [2];
+
+  assign group_address[0] = reserved_base + {7'd0, reserved_state[0]};
+  assign group_address[1] = group_address[0] + {7'd0, reserved_group[0]} + {7'd0, reserved_state[1]};
+  assign pair_write       = {reserved_group[1] | (reserved_group[0] & reserved_merged), reserved_group[0]};
+  assign pair_address[0]  = group_address[0];
+  assign pair_address[1]  = reserved_merged ? group_address[0] : group_address[1];
+  assign ev_stored        = {1'b0, reserved_group[0]} + {1'b0, reserved_group[1]};
+
+  // ==========================================================================
+  // Entry kinds and resolved bits
+  // ==========================================================================
+
+  // Each bank pair keeps its own flags and sees at most one write a cycle,
+  // exactly as its banks do. The entries of a reservation are cleared in
+  // the cycle of its group write, which also holds off any read, so an
+  // entry reads as written only after its data is in the banks.
+  logic [1:0]               entry_kind [2][STORE_ENTRIES];
+  logic [1:0]               entry_resolved [2][STORE_ENTRIES];
+  logic [STORE_ENTRIES-1:0] reserve_first;
+  logic [STORE_ENTRIES-1:0] reserve_clear;
+
+  assign reserve_first = {{(STORE_ENTRIES-1){1'b0}}, 1'b1} << reserved_base;
+
+  always_comb begin
+    reserve_clear = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (reserved_count > 3'(k)) begin
+        reserve_clear = reserve_clear | (reserve_first << k) | (reserve_first >> (STORE_ENTRIES - k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int e = 0; e < STORE_ENTRIES; e++) begin
+          entry_kind[h][e] <= ENTRY_EMPTY;
+        end
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int e = 0; e < STORE_ENTRIES; e++) begin
+          if (reserve_clear[e]) begin
+            entry_kind[h][e] <= ENTRY_EMPTY;
+          end
+        end
+        if (state_write_valid[h]) begin
+          entry_kind[h][state_write_address[h]] <= ENTRY_STATE;
+        end else if (pair_write[h]) begin
+          entry_kind[h][pair_address[h]] <= ENTRY_GROUP;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (pair_write[h] && !state_write_valid[h]) begin
+        entry_resolved[h][pair_address[h]] <= group_resolved[2*h +: 2];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head of the FIFO
+  // ==========================================================================
+
+  logic [1:0] head_kind [2];
+
+  assign head_kind[0] = entry_kind[0][read_pointer[7:0]];
+  assign head_kind[1] = entry_kind[1][read_pointer[7:0]];
+  assign head_state   = !empty & ((head_kind[0] == ENTRY_STATE) | (head_kind[1] == ENTRY_STATE));
+  assign head_group   = !empty & ((head_kind[0] == ENTRY_GROUP) | (head_kind[1] == ENTRY_GROUP));
+
+  // Reads wait for any write, because a group read needs all four banks
+  assign read_grant = read_request & !(|state_write_valid) & !(|pair_write);
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      read_state       <= head_state;
+      read_halves[0]   <= head_kind[0] != ENTRY_EMPTY;
+      read_halves[1]   <= head_kind[1] != ENTRY_EMPTY;
+      read_resolved    <= {entry_resolved[1][read_pointer[7:0]], entry_resolved[0][read_pointer[7:0]]};
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    localparam int PAIR = k / 2;
+
+    logic        bank_enable;
+    logic        bank_write;
+    logic [7:0]  bank_address;
+    logic [63:0] bank_data;
+
+    always_comb begin
+      bank_enable  = 1'b1;
+      bank_write   = 1'b1;
+      bank_address = pair_address[PAIR];
+      bank_data    = group_word[k];
+      if (state_write_valid[PAIR]) begin
+        bank_address = state_write_address[PAIR];
+        bank_data    = (k % 2 == 0) ? state_write_sums[PAIR] : state_write_flags[PAIR];
+      end else if (!pair_write[PAIR]) begin
+        bank_enable  = read_grant;
+        bank_write   = 1'b0;
+        bank_address = read_pointer[7:0];
+      end
+    end
+
+    sram_1p_256x64 u_bank (
+      .clk          (clk),
+      .enable       (bank_enable),
+      .write_enable (bank_write),
+      .address      (bank_address),
+      .write_data   (bank_data),
+      .read_data    (read_word[k])
+    );
+  end
+
+endmodule
