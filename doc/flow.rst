@@ -227,17 +227,17 @@ holds most of its registers.
 Signals route on M1 to M7. M8 and M9 carry power only, and the block's
 supply pins are its M9 straps. The layers of the grid are given below.
 
-=====  =========  ========  =========  ====================================
-Layer  Width      Pitch     Direction  Connection
-=====  =========  ========  =========  ====================================
-M1     0.018 um   rows      rails      M1 to M2
-M2     0.018 um   rows      rails      M2 to M5
-M5     0.120 um   5.4 um    vertical   to M4 macro rails and to M6
-M6     0.288 um   5.4 um    horizontal to M7, cut pitch 0.078 um
-M7     0.544 um   10.8 um   vertical   to M8
-M8     1.600 um   21.6 um   horizontal to M9, cut pitch 0.114 um
-M9     1.600 um   21.6 um   vertical   supply pins
-=====  =========  ========  =========  ====================================
+=====  =========  ========  ==========  ====================================
+Layer  Width      Pitch     Direction   Connection
+=====  =========  ========  ==========  ====================================
+M1     0.018 um   rows      rails       M1 to M2
+M2     0.018 um   rows      rails       M2 to M5
+M5     0.120 um   5.4 um    vertical    to M4 macro rails and to M6
+M6     0.288 um   5.4 um    horizontal  to M7, cut pitch 0.078 um
+M7     0.544 um   10.8 um   vertical    to M8
+M8     1.600 um   21.6 um   horizontal  to M9, cut pitch 0.114 um
+M9     1.600 um   21.6 um   vertical    supply pins
+=====  =========  ========  ==========  ====================================
 
 The macros bring VDD and VSS on M4 rails across their full width. The core
 M5 straps run over them, since the macros obstruct only M1 to M4, and a
@@ -262,20 +262,21 @@ chain 7. A synchronizer's first stage (``*_sync.stage1*``) never ends a
 chain and is moved to the front if it would. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the tie cell that held
 ``scan_out[k]`` low is removed. SDFH has only the QN output, so the chains
-invert at every flop. A second, incremental placement follows, and design
-repair buffers ``scan_en`` and ``test_mode`` (held by case analysis in
-functional mode) into trees.
+invert at every flop. Design repair buffers ``scan_en`` and ``test_mode``,
+which are held by case analysis in functional mode, into trees.
 
 6 Placement
 ===========
 
 Global placement is timing driven at a target density of 0.60. After the
-scan chains, repair for slew, capacitance and fan-out and legalization
-follow. Timing is reported at SS in functional mode with the scan flops and
-clock gates in place, 5% OCV (10% on the typical-only macros) and 35 ps of
-setup uncertainty, with ideal clocks. ``place.units.txt`` groups the failing
-endpoints by the units where their paths start and end, with the logic depth
-of the worst path of each group.
+scan chains and a second, incremental placement, the design is repaired
+for slew, capacitance and fan-out, legalized, repaired for setup with no
+margin and legalized again. Hold is left to the clock tree stage. Timing is
+reported at SS in functional mode with the scan flops and clock gates in
+place, 5% OCV (10% on the typical-only macros) and 35 ps of setup
+uncertainty, with ideal clocks. ``place.units.txt`` lists the endpoints with
+less slack than the stage margin, grouped by the units where their paths
+start and end, with the logic depth of the worst path of each group.
 
 7 Checks
 ========

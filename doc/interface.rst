@@ -140,8 +140,8 @@ Meeting                                    Outcome
 =========================================  =================================
 several lanes read one cache word in one   one read, data to all of them
 cycle
-several lanes read one bank, different     one grant a cycle, rotating
-words                                      priority; the others retry
+several lanes read one bank, different     one grant a cycle, oldest entry
+words                                      first; the others retry
 replay and lane reads on one bank          replay first
 result written to a cache word that a      the reader takes the value from
 near entry waits for                       the result bus in the same cycle

@@ -360,7 +360,10 @@ entries.
 
 A row with no nonzeros, and the end of a row whose last beat also ends the
 next row, are carried as an empty beat that holds only the row-end marker,
-so that at most one row ends per beat at the issue stage.
+so that at most one row ends per beat at the issue stage. When the current
+row ends in the first half and the next header has not yet been allocated,
+the first half is written alone, and the held second half follows in a
+beat of its own with an empty first half.
 
 7.3 Lane FIFOs and operand buffers
 ----------------------------------
@@ -369,9 +372,10 @@ Lane k holds slot k of every beat: one ``sram_2p_64x64`` of 64 entries per
 lane, with a write-through path when the FIFO and its read register are
 empty. Each lane moves entries into an operand buffer of six entries, in
 order. An entry is resolved when its operand value is present. Far entries
-and done near entries read the cache. A near entry whose producer is not
-done compares its column with the result bus every cycle and takes the value
-from there. A miss entry takes the value from the miss table, at once if it
+and done near entries read the cache. The done rule is applied once, as a
+near entry enters the buffer, while the result bus of that cycle is also
+compared. A near entry whose producer is not done then compares its column
+with the result bus every cycle and takes the value from there. A miss entry takes the value from the miss table, at once if it
 is present and otherwise when the response arrives.
 
 7.4 Bank arbiter
@@ -386,10 +390,13 @@ to one on c mod 2048, and spreads power-of-two strides and strides such as
 14 and 18 over the banks.
 
 Each lane offers its two oldest unfetched entries that need the cache. Each
-bank grants one word a cycle with rotating priority, and reads of one word
-by several requesters are merged. The replay sequencer's reads have priority
-over the lanes. Granted data reaches the operand buffer two cycles after the
-grant.
+bank grants one word a cycle, and reads of one word by several requesters
+are merged. The replay sequencer's reads come first. Among the lanes, the
+entry nearest its lane's head wins, and a rotating pointer breaks ties
+between entries of one beat. Granting the oldest entry first keeps the
+lanes aligned: it gave 98.2% of beats a cycle on random far columns,
+against 95.3% with plain rotating priority. Granted data reaches the
+operand buffer two cycles after the grant.
 
 7.5 Issue
 ---------
@@ -431,14 +438,19 @@ has ended. F then comes from the ROB.
 7.7 Accumulate and finish
 -------------------------
 
-``trsv_accum`` holds the stream loop (A0, A1 of F and of P for the current
-and the next row) and the replay loop (A0, A1 of P for the replayed row).
+``trsv_accum`` holds the stream loop (A0, A1 of F and of P in four sets,
+selected by the low bits of the row tag) and the replay loop (A0, A1 of P
+for the replayed row).
 One two-cycle adder serves each loop; a new group for an accumulator always
 arrives at least two cycles after the previous one, so the loop runs at one
 group a cycle without stalls. At a row's stream end, F is combined and
 either handed to ``trsv_finish`` with the stream-time P, or, for a row with
-stored groups, written to the ROB. ``trsv_finish`` forms F + P, b - S and
-the product with d, and drives the result bus, one row a cycle.
+stored groups, written to the ROB. A row without streamed groups stores F
+as -0, which leaves F + P equal to P in every case, so a replayed row
+always takes the F + P add. ``trsv_finish`` forms F + P, b - S and the
+product with d, and drives the result bus, one row a cycle. The result bus
+has priority on the write port of the {F, x} macro, and F values wait in a
+two-entry queue.
 
 7.8 Result bus and retirement
 -----------------------------
@@ -473,5 +485,9 @@ sram_1p_256x64        fakeram_256x64              4       parked-group store
 ====================  ==========================  ======  ====================
 
 A two-port macro reads the old word when a read and a write meet on one
-address in one cycle. The tile never relies on that case: a word is read
-only after its done bit or FIFO pointer shows that it was written.
+address in one cycle. A word is read only after its done bit or FIFO
+pointer shows that the value read was written. The one exception is a
+cache word whose other half is being written by the result bus: the lane
+takes only the half that is not written, so it relies on the macro keeping
+the unwritten bits of the old word on its read port. The kit's macro views
+state no behaviour for this case.
