@@ -1,0 +1,60 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis, layout and check tools
+# ============================================================================
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+.PHONY: tool-check
+
+# Each tool must be present; the versions go to the log for the record.
+tool-check:
+	gatesyn --version
+	laypnr --version
+	eqcheck --version
+	poppy --version
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(1) sources list, $(2) SDC, $(3) output folder
+run_synth = gatesyn tools/synth.tcl $(1) $(2) $(TECH_DIR) $(3) $(NUM_CORES) \
+	> $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; false)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(1) stage script, $(2) log
+run_pnr = laypnr -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The reference is the RTL without the scan outputs, which the check leaves
+# out of the netlist too. eqcheck refuses inputs in its working folder and
+# paths through links, so it runs in the real folder with inputs below it.
+# $(1) sources list, $(2) netlist, $(3) work folder, $(4) synthesis stages
+define run_equiv
+	rm -rf $(3) && mkdir -p $(3)/in
+	@echo "reference and job for the equivalence check in $(3)"
+	@gatesyn ref --top $(DESIGN_NAME) --remove-port scan_out \
+		$(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+		-f $(1) -o $(3)/in/reference.v > $(3)/reference.log 2>&1 \
+		|| (tail -20 $(3)/reference.log; false)
+	tclsh tools/remove_ports.tcl $(2) $(3)/in/netlist.v scan_out
+	cp -r $(4) $(3)/in/stages
+	@sed -e 's|@WORK@|in|g' -e 's|@TOP@|$(DESIGN_NAME)|g' -e 's|@TAP@|$(TAP_CELL)|' \
+		-e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+		-e 's|@THREADS@|$(NUM_CORES)|' tools/eqcheck_job.yaml > $(3)/job.yaml
+	cd "$$(realpath $(3))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+		|| (tail -30 eqcheck.log; false)
+	tail -5 $(3)/eqcheck.log
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
