@@ -14,7 +14,7 @@ macros. Synthesis maps the RTL at the SS corner. The layout stages then run
 OpenROAD commands from the scripts in ``flow/``, each stage reading the
 database of the one before and saving its own, so that a change restarts the
 flow at the first stage that it touches. The tools that run each step and
-their versions are listed in ``tools/README.rst``.
+their versions are listed in Hapuku-TRSV tools.
 
 The stages are listed below with their scripts and results. Results are
 written under ``build/trsv_tile/``.
@@ -91,8 +91,8 @@ which is replaced by the M2 value so that short local nets are not under
 counted. M8 and M9 carry only power and get the resistance of the
 extraction rules (8.45 and 8.89 mohm/um), without which the power-grid
 analysis cannot run. Signal wires are estimated at the mean of M2 to M5,
-where nets route at placement, and clock wires at M5, the lowest clock
-routing layer.
+where nets route at placement, and clock wires at M5, the lowest layer that
+the tree is to use.
 
 Each layer also has a scale for resistance and one for capacitance, fitted
 to extraction of this block after routing so that estimated totals over nets
@@ -140,17 +140,20 @@ tracks) and the width to 0.432 um (eight sites and nine M5 tracks). The die
 adds 2.16 um on each side. ``floorplan/outline.txt`` records the figures of
 each build.
 
-The first synthesis of the complete RTL gave the figures below.
+The RTL at the time of writing (69,077 cells) gave the figures below.
 
-=========================  ===============
+=========================  ================
 Figure                     Value
-=========================  ===============
-scan cell area             10,162 um2
+=========================  ================
+scan cell area             10,114 um2
 macro area                 6,461 um2
-core                       217.7 x 146.9 um
-die                        222.0 x 151.2 um
+core                       220.3 x 144.7 um
+die                        224.6 x 149.0 um
 starting utilization       52.0%
-=========================  ===============
+=========================  ================
+
+The lane FIFO column needs 112 um of core height, which the outline keeps
+while the scan cell area stays above about 4,900 um2.
 
 4.2 Macro placement
 -------------------
@@ -257,8 +260,11 @@ synchronizer flops (DFFASRHQNx1) have no scan twin and stay.
 
 After a first global placement the scan flops are sorted by clock root.
 Those of ``core_clk`` form chains 0 to 6, in stripes of equal count across
-the core, each walked up and down in turn. Those of ``ring_clk`` form
-chain 7. A synchronizer's first stage (``*_sync.stage1*``) never ends a
+the core, and those of ``ring_clk`` form chain 7. Each chain runs up the
+left half of its stripe and down the right half, so that both of its ends
+lie near the south edge. The scan pins, which had no nets when the pins
+were first placed, are then placed again on the south edge next to their
+chains' ends, with every other pin held where it is. A synchronizer's first stage (``*_sync.stage1*``) never ends a
 chain and is moved to the front if it would. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the tie cell that held
 ``scan_out[k]`` low is removed. SDFH has only the QN output, so the chains
@@ -307,3 +313,38 @@ floorplan or scan target missed  scripts/check_floorplan.tcl: utilization
                                  their clocks, supply pins on M9, signal
                                  pins no higher than M7
 ===============================  ===========================================
+
+8 Constraints
+=============
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes,
+with the clocks, held inputs and port budgets of the specification and of
+Hapuku-TRSV interface, section 3. Times are in ps and loads in fF. Port
+delays count from the mean clock arrival at the registers, through the
+sign-off helper ``at_mean_arrival``, which gives the plain clock before the
+tree and the register nearest the mean after it.
+
+The limits give no port driver or load. Every input, the clocks included,
+is driven by BUFx2_ASAP7_75t_R and every output drives 4 fF. A neighbouring
+tile registers its outputs and buffers its inputs, and about 20 um of M4
+(3.5 fF) plus one BUFx2 input (0.5 fF) lies between the two.
+
+The scan ports carry no data in functional mode but are timed there too,
+so that no endpoint is left open: chains 0 to 6 at the West budget on
+``core_clk`` and chain 7 at the ring's on ``ring_clk``.
+
+The exceptions and their reasons are listed below. They are the same in
+both modes.
+
+=====================================  ======================================
+Exception                              Reason
+=====================================  ======================================
+set_max_delay 1250 between core_clk    the clocks are asynchronous and meet
+and ring_clk, ignoring clock latency   only in cdc_handshake, whose data is
+                                       held two receiving cycles; one core
+                                       period keeps it settled before use
+set_false_path -hold between them      a synchronizer takes any arrival
+set_max_delay 1250 from core_rst_n     asynchronous assertion, release
+and ring_rst_n                         through reset_sync
+set_false_path -hold from the resets   the release is resynchronized
+=====================================  ======================================

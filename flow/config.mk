@@ -1,0 +1,67 @@
+# ============================================================================
+# config.mk : trsv_tile flow settings
+# ============================================================================
+
+export DESIGN_NAME             = trsv_tile
+export NUM_CORES               = 6
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+export RTL_FILES               = rtl/trsv_pkg.sv $(filter-out rtl/trsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE                = constraints/func.sdc
+export SHIFT_SDC_FILE          = constraints/shift.sdc
+# Inputs released through reset_sync, bounded by set_max_delay
+export ASYNC_INPUTS            = core_rst_n ring_rst_n
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Scan-netlist cells plus macros over the core, in percent
+export CORE_UTILIZATION        = 52
+# Core width over height
+export CORE_ASPECT             = 1.5
+# Die edge to core, a multiple of 2.16 um so that rows and M4 tracks agree
+export CORE_MARGIN             = 2.16
+
+# Keep-out on macro edges without pins
+export MACRO_HALO              = 1.08
+# Share of the vertical tracks in a macro channel that its pin nets may use
+export CHANNEL_TRACK_SHARE     = 0.5
+# Hold buffers to allow for on each macro input, and their packing
+export HOLD_BUFFERS_PER_INPUT  = 5
+export CHANNEL_DENSITY         = 0.6
+# Shortest row piece that gets a tap; narrower channels are kept free of cells
+export TAP_ROW_MIN             = 14
+# Instance name pattern of the reorder buffer macros
+export MACRO_ROB_PATTERN       = u_rob.*
+
+export TAP_DISTANCE            = 25
+
+# ============================================================================
+# Pins and routing layers
+# ============================================================================
+
+export IO_PLACER_H             = M6
+export IO_PLACER_V             = M5 M7
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export PDN_PIN_LAYER           = M9
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CHAINS_CORE        = 7
+export SCAN_CHAINS_RING        = 1
+# No chain may end on the first stage of a synchronizer
+export SCAN_NO_END_PATTERN     = *_sync.stage1*
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY           = 0.60
+export PLACE_SEED              = 1

@@ -1,0 +1,45 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching and legalization
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) load.tcl]
+set out_dir $::env(STAGE_DIR)
+load_design $::env(FLOORPLAN_DB)
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ============================================================================
+# First placement and scan chains
+# ============================================================================
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+
+source [file join $::env(FLOW_DIR) scan_stitch.tcl]
+
+global_placement -incremental -density $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+# scan_en and test_mode are held by case analysis in func mode, so their
+# nets are buffered only when asked for.
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage place $out_dir
+
+write_db      [file join $out_dir 3_place.odb]
+write_def     [file join $out_dir 3_place.def]
+write_verilog [file join $out_dir 3_place.v]
