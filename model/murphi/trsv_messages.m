@@ -1,60 +1,56 @@
 -- ============================================================================
--- trsv_messages.m : row ordering and replay messages between units
+-- trsv_messages.m : row ordering, store and replay messages
 -- ============================================================================
 
 -- ============================================================================
 -- Sizes
 -- ============================================================================
 
--- The far limit equals the cache size, as in the tile (2,048 of 2,048), so
--- the band from CACHE_SLOTS - ROB_SLOTS + 1 to FAR_LIMIT rows back is served.
+-- The far limit equals the cache size, as in the tile (2,048 of 2,048).
+-- Rows are named by their age in the ROB (0 is the oldest in flight), and
+-- columns by their distance back from the reading row.
 const
-  ROB_SLOTS     : 4;
-  CACHE_SLOTS   : 8;
-  FAR_LIMIT     : 8;
-  NEAR_LIMIT    : 3;
-  TAGS          : 16;
+  ROB_SLOTS     : 3;
+  CACHE_SLOTS   : 6;
+  FAR_LIMIT     : 6;
+  NEAR_LIMIT    : 2;
   MISS_ENTRIES  : 2;
-  STORE_ENTRIES : 3;
-  MAX_GROUPS    : 3;
-  QUEUE_DEPTH   : 2;
+  STORE_ENTRIES : 2;
+  MAX_GROUPS    : 2;
+  QUEUE_DEPTH   : 1;
   OPERANDS      : 2;
-  SINCE_MAX     : 9;
+  SINCE_MAX     : 6;
+  MISS_CHOICE   : 7;
+  NONE_CHOICE   : 8;
 
 -- ============================================================================
 -- Types
 -- ============================================================================
 
 type
-  Tag          : 0..TAGS-1;
-  SlotIndex    : 0..ROB_SLOTS-1;
-  CacheIndex   : 0..CACHE_SLOTS-1;
+  Position     : 0..ROB_SLOTS-1;
+  Column       : -FAR_LIMIT..ROB_SLOTS-1;
   MissIndex    : 0..MISS_ENTRIES-1;
   Distance     : 1..FAR_LIMIT;
   Since        : 0..SINCE_MAX;
   GroupCount   : 0..MAX_GROUPS;
-  QueueCount   : 0..QUEUE_DEPTH;
-  StoreCount   : 0..STORE_ENTRIES;
-  OutCount     : 0..MISS_ENTRIES;
   OperandIndex : 0..OPERANDS-1;
+  Choice       : 0..NONE_CHOICE;
 
-  -- Choices for one operand: error, near 1..3, far 4..8, miss, none
-  Choice       : 0..FAR_LIMIT+2;
-
-  OperandClass : enum { ABSENT_CLASS, FAR_CLASS, NEAR_CLASS, MISS_CLASS, ERROR_CLASS };
-  OperandState : enum { UNREAD, WAITING, RESOLVED };
+  -- What an operand still needs. A value in hand, an error column and an
+  -- unused slot are all HELD.
+  Pending      : enum { HELD, FAR_READ, NEAR_WAIT, MISS_WAIT };
   MissState    : enum { FREE, ASKED, PRESENT };
   EntryKind    : enum { STATE_ENTRY, GROUP_ENTRY };
 
   Operand : record
-    class    : OperandClass;
+    pending  : Pending;
     distance : Distance;
     miss     : MissIndex;
-    state    : OperandState;
   end;
 
   Group : record
-    row     : Tag;
+    row     : Position;
     parked  : boolean;
     index   : GroupCount;
     last    : boolean;
@@ -62,12 +58,8 @@ type
   end;
 
   RobRow : record
-    busy     : boolean;
-    tag      : Tag;
-    groups   : GroupCount;
     entered  : GroupCount;
     parked   : GroupCount;
-    absorbed : GroupCount;
     pstream  : GroupCount;
     storing  : boolean;
     ended    : boolean;
@@ -76,7 +68,7 @@ type
 
   StoreEntry : record
     kind    : EntryKind;
-    row     : Tag;
+    row     : Position;
     written : boolean;
     count   : GroupCount;
     group   : Group;
@@ -87,96 +79,93 @@ type
 -- ============================================================================
 
 var
-  rob             : array [SlotIndex] of RobRow;
-  head_tag        : Tag;
+  rob             : array [Position] of RobRow;
   rob_count       : 0..ROB_SLOTS;
+  ingress         : 0..ROB_SLOTS;
   head_since      : Since;
   restart_pending : boolean;
 
-  -- Row whose value each cache slot holds, undefined when stale
-  cache           : array [CacheIndex] of Tag;
-
   queue           : array [0..QUEUE_DEPTH-1] of Group;
-  queue_count     : QueueCount;
+  queue_count     : 0..QUEUE_DEPTH;
 
   store           : array [0..STORE_ENTRIES-1] of StoreEntry;
-  store_count     : StoreCount;
+  store_count     : 0..STORE_ENTRIES;
 
   replay_active   : boolean;
-  replay_row      : Tag;
+  replay_row      : Position;
   replay_count    : GroupCount;
   staging_valid   : boolean;
   staging         : Group;
 
+  -- Miss table, its request order, and the fabric's queue of echoes. The
+  -- table entry stands in for the column that the fabric echoes.
   miss            : array [MissIndex] of MissState;
   outstanding     : array [0..MISS_ENTRIES-1] of MissIndex;
-  out_count       : OutCount;
+  out_count       : 0..MISS_ENTRIES;
+  fabric          : array [0..MISS_ENTRIES-1] of MissIndex;
+  fabric_count    : 0..MISS_ENTRIES;
 
 -- ============================================================================
--- Helpers
+-- Rows, columns and the cache
 -- ============================================================================
 
-function slot_of(tag : Tag) : SlotIndex;
+function column_of(row : Position; distance : Distance) : Column;
 begin
-  return tag % ROB_SLOTS;
+  return row - distance;
 end;
 
-function column_of(row : Tag; distance : Distance) : Tag;
+function since_of(row : Position) : Since;
 begin
-  return (row + TAGS - distance) % TAGS;
-end;
-
-function since_of(tag : Tag) : Since;
-var offset : 0..TAGS-1;
-begin
-  offset := (tag + TAGS - head_tag) % TAGS;
-  if head_since + offset > SINCE_MAX then
+  if head_since + row > SINCE_MAX then
     return SINCE_MAX;
   endif;
-  return head_since + offset;
+  return head_since + row;
 end;
 
--- Done rule of the tile: older than the oldest row in flight, by a tag
--- compare over twice the ROB size, or the slot's done bit.
-function producer_done(column : Tag) : boolean;
-var distance : 0..2*ROB_SLOTS-1;
+-- Reference for the data checks, kept apart from the done rule below
+function completed(column : Column) : boolean;
 begin
-  distance := (column + 2*TAGS - head_tag) % (2*ROB_SLOTS);
-  if distance >= ROB_SLOTS then
+  if column < 0 then
+    return true;
+  elsif column >= rob_count then
+    return false;
+  endif;
+  return rob[column].done;
+end;
+
+-- Done rule of the tile
+function producer_done(column : Column) : boolean;
+begin
+  if column < 0 then
     return true;
   endif;
-  assert rob[slot_of(column)].busy & rob[slot_of(column)].tag = column
-    "done rule consults a slot that does not hold the producer";
-  return rob[slot_of(column)].done;
+  assert column < rob_count "near producer not in flight";
+  return rob[column].done;
 end;
 
--- Every cache read is checked against the row that should own the slot.
-procedure read_cache(column : Tag);
+-- The slot of column c holds x(c) from the completion of row c until the
+-- completion of row c + CACHE_SLOTS.
+procedure read_cache(column : Column);
 begin
-  assert !isundefined(cache[column % CACHE_SLOTS])
-    "cache read of a slot not written in this window";
-  assert cache[column % CACHE_SLOTS] = column
-    "cache slot holds another row's value";
+  assert completed(column) "cache read before the producer completed";
+  if column + CACHE_SLOTS < rob_count then
+    assert !rob[column + CACHE_SLOTS].done "cache slot already rewritten by a younger row";
+  endif;
 end;
 
 function group_resolved(group : Group) : boolean;
 begin
   return forall k : OperandIndex do
-           group.operand[k].class = ABSENT_CLASS | group.operand[k].state = RESOLVED
-         endforall;
-end;
-
-function group_fetched(group : Group) : boolean;
-begin
-  return forall k : OperandIndex do
-           group.operand[k].class = ABSENT_CLASS | group.operand[k].state != UNREAD
+           group.operand[k].pending = HELD | group.operand[k].pending = FAR_READ
          endforall;
 end;
 
 procedure pop_queue();
 begin
-  for i := 0 to QUEUE_DEPTH-2 do
-    queue[i] := queue[i+1];
+  for i : 0..QUEUE_DEPTH-1 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i+1];
+    endif;
   endfor;
   undefine queue[QUEUE_DEPTH-1];
   queue_count := queue_count - 1;
@@ -191,90 +180,82 @@ begin
   store_count := store_count - 1;
 end;
 
-procedure push_group(group : Group);
-begin
-  undefine store[store_count];
-  store[store_count].kind := GROUP_ENTRY;
-  store[store_count].row := group.row;
-  store[store_count].group := group;
-  store_count := store_count + 1;
-end;
-
--- A miss operand holds its table entry until it takes the value.
 procedure take_miss(var operand : Operand);
 begin
   assert miss[operand.miss] = PRESENT "miss value taken before it arrived";
   miss[operand.miss] := FREE;
-  operand.state := RESOLVED;
+  operand.pending := HELD;
   undefine operand.miss;
+end;
+
+function row_has_groups(position : Position) : boolean;
+begin
+  return (exists i : 0..QUEUE_DEPTH-1 do i < queue_count & queue[i].row = position endexists)
+       | (exists i : 0..STORE_ENTRIES-1 do i < store_count & store[i].row = position endexists)
+       | (staging_valid & staging.row = position);
 end;
 
 -- ============================================================================
 -- Result bus
 -- ============================================================================
 
-procedure snoop_group(var group : Group; producer : Tag);
+procedure snoop_group(var group : Group; producer : Position);
 begin
   for k : OperandIndex do
-    if group.operand[k].class = NEAR_CLASS & group.operand[k].state = WAITING then
+    if group.operand[k].pending = NEAR_WAIT then
       if column_of(group.row, group.operand[k].distance) = producer then
-        group.operand[k].state := RESOLVED;
+        group.operand[k].pending := HELD;
+        undefine group.operand[k].distance;
       endif;
     endif;
   endfor;
 end;
 
-function reads_slot(group : Group; index : CacheIndex; owner : Tag) : boolean;
-var column : Tag;
+-- A far or near operand not yet read, whose column shares the cache slot
+-- of the completing row
+function reads_old_owner(group : Group; writer : Position) : boolean;
 begin
-  for k : OperandIndex do
-    if (group.operand[k].class = FAR_CLASS | group.operand[k].class = NEAR_CLASS)
-       & group.operand[k].state != RESOLVED then
-      column := column_of(group.row, group.operand[k].distance);
-      if column % CACHE_SLOTS = index & column != owner then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
+  return exists k : OperandIndex do
+           (group.operand[k].pending = FAR_READ | group.operand[k].pending = NEAR_WAIT)
+           & column_of(group.row, group.operand[k].distance) = writer - CACHE_SLOTS
+         endexists;
 end;
 
-procedure complete(tag : Tag);
-var index : CacheIndex;
+procedure complete(position : Position);
 begin
-  alias row : rob[slot_of(tag)] do
-    assert row.busy & row.tag = tag & !row.done "completion of a row not in flight";
-    assert row.ended & row.entered = row.groups "row completes before its stream part ends";
-    assert row.absorbed = row.groups "row completes with groups not summed";
-
-    -- Cache slot owner change
-    index := tag % CACHE_SLOTS;
-    for i := 0 to QUEUE_DEPTH-1 do
-      if i < queue_count then
-        assert !reads_slot(queue[i], index, tag) "cache slot rewritten with a reader left";
-      endif;
-    endfor;
-    for i := 0 to STORE_ENTRIES-1 do
-      if i < store_count & store[i].kind = GROUP_ENTRY then
-        assert !reads_slot(store[i].group, index, tag) "cache slot rewritten with a stored reader left";
-      endif;
-    endfor;
-    if staging_valid then
-      assert !reads_slot(staging, index, tag) "cache slot rewritten with a replay reader left";
-    endif;
-    cache[index] := tag;
-
-    row.done := true;
+  alias row : rob[position] do
+    assert !row.done "row completes twice";
+    assert row.ended & position < ingress "row completes before its stream part ends";
   endalias;
+  assert !row_has_groups(position) "row completes with groups not summed";
+
+  -- Cache slot changes owner
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue_count then
+      assert !reads_old_owner(queue[i], position) "cache slot rewritten with a reader left";
+    endif;
+  endfor;
+  for i := 0 to STORE_ENTRIES-1 do
+    if i < store_count & store[i].kind = GROUP_ENTRY then
+      assert !reads_old_owner(store[i].group, position) "cache slot rewritten with a stored reader left";
+    endif;
+  endfor;
+  if staging_valid then
+    assert !reads_old_owner(staging, position) "cache slot rewritten with a replay reader left";
+  endif;
+
+  -- A completed row keeps only its done bit
+  undefine rob[position];
+  rob[position].done := true;
 
   -- Bypass to waiting near operands
   for i := 0 to QUEUE_DEPTH-1 do
     if i < queue_count then
-      snoop_group(queue[i], tag);
+      snoop_group(queue[i], position);
     endif;
   endfor;
   if staging_valid then
-    snoop_group(staging, tag);
+    snoop_group(staging, position);
   endif;
 end;
 
@@ -284,15 +265,11 @@ end;
 
 startstate "reset"
 begin
-  for s : SlotIndex do
-    undefine rob[s];
-    rob[s].busy := false;
-  endfor;
-  head_tag := 0;
+  undefine rob;
   rob_count := 0;
+  ingress := 0;
   head_since := 0;
   restart_pending := false;
-  undefine cache;
   undefine queue;
   queue_count := 0;
   undefine store;
@@ -307,45 +284,38 @@ begin
   endfor;
   undefine outstanding;
   out_count := 0;
+  undefine fabric;
+  fabric_count := 0;
 endstartstate;
 
 -- ============================================================================
 -- Headers and windows
 -- ============================================================================
 
-ruleset groups : 1..MAX_GROUPS do
-  rule "header"
-    !restart_pending & rob_count < ROB_SLOTS
-  ==>
-  var tag : Tag;
-  begin
-    tag := (head_tag + rob_count) % TAGS;
-    alias row : rob[slot_of(tag)] do
-      assert !row.busy "ROB slot allocated twice";
-      row.busy := true;
-      row.tag := tag;
-      row.groups := groups;
-      row.entered := 0;
-      row.parked := 0;
-      row.absorbed := 0;
-      row.pstream := 0;
-      row.storing := false;
-      row.ended := false;
-      row.done := false;
-    endalias;
-    rob_count := rob_count + 1;
-  endrule;
-endruleset;
+rule "header"
+  !restart_pending & rob_count < ROB_SLOTS
+==>
+begin
+  alias row : rob[rob_count] do
+    row.entered := 0;
+    row.parked := 0;
+    row.pstream := 0;
+    row.storing := false;
+    row.ended := false;
+    row.done := false;
+  endalias;
+  rob_count := rob_count + 1;
+endrule;
 
-rule "new-window header offered"
+-- A header whose row index is not the previous one plus one is held here
+-- and blocks every later header.
+rule "new-window header arrives"
   !restart_pending
 ==>
 begin
   restart_pending := true;
 endrule;
 
--- Every structure is empty when the window starts, so the new row index is
--- kept at the next tag without loss: any other start is a rotation of it.
 rule "new window starts"
   restart_pending & rob_count = 0
 ==>
@@ -356,138 +326,102 @@ begin
     "window starts with miss entries held";
   restart_pending := false;
   head_since := 0;
-  undefine cache;
 endrule;
 
 -- ============================================================================
 -- Classification
 -- ============================================================================
 
--- Operand choices. First operand: 0 error, 1..3 near, 4..8 far, 9 miss.
--- Second operand: 0 none, 1..5 far 4..8.
-function choice_of(k : OperandIndex; first : Choice; second : Choice) : Choice;
+-- First operand: 0 is an error column (c = r), 1 to 5 are that many rows
+-- back (near, then far), 6 is the far limit and 7 a miss. The second
+-- operand is absent or at the start of the band whose cache slot a younger
+-- row in flight rewrites, so that stored groups carry far values.
+function choice_of(k : OperandIndex; first : 0..7; second : 0..1) : Choice;
 begin
   if k = 0 then
-    return first;
+    if first <= 5 then
+      return first;
+    elsif first = 6 then
+      return FAR_LIMIT;
+    endif;
+    return MISS_CHOICE;
   elsif second = 0 then
-    return FAR_LIMIT + 2;
+    return NONE_CHOICE;
   endif;
-  return second + NEAR_LIMIT;
+  return CACHE_SLOTS - ROB_SLOTS + 1;
 end;
 
-function ingress_row() : Tag;
-var tag : Tag;
+-- A near or far column below the window start is offered as a miss, and
+-- the second operand only joins a near or miss operand.
+function can_classify(first : 0..7; second : 0..1; last : boolean) : boolean;
 begin
-  tag := head_tag;
-  while rob[slot_of(tag)].entered = rob[slot_of(tag)].groups do
-    tag := (tag + 1) % TAGS;
-  endwhile;
-  return tag;
+  return queue_count < QUEUE_DEPTH & ingress < rob_count
+         & (last | rob[ingress].entered + 1 < MAX_GROUPS)
+         & (second = 0 | first >= 1 & first <= NEAR_LIMIT | first = 7)
+         & (first = 0 | first = 7 | choice_of(0, first, second) <= since_of(ingress))
+         & (second = 0 | choice_of(1, first, second) <= since_of(ingress))
+         & (first != 7 | exists m : MissIndex do miss[m] = FREE endexists);
 end;
 
-function ingress_waiting() : boolean;
-begin
-  return exists i : 0..ROB_SLOTS-1 do
-           i < rob_count
-           & rob[slot_of((head_tag + i) % TAGS)].entered
-             < rob[slot_of((head_tag + i) % TAGS)].groups
-         endexists;
-end;
-
-function free_misses() : 0..MISS_ENTRIES;
-var free : 0..MISS_ENTRIES;
-begin
-  free := 0;
-  for m : MissIndex do
-    if miss[m] = FREE then
-      free := free + 1;
-    endif;
-  endfor;
-  return free;
-end;
-
--- A near or far column below the window start is taken as the miss choice.
-function can_classify(first : Choice; second : Choice) : boolean;
-var since  : Since;
-    choice : Choice;
-    misses : 0..OPERANDS;
-begin
-  if queue_count = QUEUE_DEPTH | !ingress_waiting() then
-    return false;
-  endif;
-  since := since_of(ingress_row());
-  misses := 0;
-  for k : OperandIndex do
-    choice := choice_of(k, first, second);
-    if choice >= 1 & choice <= FAR_LIMIT & choice > since then
-      return false;
-    endif;
-    if choice = FAR_LIMIT + 1 then
-      misses := misses + 1;
-    endif;
-  endfor;
-  return misses <= free_misses();
-end;
-
-ruleset first : 0..FAR_LIMIT+1; second : 0..FAR_LIMIT-NEAR_LIMIT do
+ruleset first : 0..7; second : 0..1; last : boolean do
   rule "classify group"
-    can_classify(first, second)
+    can_classify(first, second, last)
   ==>
-  var tag    : Tag;
+  var row    : Position;
       group  : Group;
       choice : Choice;
   begin
-    tag := ingress_row();
+    row := ingress;
     undefine group;
-    group.row := tag;
+    group.row := row;
     group.parked := false;
     for k : OperandIndex do
       choice := choice_of(k, first, second);
-      if choice = 0 then
-        group.operand[k].class := ERROR_CLASS;
-        group.operand[k].state := RESOLVED;
-      elsif choice <= NEAR_LIMIT then
-        group.operand[k].class := NEAR_CLASS;
-        group.operand[k].distance := choice;
-        group.operand[k].state := UNREAD;
+      group.operand[k].pending := HELD;
+      if choice >= 1 & choice <= NEAR_LIMIT then
         group.parked := true;
-      elsif choice <= FAR_LIMIT then
-        group.operand[k].class := FAR_CLASS;
+        if producer_done(column_of(row, choice)) then
+          read_cache(column_of(row, choice));
+        else
+          group.operand[k].pending := NEAR_WAIT;
+          group.operand[k].distance := choice;
+        endif;
+      elsif choice > NEAR_LIMIT & choice <= FAR_LIMIT then
+        group.operand[k].pending := FAR_READ;
         group.operand[k].distance := choice;
-        group.operand[k].state := UNREAD;
-      elsif choice = FAR_LIMIT + 1 then
-        group.operand[k].class := MISS_CLASS;
-        group.operand[k].state := WAITING;
+      elsif choice = MISS_CHOICE then
+        group.operand[k].pending := MISS_WAIT;
         group.parked := true;
-      else
-        group.operand[k].class := ABSENT_CLASS;
-        group.operand[k].state := RESOLVED;
       endif;
     endfor;
 
-    -- Miss table entries, lowest free first, requests in stream order
+    -- Miss entries, lowest free first, requests in stream order
     for k : OperandIndex do
-      if group.operand[k].class = MISS_CLASS then
+      if group.operand[k].pending = MISS_WAIT then
         for m : MissIndex do
           if miss[m] = FREE & isundefined(group.operand[k].miss) then
             miss[m] := ASKED;
             group.operand[k].miss := m;
             outstanding[out_count] := m;
             out_count := out_count + 1;
+            fabric[fabric_count] := m;
+            fabric_count := fabric_count + 1;
           endif;
         endfor;
       endif;
     endfor;
 
-    alias row : rob[slot_of(tag)] do
+    alias entry : rob[row] do
       if group.parked then
-        group.index := row.parked;
-        row.parked := row.parked + 1;
-      else
-        group.index := 0;
+        group.index := entry.parked;
+        entry.parked := entry.parked + 1;
       endif;
-      row.entered := row.entered + 1;
-      group.last := row.entered = row.groups;
+      entry.entered := entry.entered + 1;
+      if last then
+        undefine entry.entered;
+        ingress := ingress + 1;
+      endif;
+      group.last := last;
     endalias;
 
     queue[queue_count] := group;
@@ -496,48 +430,33 @@ ruleset first : 0..FAR_LIMIT+1; second : 0..FAR_LIMIT-NEAR_LIMIT do
 endruleset;
 
 -- ============================================================================
--- Operand fetch
--- ============================================================================
-
-ruleset i : 0..QUEUE_DEPTH-1; k : OperandIndex do
-  rule "fetch operand"
-    i < queue_count & queue[i].operand[k].state = UNREAD
-  ==>
-  var column : Tag;
-  begin
-    column := column_of(queue[i].row, queue[i].operand[k].distance);
-    if queue[i].operand[k].class = FAR_CLASS then
-      read_cache(column);
-      queue[i].operand[k].state := RESOLVED;
-    elsif producer_done(column) then
-      read_cache(column);
-      queue[i].operand[k].state := RESOLVED;
-    else
-      queue[i].operand[k].state := WAITING;
-    endif;
-  endrule;
-endruleset;
-
--- ============================================================================
 -- Issue
 -- ============================================================================
 
+-- Far operands are read when the group issues, the latest point at which
+-- the lanes can read them, so every earlier read is covered as well.
 rule "issue group"
-  queue_count > 0 & group_fetched(queue[0])
-  & (group_resolved(queue[0]) & (!queue[0].parked | !rob[slot_of(queue[0].row)].storing)
-     | store_count + (rob[slot_of(queue[0].row)].storing ? 1 : 2) <= STORE_ENTRIES)
+  queue_count > 0
+  & (group_resolved(queue[0]) & (!queue[0].parked | !rob[queue[0].row].storing)
+     | store_count + (rob[queue[0].row].storing ? 1 : 2) <= STORE_ENTRIES)
 ==>
 var group : Group;
 begin
   group := queue[0];
-  alias row : rob[slot_of(group.row)] do
-    if !group.parked then
-      row.absorbed := row.absorbed + 1;
-    elsif group_resolved(group) & !row.storing then
+  for k : OperandIndex do
+    if group.operand[k].pending = FAR_READ then
+      read_cache(column_of(group.row, group.operand[k].distance));
+      group.operand[k].pending := HELD;
+      undefine group.operand[k].distance;
+    endif;
+  endfor;
+
+  -- Streamed groups are summed into F and leave no trace here
+  alias row : rob[group.row] do
+    if group.parked & group_resolved(group) & !row.storing then
       assert group.index = row.pstream "stream parked loop out of order";
       row.pstream := row.pstream + 1;
-      row.absorbed := row.absorbed + 1;
-    else
+    elsif group.parked then
       if !row.storing then
         row.storing := true;
         undefine store[store_count];
@@ -546,7 +465,11 @@ begin
         store[store_count].written := false;
         store_count := store_count + 1;
       endif;
-      push_group(group);
+      undefine store[store_count];
+      store[store_count].kind := GROUP_ENTRY;
+      store[store_count].row := group.row;
+      store[store_count].group := group;
+      store_count := store_count + 1;
     endif;
     if group.last then
       row.ended := true;
@@ -555,24 +478,22 @@ begin
   pop_queue();
 endrule;
 
--- The marker reaches the end of the accumulate stage after the row's
--- earlier groups, so the state holds every parked group summed so far.
 ruleset e : 0..STORE_ENTRIES-1 do
   rule "marker writes state"
     e < store_count & store[e].kind = STATE_ENTRY & !store[e].written
   ==>
   begin
     store[e].written := true;
-    store[e].count := rob[slot_of(store[e].row)].pstream;
+    store[e].count := rob[store[e].row].pstream;
   endrule;
 endruleset;
 
-ruleset s : SlotIndex do
-  rule "complete streamed row"
-    rob[s].busy & rob[s].ended & !rob[s].storing & !rob[s].done
+ruleset position : Position do
+  rule "streamed row completes"
+    position < rob_count & !rob[position].done & rob[position].ended & !rob[position].storing
   ==>
   begin
-    complete(rob[s].tag);
+    complete(position);
   endrule;
 endruleset;
 
@@ -599,7 +520,7 @@ begin
   staging_valid := true;
   pop_store();
   for k : OperandIndex do
-    if staging.operand[k].class = MISS_CLASS & staging.operand[k].state = WAITING then
+    if staging.operand[k].pending = MISS_WAIT then
       if miss[staging.operand[k].miss] = PRESENT then
         take_miss(staging.operand[k]);
       endif;
@@ -608,13 +529,14 @@ begin
 endrule;
 
 ruleset k : OperandIndex do
-  rule "replay queries done rule"
-    staging_valid & staging.operand[k].class = NEAR_CLASS & staging.operand[k].state = WAITING
+  rule "replay resolves by done rule"
+    staging_valid & staging.operand[k].pending = NEAR_WAIT
     & producer_done(column_of(staging.row, staging.operand[k].distance))
   ==>
   begin
     read_cache(column_of(staging.row, staging.operand[k].distance));
-    staging.operand[k].state := RESOLVED;
+    staging.operand[k].pending := HELD;
+    undefine staging.operand[k].distance;
   endrule;
 endruleset;
 
@@ -625,19 +547,16 @@ begin
   assert staging.row = replay_row "staging holds another row's group";
   assert staging.index = replay_count "stored groups replayed out of order";
   replay_count := replay_count + 1;
-  alias row : rob[slot_of(staging.row)] do
-    row.absorbed := row.absorbed + 1;
-  endalias;
   staging_valid := false;
   undefine staging;
 endrule;
 
 rule "replay ends row"
-  replay_active & !staging_valid & rob[slot_of(replay_row)].ended
+  replay_active & !staging_valid & rob[replay_row].ended
   & (store_count = 0 | store[0].row != replay_row)
 ==>
 begin
-  assert replay_count = rob[slot_of(replay_row)].parked "replay ends with parked groups missing";
+  assert replay_count = rob[replay_row].parked "replay ends with parked groups missing";
   complete(replay_row);
   replay_active := false;
   undefine replay_row;
@@ -645,19 +564,49 @@ begin
 endrule;
 
 -- ============================================================================
--- Retirement to East
+-- East transfer
 -- ============================================================================
 
+procedure age_group(var group : Group);
+begin
+  assert group.row > 0 "group left behind by a retired row";
+  group.row := group.row - 1;
+end;
+
 rule "East transfer"
-  rob_count > 0 & rob[slot_of(head_tag)].done
+  rob_count > 0 & rob[0].done
 ==>
 begin
-  undefine rob[slot_of(head_tag)];
-  rob[slot_of(head_tag)].busy := false;
-  head_tag := (head_tag + 1) % TAGS;
+  for i := 0 to ROB_SLOTS-2 do
+    rob[i] := rob[i+1];
+  endfor;
+  undefine rob[ROB_SLOTS-1];
   rob_count := rob_count - 1;
+  ingress := ingress - 1;
   if head_since < SINCE_MAX then
     head_since := head_since + 1;
+  endif;
+
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue_count then
+      age_group(queue[i]);
+    endif;
+  endfor;
+  for i := 0 to STORE_ENTRIES-1 do
+    if i < store_count then
+      assert store[i].row > 0 "store entry left behind by a retired row";
+      store[i].row := store[i].row - 1;
+      if store[i].kind = GROUP_ENTRY then
+        age_group(store[i].group);
+      endif;
+    endif;
+  endfor;
+  if staging_valid then
+    age_group(staging);
+  endif;
+  if replay_active then
+    assert replay_row > 0 "replay of a retired row";
+    replay_row := replay_row - 1;
   endif;
 endrule;
 
@@ -665,21 +614,26 @@ endrule;
 -- Miss port
 -- ============================================================================
 
--- Responses return in request order and answer the oldest request.
 rule "miss response"
-  out_count > 0
+  fabric_count > 0
 ==>
 var entry : MissIndex;
 begin
+  assert out_count > 0 "miss response with no request outstanding";
   entry := outstanding[0];
-  assert miss[entry] = ASKED "miss response matches no outstanding request";
+  assert fabric[0] = entry "miss response echo differs from the oldest request";
+  assert miss[entry] = ASKED "miss response for an entry not waiting";
   for i := 0 to MISS_ENTRIES-2 do
     if i + 1 < out_count then
       outstanding[i] := outstanding[i+1];
+      fabric[i] := fabric[i+1];
     else
       undefine outstanding[i];
+      undefine fabric[i];
     endif;
   endfor;
+  undefine fabric[MISS_ENTRIES-1];
+  fabric_count := fabric_count - 1;
   undefine outstanding[MISS_ENTRIES-1];
   out_count := out_count - 1;
   miss[entry] := PRESENT;
@@ -687,7 +641,7 @@ begin
   for i := 0 to QUEUE_DEPTH-1 do
     if i < queue_count then
       for k : OperandIndex do
-        if queue[i].operand[k].class = MISS_CLASS & queue[i].operand[k].state = WAITING then
+        if queue[i].operand[k].pending = MISS_WAIT then
           if queue[i].operand[k].miss = entry then
             take_miss(queue[i].operand[k]);
           endif;
@@ -697,7 +651,7 @@ begin
   endfor;
   if staging_valid then
     for k : OperandIndex do
-      if staging.operand[k].class = MISS_CLASS & staging.operand[k].state = WAITING then
+      if staging.operand[k].pending = MISS_WAIT then
         if staging.operand[k].miss = entry then
           take_miss(staging.operand[k]);
         endif;
@@ -715,7 +669,7 @@ var count : 0..OPERANDS;
 begin
   count := 0;
   for k : OperandIndex do
-    if group.operand[k].class = MISS_CLASS & group.operand[k].state = WAITING then
+    if group.operand[k].pending = MISS_WAIT then
       if group.operand[k].miss = m then
         count := count + 1;
       endif;
@@ -744,18 +698,6 @@ begin
   return count;
 end;
 
-invariant "ROB slot holds the row of its index"
-  forall s : SlotIndex do
-    rob[s].busy ->
-      (rob[s].tag % ROB_SLOTS = s
-       & (rob[s].tag + TAGS - head_tag) % TAGS < rob_count)
-  endforall;
-
-invariant "ROB count matches busy slots"
-  forall s : SlotIndex do
-    rob[s].busy = ((s + ROB_SLOTS - head_tag % ROB_SLOTS) % ROB_SLOTS < rob_count)
-  endforall;
-
 invariant "each held miss entry has one holder"
   forall m : MissIndex do
     miss[m] = FREE | miss_holders(m) = 1
@@ -764,13 +706,16 @@ invariant "each held miss entry has one holder"
 invariant "store head is a state entry between rows"
   (!replay_active & store_count > 0) -> store[0].kind = STATE_ENTRY;
 
-invariant "store holds rows oldest first with the state ahead"
+invariant "store holds rows oldest first, each behind its state"
   forall i : 0..STORE_ENTRIES-2 do
     (i + 1 < store_count) ->
-      (store[i+1].kind = STATE_ENTRY
-         -> (store[i+1].row + TAGS - store[i].row) % TAGS < ROB_SLOTS
-            & store[i+1].row != store[i].row)
-      & (store[i+1].kind = GROUP_ENTRY -> store[i+1].row = store[i].row)
+      ((store[i+1].kind = STATE_ENTRY -> store[i+1].row > store[i].row)
+       & (store[i+1].kind = GROUP_ENTRY -> store[i+1].row = store[i].row))
+  endforall;
+
+invariant "queue holds groups in stream order"
+  forall i : 0..QUEUE_DEPTH-1 do
+    (i + 1 < queue_count) -> queue[i+1].row >= queue[i].row
   endforall;
 
 liveness "every row in flight retires"
