@@ -413,8 +413,8 @@ At a row's first store the issue stage reserves a store entry for the
 row's parked-loop state and sends a marker down the pipeline behind the
 row's earlier groups. When the marker leaves the accumulate stage and the
 loop's last add has finished, the state is written into the reserved entry.
-A beat that ends one row and holds stored groups of the next is issued in
-one cycle. With ``LANES`` = 2 the two multipliers take slots 0 and 1, then
+Each half of a beat writes the store through its own pair of banks, so a
+beat that stores a group of each of two rows is issued in one cycle. With ``LANES`` = 2 the two multipliers take slots 0 and 1, then
 2 and 3, and a beat issues every second cycle.
 
 7.6 Parked-group store and replay
@@ -426,7 +426,11 @@ resolved, or {L, reference} when it is not (the near producer's column, or
 the miss table index), with four resolved bits and an entry kind kept in
 flip-flops. A state entry holds the row's A0, A1 and their count bits.
 Writes have priority over replay reads; a read that meets a write waits one
-cycle.
+cycle. A reserved state entry stays marked empty until its marker writes
+it, and replay never reads an empty entry, so a row's replay cannot start
+on a state that is not final. The replay loop holds two rows, so the next
+stored row can be restored while the previous row's end is still in the
+accumulate stage.
 
 The replay sequencer reads the state entry at the head, then the row's
 group entries, into a staging register. Pending slots are resolved by the
