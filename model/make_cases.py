@@ -589,6 +589,66 @@ def case_replay():
     assert big == producer + 1
     for _ in range(20):
         case.add_random(rng.randint(1, 8), far=0.5, near=0.5)
+
+    # The rows below draw from a generator of their own, so the rows above
+    # keep their values. Each block starts a new window, which waits for
+    # every earlier row to retire, so its first miss finds no request open.
+    extra = random.Random(1041)
+    assert case.next_index < 8200
+
+    def miss():
+        return extra.randint(8200, 8999)
+
+    # None stands for a far column
+    def add(columns, row=None):
+        if row is None:
+            row = case.next_index
+        nonzeros = []
+        for column in columns:
+            if column is None:
+                column = extra.randint(max(case.window_start, row - FAR_LIMIT), row - NEAR_LIMIT - 1)
+            nonzeros.append((matrix_value(extra, 8), column))
+        return case.add_row(row, nonzeros, rhs_value(extra), diagonal_value(extra))
+
+    # State entry read before its marker writes it
+    add([miss(), miss(), miss(), miss()], 9000)
+
+    # Store port idle until the marker writes
+    for _ in range(16):
+        add([])
+    add([9000, 9008, 9000, 9016])
+    add([9017, 9012, 9001, 9017])
+
+    # Replay loop restored while it holds the previous row. Rows 9142 to
+    # 9144 sum a ready group in the stream first, so that each restores a
+    # parked sum into the loop.
+    add([], 9100)
+    while case.next_index < 9140:
+        add([])
+    add([miss(), miss(), miss(), miss()])
+    add([9140, miss(), 9140, 9140])
+    add([9100, 9101, 9102, 9103, 9140, miss(), 9140, 9140])
+    add([9104, 9105, 9106, 9107, 9140, miss(), 9140, miss()])
+    add([9108, 9109, 9110, 9111, 9143, 9142, 9141, miss()])
+
+    # Two group writes and a state reservation in one beat. The empty rows
+    # give the rows after them far columns.
+    add([], 9200)
+    while case.next_index < 9264:
+        add([])
+    add([miss(), None, None, None])
+    for _ in range(8):
+        add([None] * 4)
+    first = case.next_index
+    add([miss(), None, None, None, first - 43, None])
+    add([first, None, None, None, None, None, first, None])
+    add([first + 1, None, first - 33, None, None, None, None, None])
+    add([first + 2, None, None, None, None, None, first - 23, None])
+    add([None] * 6 + [first + 3, None])
+    add([miss(), None])
+    add([first + 5, first + 4, first + 3, first])
+    add([None] * 4)
+    add([None] * 4)
     return case
 
 
