@@ -43,6 +43,28 @@ count is about 58,000. The operand buffers of ``u_fetch`` and the parked
 store of ``u_rob`` hold most of the registers. The SLVT share is 6.6%
 (LVT 14.5%, RVT 78.9%).
 
+2.1 Choice of LANES
+-------------------
+
+``LANES`` was synthesized at both values of its range. The counts are given
+below, with the latency run of the testbench at each value; the two-lane
+run used a scratch copy of the top level with the default changed, because
+the testbench never overrides a parameter.
+
+=====  ======  =========  ===============================================
+LANES  Cells   Registers  Latency run
+=====  ======  =========  ===============================================
+4      69,077  11,041     22 cycles, passes the bound of 24
+2      66,156  11,013     25 cycles, fails the bound of 24
+=====  ======  =========  ===============================================
+
+Two lanes remove two multipliers, 4% of the cells, and leave the count 32%
+above the estimate's upper end; they also halve the peak and miss the
+latency bound, because rows of several beats queue behind the halved issue
+rate. ``LANES`` is therefore kept at 4. The count stays over the estimate
+with either value; most of the difference is the operand buffers, the
+parked-store state and the inverters after the scan flops.
+
 3 Failing paths
 ===============
 
