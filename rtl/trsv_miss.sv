@@ -90,7 +90,6 @@ module trsv_miss
   // for it.
   logic        request_valid;
   logic        request_sent;
-  logic        response_ready;
   logic        response_valid;
   logic        response_with_request;
   logic [63:0] response;
@@ -102,10 +101,8 @@ module trsv_miss
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      response_ready <= 1'b1;
       response_valid <= miss_rsp_valid & miss_rsp_ready;
     end
   end
@@ -121,8 +118,10 @@ module trsv_miss
   end
 
   // The reset is asserted without a clock, so both North handshake outputs
-  // are gated with it to refuse a transfer from its first moment.
-  assign miss_rsp_ready = response_ready & rst_n;
+  // are gated with it to refuse a transfer from its first moment. A response
+  // can always be taken, so miss_rsp_ready is the reset alone and rises in
+  // the first cycle after the release.
+  assign miss_rsp_ready = rst_n;
 
   assign outstanding_count = sent_pointer - answer_pointer;
   assign outstanding       = outstanding_count > {4'd0, response_with_request};

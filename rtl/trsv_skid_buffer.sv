@@ -29,11 +29,12 @@ module trsv_skid_buffer #(
   logic             out_valid_next;
   logic             spare_valid_next;
 
-  // The reset is asserted without a clock, so ready is also gated with it
-  // to refuse a transfer from the first moment of a reset.
+  // The reset is asserted without a clock, so ready is gated with it to
+  // refuse a transfer from the first moment of a reset. The flag itself
+  // resets to 1, so ready rises in the first cycle after the release.
   assign in_ready = ready & rst_n;
   assign push     = in_valid & in_ready;
-  assign pop  = out_take & out_valid;
+  assign pop      = out_take & out_valid;
 
   always_comb begin
     out_valid_next   = out_valid;
@@ -51,7 +52,7 @@ module trsv_skid_buffer #(
     if (!rst_n) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
-      ready       <= 1'b0;
+      ready       <= 1'b1;
     end else begin
       out_valid   <= out_valid_next;
       spare_valid <= spare_valid_next;

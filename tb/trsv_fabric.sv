@@ -59,16 +59,32 @@ module trsv_fabric
 
   int          latency_low   = 1;
   int          latency_high  = 3;
+  int          slow_percent  = 0;
+  int          slow_low      = 100;
+  int          slow_high     = 300;
+  bit          slow_lone     = 0;
   int          ready_percent = 100;
   int          echo_percent  = 0;
   bit          stray_armed   = 0;
-  int unsigned random_state;
+  bit          hold_answers  = 0;
 
+  // Latencies come from their own stream, three draws per request, so that
+  // request k draws the same numbers whatever the tile's timing.
   task automatic configure(input int low, input int high, input int ready, input int unsigned seed);
     latency_low   = low;
     latency_high  = high;
     ready_percent = ready;
-    random_state  = random_seed(seed, 3);
+    random_start(STREAM_FABRIC, seed);
+    random_start(STREAM_LATENCY, seed);
+  endtask
+
+  // With lone set, a request that finds none outstanding is always slow,
+  // because a lone miss is the one that leaves a row waiting by itself.
+  task automatic configure_slow(input int percent, input int low, input int high, input bit lone);
+    slow_percent = percent;
+    slow_low     = low;
+    slow_high    = high;
+    slow_lone    = lone;
   endtask
 
   // ==========================================================================
@@ -83,7 +99,15 @@ module trsv_fabric
   int             open_count;
   longint         last_due;
   longint         due;
+  bit             slow_draw;
+  int             slow_latency;
+  int             fast_latency;
   int             request_count;
+  int             answer_count;
+  longint         answer_edge [MAX_REQUESTS];
+  longint         east_edge   [MAX_MEMORY];
+  int             east_requests;
+  longint         east_gap;
   int             echo_sent;
   int             stray_sent;
   bit             head_corrupted;
@@ -129,12 +153,15 @@ module trsv_fabric
       open_count      = 0;
       last_due        = 0;
       request_count   = 0;
+      answer_count    = 0;
+      east_requests   = 0;
+      east_gap        = -1;
       echo_sent       = 0;
       stray_sent      = 0;
       head_corrupted  = 0;
       presenting      = IDLE;
       request_waiting = 0;
-      request_ready_next = random_percent(random_state, ready_percent);
+      request_ready_next = random_percent(STREAM_FABRIC, ready_percent);
     end else begin
       in_reset = 0;
 
@@ -162,10 +189,23 @@ module trsv_fabric
         if ($isunknown(miss_req_data) || miss_req_data >= memory_count || !available[miss_req_data])
           fail("fabric", $sformatf("miss request for column %h, which the fabric does not hold yet",
                                    miss_req_data));
+        // Requests for rows that the tile has sent East
+        if (!$isunknown(miss_req_data) && miss_req_data < memory_count
+            && available_start[miss_req_data] == 0 && available[miss_req_data]) begin
+          east_requests++;
+          if (east_gap < 0 || cycle - east_edge[miss_req_data] < east_gap)
+            east_gap = cycle - east_edge[miss_req_data];
+        end
         if (open_count >= QUEUE_SIZE) begin
           fail("fabric", "miss queue overflow");
         end else begin
-          due = cycle + longint'(random_range(random_state, latency_low, latency_high));
+          slow_draw    = random_percent(STREAM_LATENCY, slow_percent);
+          slow_latency = random_range(STREAM_LATENCY, slow_low, slow_high);
+          fast_latency = random_range(STREAM_LATENCY, latency_low, latency_high);
+          if (slow_draw || (slow_lone && open_count == 0))
+            due = cycle + longint'(slow_latency);
+          else
+            due = cycle + longint'(fast_latency);
           if (due > last_due)
             last_due = due;
           queue_column[(queue_head + open_count) % QUEUE_SIZE] = miss_req_data;
@@ -181,6 +221,9 @@ module trsv_fabric
       if (miss_rsp_valid && miss_rsp_ready) begin
         case (presenting)
           ANSWER: begin
+            if (answer_count < MAX_REQUESTS)
+              answer_edge[answer_count] = cycle;
+            answer_count++;
             queue_head     = (queue_head + 1) % QUEUE_SIZE;
             open_count--;
             head_corrupted = 0;
@@ -196,15 +239,16 @@ module trsv_fabric
       if (sol_valid && sol_ready && sol_data[31:0] < memory_count) begin
         memory[sol_data[31:0]]    = sol_data[63:32];
         available[sol_data[31:0]] = 1;
+        east_edge[sol_data[31:0]] = cycle;
       end
 
       // Next response
-      if (presenting == IDLE) begin
+      if (presenting == IDLE && !hold_answers) begin
         if (open_count > 0 && queue_due[queue_head] <= cycle) begin
-          if (!head_corrupted && random_percent(random_state, echo_percent)) begin
+          if (!head_corrupted && random_percent(STREAM_FABRIC, echo_percent)) begin
             presenting     = WRONG_ECHO;
             head_corrupted = 1;
-            response_word  = {random_word(random_state), queue_column[queue_head] ^ 32'h0001_0000};
+            response_word  = {random_word(STREAM_FABRIC), queue_column[queue_head] ^ 32'h0001_0000};
           end else begin
             presenting    = ANSWER;
             response_word = {memory[queue_column[queue_head]], queue_column[queue_head]};
@@ -212,11 +256,11 @@ module trsv_fabric
         end else if (stray_armed && stray_sent == 0 && open_count == 0
                      && request_count >= request_total) begin
           presenting    = STRAY;
-          response_word = {random_word(random_state), 16'hFFFF, 16'(random_word(random_state))};
+          response_word = {random_word(STREAM_FABRIC), 16'hFFFF, 16'(random_word(STREAM_FABRIC))};
         end
       end
 
-      request_ready_next = random_percent(random_state, ready_percent);
+      request_ready_next = random_percent(STREAM_FABRIC, ready_percent);
     end
     misses_open <= open_count;
   end

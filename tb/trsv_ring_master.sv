@@ -22,11 +22,10 @@ module trsv_ring_master
   // ==========================================================================
 
   int          gap_percent = 0;
-  int unsigned random_state;
 
   task automatic configure(input int gaps, input int unsigned seed);
-    gap_percent  = gaps;
-    random_state = random_seed(seed, 4);
+    gap_percent = gaps;
+    random_start(STREAM_RING, seed);
   endtask
 
   // ==========================================================================
@@ -35,7 +34,9 @@ module trsv_ring_master
 
   longint ring_cycle     = 0;
   int     reset_edges    = 0;
-  bit     after_release  = 0;
+  int     release_edges  = 1000;
+  int     releases       = 0;
+  int     prompt_starts  = 0;
   bit     expecting      = 0;
 
   frame_t assembling;
@@ -48,23 +49,34 @@ module trsv_ring_master
   longint input_edge     [FRAME_BYTES];
   int     input_count    = 0;
   longint accesses       = 0;
+  longint core_accesses  = 0;   // served by the core, status 0
 
   // ring_out_valid may still be high at the first edge of a reset, which the
-  // synchronous reset behind reset_sync clears.
+  // synchronous reset behind reset_sync clears. The reset ends at the second
+  // edge after ring_rst_n rises, and the first byte is taken at the third.
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
       if (reset_edges > 0 && ring_out_valid !== 1'b0)
         fail("ring master", "ring_out_valid is not low during the ring reset");
       reset_edges++;
+      release_edges = 0;
       byte_count    = 0;
       input_count   = 0;
-      after_release = 1;
     end else begin
-      if (after_release && ring_out_valid !== 1'b0)
-        fail("ring master", "ring_out_valid is not low in the first cycle after the ring reset");
-      after_release = 0;
-      reset_edges   = 0;
+      if (release_edges < 1000)
+        release_edges++;
+      if (release_edges == 1)
+        releases++;
+      if (release_edges <= 2 && ring_out_valid !== 1'b0)
+        fail("ring master", $sformatf("ring_out_valid is not low at edge %0d after the ring reset rises",
+                                      release_edges));
+      if (release_edges <= 2 && ring_in_valid)
+        fail("ring master", $sformatf("byte sent at edge %0d after the ring reset rises, before the reset ends",
+                                      release_edges));
+      if (release_edges == 3 && ring_in_valid)
+        prompt_starts++;
+      reset_edges = 0;
 
       // Bytes into the tile
       if (ring_in_valid) begin
@@ -107,14 +119,19 @@ module trsv_ring_master
   end
 
   // Bytes change only while ring_clk is low, never at a rising edge. A frame
-  // that starts in the low phase, as at a reset release, is driven at once.
+  // that starts in the low phase is driven at once. After a ring reset byte
+  // 0 waits for the low phase after the second edge, so that the third edge
+  // takes it.
   task automatic send_frame(input frame_t frame, input int count, input bit ignore_reset, output bit lost);
     lost = 0;
     bytes_sent = 0;
+    if (!ignore_reset)
+      while (!ring_rst_n || release_edges < 2)
+        @(negedge ring_clk);
     if (ring_clk !== 1'b0)
       @(negedge ring_clk);
     for (int index = 0; index < count; index++) begin
-      while (index > 0 && random_percent(random_state, gap_percent)) begin
+      while (index > 0 && random_percent(STREAM_RING, gap_percent)) begin
         ring_in_valid = 0;
         @(negedge ring_clk);
       end
@@ -181,6 +198,8 @@ module trsv_ring_master
     end
     status = int'(response[0][6:0]);
     value  = {response[6], response[5], response[4], response[3]};
+    if (address >= 8'h10 && status == 0)
+      core_accesses++;
     if (response[0][7] !== 1'b1 || response[1] !== command[1] || response[2] !== address)
       fail("ring master", $sformatf("response %h %h %h does not answer command %h to register %h",
                                     response[0], response[1], response[2], command[1], address));
@@ -197,6 +216,20 @@ module trsv_ring_master
       fail("ring master", $sformatf("read of %s lost to a ring reset", name));
     else if (status != 0 || value !== expected)
       fail("ring master", $sformatf("read of %s gives status %0d value %h, expected status 0 value %h",
+                                    name, status, value, expected));
+  endtask
+
+  // A core register may answer status 1, with data 0, until the release of
+  // a core reset has reached the ring. The next access must then succeed.
+  task automatic read_after_core_reset(input logic [7:0] address, input logic [31:0] expected,
+                                       input string name, output int status);
+    logic [31:0] value;
+    bit          lost;
+    access(0, address, 0, status, value, lost);
+    if (!lost && status == 1 && value === 0)
+      read_expect(address, expected, name);
+    else if (lost || status != 0 || value !== expected)
+      fail("ring master", $sformatf("read of %s right after a core reset gives status %0d value %h, expected status 0 value %h or status 1 value 0",
                                     name, status, value, expected));
   endtask
 

@@ -17,8 +17,7 @@ module trsv_row_driver
   output logic [127:0] hdr_data,
   output logic         nz_valid,
   input  logic         nz_ready,
-  output logic [255:0] nz_data,
-  output logic         window_next
+  output logic [255:0] nz_data
 );
 
   // ==========================================================================
@@ -70,6 +69,98 @@ module trsv_row_driver
     return (half + 1) / 2;
   endfunction
 
+  // ==========================================================================
+  // Classes of the case's nonzeros
+  // ==========================================================================
+
+  typedef enum int {FAR, NEAR, MISS, ERROR} class_t;
+
+  int window_start  [MAX_HEADERS];
+  int miss_count    [MAX_HEADERS];
+  int first_request [MAX_HEADERS];
+  int parked_groups [MAX_HEADERS];
+
+  function automatic int column_of(input int header, input int index);
+    int position;
+    position = 2 * start_half[header] + index;
+    return int'(beats[position / 4][64 * (position % 4) + 32 +: 32]);
+  endfunction
+
+  function automatic class_t class_of(input int header, input int index);
+    longint row;
+    longint column;
+    row    = longint'(unsigned'(row_of(header)));
+    column = longint'(unsigned'(column_of(header, index)));
+    if (column >= row)
+      return ERROR;
+    if (column < longint'(window_start[header]) || row - column > 2048)
+      return MISS;
+    if (row - column <= 63)
+      return NEAR;
+    return FAR;
+  endfunction
+
+  // Header of row r in the same window, or -1
+  function automatic int header_of(input int header, input longint row);
+    longint found;
+    found = longint'(header) + row - longint'(unsigned'(row_of(header)));
+    if (found < 0 || found >= longint'(header_count) || window_start[int'(found)] != window_start[header]
+        || longint'(unsigned'(row_of(int'(found)))) != row)
+      return -1;
+    return int'(found);
+  endfunction
+
+  // Requests go out one per miss nonzero in stream order, and a group is
+  // parked when it holds a near or a miss nonzero.
+  function automatic void classify();
+    int     requests;
+    int     group;
+    bit     parked;
+    class_t kind;
+    requests = 0;
+    for (int header = 0; header < header_count; header++) begin
+      window_start[header]  = new_window[header] ? row_of(header) : window_start[header - 1];
+      first_request[header] = requests;
+      miss_count[header]    = 0;
+      parked_groups[header] = 0;
+      group  = -1;
+      parked = 0;
+      for (int index = 0; index < count_of(header); index++) begin
+        if ((2 * start_half[header] + index) / 4 != group) begin
+          parked_groups[header] += int'(parked);
+          group  = (2 * start_half[header] + index) / 4;
+          parked = 0;
+        end
+        kind = class_of(header, index);
+        if (kind == MISS)
+          miss_count[header]++;
+        if (kind == MISS || kind == NEAR)
+          parked = 1;
+      end
+      parked_groups[header] += int'(parked);
+      requests += miss_count[header];
+    end
+  endfunction
+
+  // The last row with nonzeros before a new window, or at the end, ends in
+  // the first half of its beat.
+  function automatic int half_endings();
+    int total;
+    int previous;
+    total    = 0;
+    previous = -1;
+    for (int header = 0; header <= header_count; header++) begin
+      if ((header == header_count || (header > 0 && new_window[header]))
+          && previous >= 0 && last_half[previous] % 2 == 0)
+        total++;
+      if (header < header_count && new_window[header])
+        previous = -1;
+      if (header < header_count && count_of(header) > 0)
+        previous = header;
+    end
+    return total;
+  endfunction
+
   task automatic load(input string name, input int headers_in_case, input int beats_in_case);
     int planned;
     if (headers_in_case > MAX_HEADERS || beats_in_case > MAX_BEATS) begin
@@ -85,6 +176,8 @@ module trsv_row_driver
     if (planned != beat_count)
       fail("row driver", $sformatf("case %s has %0d beats, its headers pack into %0d",
                                    name, beat_count, planned));
+    else
+      classify();
   endtask
 
   // First beat that holds nothing of the rows before this header
@@ -103,14 +196,13 @@ module trsv_row_driver
   int          gap_percent = 0;
   int          start_delay = 8;
   bit          enable      = 1;
-  int unsigned random_state;
 
   int          holds [$];
 
   task automatic configure(input int gaps, input int delay, input int unsigned seed);
-    gap_percent  = gaps;
-    start_delay  = delay;
-    random_state = random_seed(seed, 1);
+    gap_percent = gaps;
+    start_delay = delay;
+    random_start(STREAM_DRIVER, seed);
   endtask
 
   // The stream stops before this header until the tile has drained
@@ -125,6 +217,8 @@ module trsv_row_driver
   int           header_index;
   int           beat_index;
   longint       header_edge [MAX_HEADERS];
+  longint       offer_edge  [MAX_HEADERS];
+  bit           offer_seen;
   longint       beat_edge   [MAX_BEATS];
   longint       nonzeros_accepted;
   longint       stalls;
@@ -137,8 +231,6 @@ module trsv_row_driver
   int           delay_left;
   int           hold_next;
   bit           hold_open;
-  int           window_watch;
-  bit           window_flag;
 
   bit           hdr_valid_q;
   bit           nz_valid_q;
@@ -151,22 +243,14 @@ module trsv_row_driver
     return hold_next >= holds.size() || beat_index < boundary_beat(holds[hold_next]) || hold_open;
   endfunction
 
-  function automatic int next_window(input int header);
-    int found;
-    found = header;
-    while (found < header_count && !new_window[found])
-      found++;
-    return found;
-  endfunction
-
   task automatic offer_next(input bit allow_gap);
     if (!hdr_offer && header_index < header_count && header_allowed()
-        && !(allow_gap && random_percent(random_state, gap_percent))) begin
+        && !(allow_gap && random_percent(STREAM_DRIVER, gap_percent))) begin
       hdr_offer = 1;
       hdr_word  = headers[header_index];
     end
     if (!nz_offer && beat_index < beat_count && beat_allowed()
-        && !(allow_gap && random_percent(random_state, gap_percent))) begin
+        && !(allow_gap && random_percent(STREAM_DRIVER, gap_percent))) begin
       nz_offer = 1;
       nz_word  = beats[beat_index];
     end
@@ -177,10 +261,9 @@ module trsv_row_driver
   // ==========================================================================
 
   // Channel state, and the position in the case, restart with the tile's
-  // core reset. Offers made during the reset show at the port the moment
-  // the reset ends.
+  // core reset. Offers made during the reset show at the port from the rise
+  // of core_rst_n, so they wait for the first cycle after the reset ends.
   always @(posedge clk) begin
-    window_flag = 0;
     if (!rst_n) begin
       header_index      = 0;
       beat_index        = 0;
@@ -188,9 +271,9 @@ module trsv_row_driver
       stalls            = 0;
       hdr_offer         = 0;
       nz_offer          = 0;
+      offer_seen        = 0;
       hold_next         = 0;
       hold_open         = 0;
-      window_watch      = next_window(1);
       delay_left        = start_delay;
       stalls_exact      = (start_delay > 0 || !enable);
       if (enable && start_delay == 0)
@@ -198,10 +281,15 @@ module trsv_row_driver
     end else begin
 
       // Transfers
+      if (hdr_valid && !offer_seen) begin
+        offer_edge[header_index] = cycle;
+        offer_seen = 1;
+      end
       if (hdr_valid && hdr_ready) begin
         header_edge[header_index] = cycle;
         header_index++;
-        hdr_offer = 0;
+        hdr_offer  = 0;
+        offer_seen = 0;
         if (hold_next < holds.size() && header_index > holds[hold_next]) begin
           hold_next++;
           hold_open = 0;
@@ -230,13 +318,6 @@ module trsv_row_driver
         delay_left--;
       else if (enable)
         offer_next(1);
-
-      // Restart marker
-      if (window_watch < header_count && header_index >= window_watch
-          && beat_index >= boundary_beat(window_watch)) begin
-        window_flag  = 1;
-        window_watch = next_window(window_watch + 1);
-      end
     end
   end
 
@@ -245,7 +326,6 @@ module trsv_row_driver
     hdr_data    <= hdr_word;
     nz_valid_q  <= nz_offer;
     nz_data     <= nz_word;
-    window_next <= window_flag;
   end
 
   assign hdr_valid = rst_n & hdr_valid_q;

@@ -13,7 +13,6 @@ module trsv_sol_sink
   input  logic        sol_valid,
   output logic        sol_ready,
   input  logic [63:0] sol_data,
-  input  logic        window_next,
   output int          solutions
 );
 
@@ -21,7 +20,8 @@ module trsv_sol_sink
   // Expected solutions
   // ==========================================================================
 
-  logic [63:0] expected [MAX_HEADERS];
+  logic [63:0] expected      [MAX_HEADERS];
+  bit          before_window [MAX_HEADERS];
   int          expected_count = 0;
 
   task automatic load(input string name, input int headers_in_case);
@@ -36,12 +36,11 @@ module trsv_sol_sink
 
   int          ready_percent = 100;
   int          restart_hold  = 0;
-  int unsigned random_state;
 
   task automatic configure(input int ready, input int hold, input int unsigned seed);
     ready_percent = ready;
     restart_hold  = hold;
-    random_state  = random_seed(seed, 2);
+    random_start(STREAM_SINK, seed);
   endtask
 
   // ==========================================================================
@@ -49,12 +48,14 @@ module trsv_sol_sink
   // ==========================================================================
 
   int          received;
-  longint      valid_edge [MAX_HEADERS];
+  longint      valid_edge    [MAX_HEADERS];
+  longint      transfer_edge [MAX_HEADERS];
   longint      checked_total = 0;
   bit          waiting;
   logic [63:0] waiting_data;
   longint      waiting_since;
   int          hold_left;
+  int          held_row;
   bit          ready_next;
   bit          ready_q;
 
@@ -63,7 +64,8 @@ module trsv_sol_sink
       received   = 0;
       waiting    = 0;
       hold_left  = 0;
-      ready_next = random_percent(random_state, ready_percent);
+      held_row   = -1;
+      ready_next = random_percent(STREAM_SINK, ready_percent);
     end else begin
 
       // Handshake rules on the tile's output
@@ -94,21 +96,27 @@ module trsv_sol_sink
             fail("writeback", $sformatf("solution %0d is row %0d x %h, expected row %0d x %h",
                                         received, sol_data[31:0], sol_data[63:32],
                                         expected[received][31:0], expected[received][63:32]));
-          valid_edge[received] = waiting_since;
+          valid_edge[received]    = waiting_since;
+          transfer_edge[received] = cycle;
         end
         received++;
         checked_total++;
         waiting = 0;
       end
 
-      // Back-pressure, and the hold at a new window
-      if (window_next && restart_hold > 0)
+      // Back-pressure. The last row before a new window is held on East for
+      // restart_hold cycles from its first valid edge.
+      if (restart_hold > 0 && received < expected_count && before_window[received]
+          && held_row != received) begin
+        held_row  = received;
         hold_left = restart_hold;
-      if (hold_left > 0) begin
-        hold_left--;
+      end
+      if (hold_left > 0 && held_row == received) begin
+        if (sol_valid)
+          hold_left--;
         ready_next = 0;
       end else begin
-        ready_next = random_percent(random_state, ready_percent);
+        ready_next = random_percent(STREAM_SINK, ready_percent);
       end
     end
     solutions <= received;

@@ -31,6 +31,8 @@ module trsv_tile_tb;
   localparam int          LATENCY_BOUND  = 24;
   localparam int          RESTART_HOLD   = 40;
   localparam longint      IDLE_LIMIT     = 20000;
+  localparam int          SLOW_PERCENT   = 25;
+  localparam int          STORED_FLOOR   = 380;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -71,7 +73,6 @@ module trsv_tile_tb;
 
   int           solutions;
   int           misses_open;
-  logic         window_next;
 
   // ==========================================================================
   // Tile and partner models
@@ -118,8 +119,7 @@ module trsv_tile_tb;
     .hdr_data    (hdr_data),
     .nz_valid    (nz_valid),
     .nz_ready    (nz_ready),
-    .nz_data     (nz_data),
-    .window_next (window_next)
+    .nz_data     (nz_data)
   );
 
   trsv_sol_sink sink (
@@ -129,7 +129,6 @@ module trsv_tile_tb;
     .sol_valid   (sol_valid),
     .sol_ready   (sol_ready),
     .sol_data    (sol_data),
-    .window_next (window_next),
     .solutions   (solutions)
   );
 
@@ -165,7 +164,6 @@ module trsv_tile_tb;
   string       test_name = "basic";
   string       case_name;
   int unsigned seed      = 1;
-  int unsigned random_state;
 
   logic [31:0] config_word [MAX_CONFIG];
   int          header_total;
@@ -176,6 +174,30 @@ module trsv_tile_tb;
   int          phase_total;
   int          latency_kind;
   int          window_last;
+  int          phase_low  [MAX_CONFIG];
+  int          phase_high [MAX_CONFIG];
+
+  // Nearest and farthest operand of each throughput phase, in rows back
+  function automatic void measure_phases();
+    int beat;
+    int distance;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      phase_low[phase]  = 1 << 30;
+      phase_high[phase] = -(1 << 30);
+    end
+    for (int header = 0; header < header_total; header++)
+      for (int index = 0; index < driver.count_of(header); index++) begin
+        beat     = (2 * driver.start_half[header] + index) / 4;
+        distance = driver.row_of(header) - driver.column_of(header, index);
+        for (int phase = 0; phase < phase_total; phase++)
+          if (beat >= config_word[7 + 2 * phase] && beat <= config_word[8 + 2 * phase]) begin
+            if (distance < phase_low[phase])
+              phase_low[phase] = distance;
+            if (distance > phase_high[phase])
+              phase_high[phase] = distance;
+          end
+      end
+  endfunction
 
   task automatic load_case();
     for (int index = 0; index < MAX_CONFIG; index++)
@@ -193,10 +215,17 @@ module trsv_tile_tb;
     driver.load(case_name, header_total, beat_total);
     sink.load(case_name, header_total);
     fabric.load(case_name, memory_total, request_total);
+    if (header_total > 0 && driver.first_request[header_total - 1] + driver.miss_count[header_total - 1] != request_total)
+      fail("bench", $sformatf("the case's nonzeros hold %0d misses, its request list %0d",
+                              driver.first_request[header_total - 1] + driver.miss_count[header_total - 1],
+                              request_total));
     window_last = 0;
-    for (int header = 0; header < header_total; header++)
+    for (int header = 0; header < header_total; header++) begin
       if (driver.new_window[header])
         window_last = driver.row_of(header);
+      sink.before_window[header] = header + 1 < header_total && driver.new_window[header + 1];
+    end
+    measure_phases();
   endtask
 
   // ==========================================================================
@@ -204,8 +233,10 @@ module trsv_tile_tb;
   // ==========================================================================
 
   int     core_reset_edges   = 0;
-  bit     core_after_release = 0;
+  int     core_release_edges = 1000;
   int     core_reset_count   = 0;
+  int     prompt_transfers   = 0;
+  bit     prompt_seen        = 0;
   longint last_progress      = 0;
   longint cycle_limit        = 0;
 
@@ -217,18 +248,30 @@ module trsv_tile_tb;
                               when, hdr_ready, nz_ready, miss_rsp_ready, sol_valid, miss_req_valid));
   endfunction
 
+  // The core reset ends at the second edge after core_rst_n rises. The ready
+  // outputs rise in the cycle after that, so they are high by the fourth.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (!core_rst_n) begin
       if (core_reset_edges > 0)
         check_ports_idle("port active during the core reset");
       core_reset_edges++;
-      core_after_release = 1;
+      core_release_edges = 0;
+      prompt_seen        = 0;
     end else begin
-      if (core_after_release)
-        check_ports_idle("port active in the first cycle after the core reset");
-      core_after_release = 0;
-      core_reset_edges   = 0;
+      if (core_release_edges < 1000)
+        core_release_edges++;
+      if (core_release_edges <= 2)
+        check_ports_idle($sformatf("port active at edge %0d after core_rst_n rises, before the reset ends",
+                                   core_release_edges));
+      if (core_release_edges == 4 && {hdr_ready, nz_ready, miss_rsp_ready} !== 3'b111)
+        fail("bench", $sformatf("ready low at edge 4 after core_rst_n rises: hdr_ready %b nz_ready %b miss_rsp_ready %b",
+                                hdr_ready, nz_ready, miss_rsp_ready));
+      if (core_release_edges <= 4 && hdr_valid && hdr_ready && !prompt_seen) begin
+        prompt_transfers++;
+        prompt_seen = 1;
+      end
+      core_reset_edges = 0;
     end
     if ((hdr_valid && hdr_ready) || (nz_valid && nz_ready) || (sol_valid && sol_ready)
         || (miss_req_valid && miss_req_ready) || (miss_rsp_valid && miss_rsp_ready)
@@ -318,9 +361,164 @@ module trsv_tile_tb;
   endtask
 
   task automatic print_summary();
-    $display("SUMMARY test %s case %s seed %0d: rows checked %0d, misses %0d, stalls %0d (register %0d), stored groups %0d, ring accesses %0d",
+    $display("SUMMARY test %s case %s seed %0d: rows checked %0d, misses %0d, stalls %0d (register %0d), STORED %0d, ring accesses %0d",
              test_name, case_name, seed, sink.checked_total, fabric.request_count, driver.stalls,
              stalls_read, stored_read, ring.accesses);
+  endtask
+
+  // ==========================================================================
+  // Review cases
+  // ==========================================================================
+
+  // Each run lists the review findings whose failing case it must reach, and
+  // fails when the ports show that it did not. A miss answered more than
+  // LATENCY_BOUND cycles after its row arrived was missing when the row's
+  // groups reached issue, so those groups were stored.
+  string  required [$];
+  int     reached [string];
+  int     stored_floor     = 0;
+  int     reset_misses     = -1;
+  bit     reset_mid_row    = 0;
+  bit     parity_seen [2]  = '{0, 0};
+
+  function automatic bit reads_row(input int header, input int row);
+    for (int index = 0; index < driver.count_of(header); index++)
+      if (driver.column_of(header, index) == row)
+        return 1;
+    return 0;
+  endfunction
+
+  // Edge of the answer to the last miss of a row, or -1
+  function automatic longint last_answer(input int header);
+    int request;
+    request = driver.first_request[header] + driver.miss_count[header] - 1;
+    if (driver.miss_count[header] == 0 || request >= fabric.answer_count || request >= MAX_REQUESTS)
+      return -1;
+    return fabric.answer_edge[request];
+  endfunction
+
+  // R2: rows r + 1 and r + 2 each read the row before, and r's miss is
+  // answered well after r + 2 has arrived
+  function automatic int count_chains();
+    int total;
+    total = 0;
+    for (int header = 0; header + 2 < header_total; header++)
+      if (driver.miss_count[header] > 0
+          && driver.header_of(header, longint'(driver.row_of(header)) + 2) == header + 2
+          && reads_row(header + 1, driver.row_of(header))
+          && reads_row(header + 2, driver.row_of(header + 1))
+          && last_answer(header) > driver.row_arrival(header + 2) + LATENCY_BOUND)
+        total++;
+    return total;
+  endfunction
+
+  // R4: a stored row with a near column c and a miss still waits for the
+  // miss when row c + 64 takes the ROB slot of c. Row c + 64 has left the
+  // two-entry header skid buffer, and so is allocated, once the header of
+  // row c + 67 has been taken.
+  function automatic int count_slot_reuse();
+    int total;
+    int reuser;
+    total = 0;
+    for (int header = 0; header < header_total; header++) begin
+      if (driver.miss_count[header] == 0
+          || last_answer(header) <= driver.row_arrival(header) + LATENCY_BOUND)
+        continue;
+      for (int index = 0; index < driver.count_of(header); index++) begin
+        if (driver.class_of(header, index) != driver.NEAR)
+          continue;
+        reuser = driver.header_of(header, longint'(driver.column_of(header, index)) + 67);
+        if (reuser >= 0 && driver.header_edge[reuser] < last_answer(header)) begin
+          total++;
+          break;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // A row of more than 256 parked groups whose first group reads a producer
+  // that still waits for a miss when the row's first beat arrives, so that
+  // every group of the row is stored
+  function automatic int count_long_rows();
+    int total;
+    int producer;
+    int first_beat;
+    total = 0;
+    for (int header = 0; header < header_total; header++) begin
+      if (driver.parked_groups[header] <= 256)
+        continue;
+      first_beat = driver.start_half[header] / 2;
+      for (int index = 0; index < driver.count_of(header); index++) begin
+        if ((2 * driver.start_half[header] + index) / 4 != first_beat)
+          break;
+        if (driver.class_of(header, index) != driver.NEAR)
+          continue;
+        producer = driver.header_of(header, longint'(driver.column_of(header, index)));
+        if (producer >= 0 && driver.miss_count[producer] > 0
+            && last_answer(producer) > driver.beat_edge[first_beat] + LATENCY_BOUND) begin
+          total++;
+          break;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // S2: the row before a new window waits on East while the window's header
+  // is offered
+  function automatic int count_held_windows();
+    int total;
+    total = 0;
+    for (int header = 1; header < header_total; header++)
+      if (driver.new_window[header]
+          && sink.transfer_edge[header - 1] > sink.valid_edge[header - 1]
+          && driver.offer_edge[header] < sink.transfer_edge[header - 1])
+        total++;
+    return total;
+  endfunction
+
+  // S3: a throughput phase on the band 2,033 to 2,048 rows back
+  function automatic int count_band_phases();
+    int total;
+    total = 0;
+    for (int phase = 0; phase < phase_total; phase++)
+      if (phase_low[phase] >= 2033 && phase_high[phase] == 2048)
+        total++;
+    return total;
+  endfunction
+
+  // S4: throughput phases on strides 14 and 18
+  function automatic bit has_stride_phase(input int stride);
+    for (int phase = 0; phase < phase_total; phase++)
+      if (config_word[7 + 2 * phase_total + phase] == stride)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_review_cases();
+    reached["R2"]       = count_chains();
+    reached["R4"]       = count_slot_reuse();
+    reached["long_row"] = count_long_rows();
+    reached["R6"]       = (reset_misses > 0) ? 1 : 0;
+    reached["R7"]       = (parity_seen[0] && parity_seen[1]) ? 1 : 0;
+    reached["R8"]       = fabric.east_requests;
+    reached["S1"]       = driver.half_endings();
+    reached["S2"]       = count_held_windows();
+    reached["S3"]       = count_band_phases();
+    reached["S4"]       = (has_stride_phase(14) && has_stride_phase(18)) ? 1 : 0;
+    $display("COVER R2 %0d R4 %0d long_row %0d R6 %0d R7 %0d R8 %0d S1 %0d S2 %0d S3 %0d S4 %0d",
+             reached["R2"], reached["R4"], reached["long_row"], reached["R6"], reached["R7"],
+             reached["R8"], reached["S1"], reached["S2"], reached["S3"], reached["S4"]);
+    if (reset_misses >= 0)
+      $display("COVER core reset with %0d misses outstanding, row half taken %0d", reset_misses, reset_mid_row);
+    if (fabric.east_requests > 0)
+      $display("COVER first miss for a row sent East came %0d cycles after its transfer", fabric.east_gap);
+    foreach (required[index])
+      if (reached[required[index]] == 0)
+        fail("review", $sformatf("the run does not reach the failing case of %s", required[index]));
+    if (stored_floor > 0 && stored_read < 32'(stored_floor))
+      fail("review", $sformatf("STORED reads %0d, below the floor of %0d groups", stored_read, stored_floor));
   endtask
 
   task automatic finish_run();
@@ -362,8 +560,9 @@ module trsv_tile_tb;
       throughput = 100.0 * real'(nonzeros) / (4.0 * real'(cycles));
       if (throughput < lowest)
         lowest = throughput;
-      $display("PHASE %0d stride %0d beats %0d to %0d nonzeros %0d cycles %0d throughput %.2f %%",
-               phase, config_word[7 + 2 * phase_total + phase], first, last, nonzeros, cycles, throughput);
+      $display("PHASE %0d stride %0d rows back %0d to %0d beats %0d to %0d nonzeros %0d cycles %0d throughput %.2f %%",
+               phase, config_word[7 + 2 * phase_total + phase], phase_low[phase], phase_high[phase],
+               first, last, nonzeros, cycles, throughput);
     end
     $display("FIGURE throughput_pct %.2f", lowest);
   endtask
@@ -462,7 +661,7 @@ module trsv_tile_tb;
 
   task automatic scratch_round();
     logic [31:0] value;
-    value = random_word(random_state);
+    value = random_word(STREAM_BENCH);
     ring.write_expect(REG_SCRATCH, value, "SCRATCH");
     ring.read_expect(REG_SCRATCH, value, "SCRATCH");
   endtask
@@ -518,7 +717,8 @@ module trsv_tile_tb;
 
   // A core register access with the core reset asserted at each core cycle
   // of the crossing. A request left over from before the reset must never
-  // be executed after it.
+  // be executed after it. The count of crossings before each reset takes
+  // both parities.
   task automatic core_reset_sweep();
     int          span;
     int          status;
@@ -535,13 +735,14 @@ module trsv_tile_tb;
         begin
           wait (ring.bytes_sent == 7);
           repeat (offset) @(negedge core_clk);
+          parity_seen[int'(ring.core_accesses % 2)] = 1;
           pulse_resets(1, 0);
         end
       join
-      if (lost || !(status == 1 || (status == 0 && value == 0)))
+      if (lost || !(status == 0 || status == 1) || value !== 0)
         fail("ring", $sformatf("CONTROL read with a core reset %0d cycles after the command: status %0d value %h",
                                offset, status, value));
-      ring.read_expect(REG_STATUS, 0, "STATUS after a core reset");
+      ring.read_after_core_reset(REG_STATUS, 0, "STATUS after a core reset", status);
 
       ring.bytes_sent = 0;
       fork
@@ -549,13 +750,14 @@ module trsv_tile_tb;
         begin
           wait (ring.bytes_sent == 7);
           repeat (offset) @(negedge core_clk);
+          parity_seen[int'(ring.core_accesses % 2)] = 1;
           pulse_resets(1, 0);
         end
       join
       if (lost || !(status == 0 || status == 1))
         fail("ring", $sformatf("CONTROL write with a core reset %0d cycles after the command: status %0d",
                                offset, status));
-      ring.read_expect(REG_CONTROL, 1, "CONTROL after a core reset");
+      ring.read_after_core_reset(REG_CONTROL, 1, "CONTROL after a core reset", status);
     end
   endtask
 
@@ -626,8 +828,21 @@ module trsv_tile_tb;
     ring.read_expect(REG_ID, ID_VALUE, "ID after bytes sent in reset");
   endtask
 
+  // Every ring reset release is followed by byte 0 at the third ring_clk
+  // edge, and in the resets run every core reset by a header transfer as
+  // soon as hdr_ready rises.
+  task automatic check_prompt_accesses(input bit core);
+    if (ring.prompt_starts != ring.releases)
+      fail("bench", $sformatf("%0d of %0d ring reset releases were followed by an access at the third ring_clk edge",
+                              ring.prompt_starts, ring.releases));
+    if (core && prompt_transfers != core_reset_count)
+      fail("bench", $sformatf("%0d of %0d core resets were followed by a header transfer by the fourth core_clk edge",
+                              prompt_transfers, core_reset_count));
+  endtask
+
   task automatic run_ring();
-    frame_t frame;
+    frame_t      frame;
+    logic [31:0] value;
 
     // Defaults and addresses
     ring.read_expect(REG_ID, ID_VALUE, "ID");
@@ -670,8 +885,13 @@ module trsv_tile_tb;
     ring.status_expect(0, REG_ROWS, 1, "ROWS during a core reset");
     ring.read_expect(REG_ID, ID_VALUE, "ID during a core reset");
     scratch_round();
+
+    // RING_STATUS may still read 1 for the access that starts at the release
     @(negedge core_clk);
     core_rst_n = 1;
+    ring.read_value(REG_RING_STATUS, "RING_STATUS", value);
+    if (value !== 1 && value !== 0)
+      fail("ring", $sformatf("RING_STATUS reads %h right after a core reset", value));
     ring.read_expect(REG_RING_STATUS, 0, "RING_STATUS after a core reset");
     check_core_defaults();
 
@@ -709,6 +929,7 @@ module trsv_tile_tb;
     ring_reset_sweep();
     ring_reset_with_bytes();
     check_registers(1);
+    check_prompt_accesses(0);
   endtask
 
   // ==========================================================================
@@ -724,7 +945,7 @@ module trsv_tile_tb;
     ring_reset_count++;
 
   // Ring traffic beside the rows. An access lost to a ring reset is followed
-  // by the next one at the release.
+  // by the next one as soon as the reset ends.
   task automatic ring_background();
     logic [31:0] scratch;
     logic [31:0] value;
@@ -746,9 +967,9 @@ module trsv_tile_tb;
       end
       ring_idle = 0;
       resets_before = core_reset_count;
-      case (random_range(random_state, 0, 2))
+      case (random_range(STREAM_BENCH, 0, 2))
         0: begin
-          value = random_word(random_state);
+          value = random_word(STREAM_BENCH);
           ring.access(1, REG_SCRATCH, value, status, value, lost);
           if (!lost && status == 0)
             scratch = value;
@@ -778,21 +999,46 @@ module trsv_tile_tb;
       @(negedge ring_clk);
   endtask
 
+  // The fabric holds its answers until the tile stops sending requests, so
+  // that the core reset finds the miss table full. Answers that stored
+  // groups have not taken yet hold entries too, so fewer than 16 requests
+  // may be open.
+  task automatic fill_misses();
+    longint settled;
+    int     open;
+    int     row;
+    fabric.hold_answers = 1;
+    open    = fabric.open_count;
+    settled = cycle;
+    while (open < 16 && cycle - settled < 1000) begin
+      @(posedge core_clk);
+      if (fabric.open_count != open) begin
+        open    = fabric.open_count;
+        settled = cycle;
+      end
+    end
+    @(negedge core_clk);
+    reset_misses  = fabric.open_count;
+    row           = driver.header_index - 1;
+    reset_mid_row = row >= 0 && driver.beat_index <= driver.last_beat(row);
+  endtask
+
   task automatic run_resets();
-    bit done;
-    done = 0;
+    int status;
     fork
       ring_background();
       begin
         // Core reset alone, then the case starts over
-        wait_for_headers(random_range(random_state, header_total / 4, header_total / 2));
+        wait_for_headers(random_range(STREAM_BENCH, header_total / 4, header_total / 2));
         quiet_ring();
+        fill_misses();
         pulse_resets(1, 0);
-        ring.read_expect(REG_CONTROL, 1, "CONTROL right after a core reset");
+        fabric.hold_answers = 0;
+        ring.read_after_core_reset(REG_CONTROL, 1, "CONTROL", status);
         ring_pause = 0;
 
         // Both resets
-        wait_for_headers(random_range(random_state, header_total / 4, header_total / 2));
+        wait_for_headers(random_range(STREAM_BENCH, header_total / 4, header_total / 2));
         quiet_ring();
         pulse_resets(1, 1);
         ring.read_expect(REG_SCRATCH, 0, "SCRATCH right after both resets");
@@ -800,13 +1046,14 @@ module trsv_tile_tb;
         ring_pause = 0;
 
         // Ring reset alone, rows carry on
-        wait_for_headers(random_range(random_state, header_total / 4, header_total / 2));
+        wait_for_headers(random_range(STREAM_BENCH, header_total / 4, header_total / 2));
         @(negedge core_clk);
         hold_ring_reset();
         wait_for_case();
         ring_stop = 1;
         wait (ring_idle);
         check_registers(1);
+        check_prompt_accesses(1);
       end
     join
   endtask
@@ -842,12 +1089,12 @@ module trsv_tile_tb;
     if (test_name == "ring" || test_name == "resets")
       case_name = "reset";
     void'($value$plusargs("case=%s", case_name));
-    random_state = random_seed(seed, 5);
+    random_start(STREAM_BENCH, seed);
     core_reset_cycles = int'($ceil(RESET_NS / period_ns));
 
     // Ring phase never on a core edge, so neither clock sees the other's
     // edge in the same time step.
-    phase_ps = random_range(random_state, 1, 9999);
+    phase_ps = random_range(STREAM_BENCH, 1, 9999);
     while (phase_ps % 625 == 0)
       phase_ps++;
     ring_phase_ns = phase_ps / 1000.0;
@@ -868,10 +1115,17 @@ module trsv_tile_tb;
         sink.configure(70, 0, seed);
         fabric.configure(1, 20, 70, seed);
       end
-      "short", "numerics", "replay": begin
+      "short", "numerics": begin
         driver.configure(15, 8, seed);
         sink.configure(85, 0, seed);
         fabric.configure(1, 12, 80, seed);
+      end
+      "replay": begin
+        driver.configure(15, 8, seed);
+        sink.configure(85, 0, seed);
+        fabric.configure(1, 12, 80, seed);
+        fabric.configure_slow(SLOW_PERCENT, 100, 300, 1);
+        stored_floor = STORED_FLOOR;
       end
       "misses": begin
         driver.configure(10, 8, seed);
@@ -905,6 +1159,15 @@ module trsv_tile_tb;
     endcase
     if (test_name == "latency")
       plan_latency();
+    case (test_name)
+      "workload": required = '{"S3", "S4"};
+      "replay":   required = '{"R2", "R4", "long_row"};
+      "restart":  required = '{"R8", "S1", "S2"};
+      "short":    required = '{"S1"};
+      "ring":     required = '{"R7"};
+      "resets":   required = '{"R6"};
+      default:    ;
+    endcase
     cycle_limit = 400000 + 60 * (longint'(header_total) + longint'(beat_total)) * ((test_name == "ring" || test_name == "resets") ? 4 : 1);
 
     clocks_running = 1;
@@ -927,6 +1190,7 @@ module trsv_tile_tb;
       "resets":   run_resets();
       default:    run_traffic();
     endcase
+    check_review_cases();
     print_summary();
     finish_run();
   end
