@@ -299,7 +299,8 @@ ports likewise raise their ready outputs in the first ``core_clk`` cycle
 after the core reset ends. After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
 answer with status 1 until the release reaches the ring, at most 2
 ``core_clk`` and 3 ``ring_clk`` cycles later. A frame that starts in the
-first ``ring_clk`` cycle after ``core_rst_n`` rises completes normally.
+first ``ring_clk`` cycle after ``core_rst_n`` rises is answered, with
+status 0 or 1, and the next access to a core register is served.
 
 When a core reset meets a core register access, the order is free: an
 access whose acknowledge the ring has already seen completes with status 0,
