@@ -34,13 +34,14 @@ cases-check:
 # ============================================================================
 
 UNIT_DIR = build/unit
-VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+UNIT_TOP_ring_tb = ring_tb
 
 unit: $(UNIT_DIR)/fp32.pass $(UNIT_DIR)/trsv_tree.pass $(UNIT_DIR)/ring_tb.pass
 
 $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.sv) $(wildcard sim/*.v)
 	rm -rf $(UNIT_DIR)/$* && mkdir -p $(UNIT_DIR)/$*
-	verilator $(VERILATOR_FLAGS) --top-module tb -f $< --Mdir $(UNIT_DIR)/$* -o sim > $(UNIT_DIR)/$*/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) --top-module $(or $(UNIT_TOP_$*),tb) -f $< --Mdir $(UNIT_DIR)/$* -o sim > $(UNIT_DIR)/$*/build.log 2>&1 \
 		|| (tail -20 $(UNIT_DIR)/$*/build.log; false)
 	$(UNIT_DIR)/$*/sim > $(UNIT_DIR)/$*/run.log 2>&1 || (tail -20 $(UNIT_DIR)/$*/run.log; false)
 	grep -q "UNIT PASS" $(UNIT_DIR)/$*/run.log || (tail -20 $(UNIT_DIR)/$*/run.log; false)
@@ -51,7 +52,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.
 # ============================================================================
 
 bench:
-	signoff run signoff/trsv_tile.toml --only lock,design,bench
+	signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants -j 6
 
 signoff-early: early
 
