@@ -61,6 +61,7 @@ signoff-early: early
 # ============================================================================
 
 ci: cases-check unit bench ci-flow
+	@echo "ci: 4 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -69,9 +69,9 @@ S1    Row 99 ends in slot 1 and the next header   serious   A row is taken half 
       loses or misreads the second half.                    second half waits for the next
                                                             header. A new-window row starts at
                                                             slot 0 of a new beat, and the
-                                                            row-fetch unit leaves a half unused
-                                                            only before a new window or at the
-                                                            end.
+                                                            row-fetch unit leaves a half
+                                                            unused only before a new window
+                                                            or at the end.
 S2    Row 99 leaves the ROB for the East          serious   A row retires only when its value   restart (East held low
       register while sol_ready is low; header               has transferred on East; the        at the new window)
       200 starts a window and requests column               new-window header waits for that.

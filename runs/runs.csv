@@ -6,3 +6,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-22,placement-repair,place,48.4,0.0,7.8,0.0999,,17156.6,2026-12-22-first-placement.rst
 2026-12-22,ci-flow,place,55.2,0.0,6.7,0.0999,,17145.5,
 2026-12-22,scan-pins-replaced,place,39.7,0.0,-6.1,0.0991,,17135.7,
+2026-12-23,ci-clean-clone,place,39.7,0.0,-6.1,0.0991,,17135.7,
