@@ -415,7 +415,9 @@ row's earlier groups. When the marker leaves the accumulate stage and the
 loop's last add has finished, the state is written into the reserved entry.
 Each half of a beat writes the store through its own pair of banks, so a
 beat that stores a group of each of two rows is issued in one cycle. With ``LANES`` = 2 the two multipliers take slots 0 and 1, then
-2 and 3, and a beat issues every second cycle.
+2 and 3, and a beat issues every second cycle. Rows of several beats then
+queue behind the halved issue rate, and the latency run measured 25
+cycles, so the latency bound of 24 cycles holds at ``LANES`` = 4 only.
 
 7.6 Parked-group store and replay
 ---------------------------------
