@@ -31,6 +31,17 @@ run_synth = gatesyn tools/synth.tcl $(1) $(2) $(TECH_DIR) $(3) $(NUM_CORES) \
 run_pnr = laypnr -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 
 # ============================================================================
+# Simulation
+# ============================================================================
+
+# Gate-level runs take the kit's cell models without their specify blocks,
+# so cells have no delay and no timing checks. The run starts with every
+# register unknown.
+# $(1) sources list, $(2) top module, $(3) log
+run_sim = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	> $(3) 2>&1 || (tail -30 $(3); false)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
