@@ -9,6 +9,7 @@ SHELL := /bin/bash
 all: ci
 
 include flow/flow.mk
+include scripts/dft.mk
 -include model/murphi/model.mk
 
 # ============================================================================

@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. dft.rst : scan shift and reset simulations of the netlist
+.. ===========================================================================
+
+========================================
+Hapuku-TRSV scan and reset simulations
+========================================
+
+1 Design
+========
+
+The tile has full scan with eight chains, seven on ``core_clk`` and one on
+``ring_clk``, as the Hapuku-TRSV tile specification gives in section 6.4.
+The flops are swapped for ``SDFHx*`` scan flops after the floorplan and
+stitched by location after global placement. The four flops of the two
+``reset_sync`` instances have asynchronous controls and stay off the chains.
+ASAP7 scan flops have a QN output only, and each flop feeds the next from
+its QN, so every stage of a chain inverts. A chain of odd length therefore
+delivers the complement of what entered it.
+
+Two gate-level simulations cover what sign-off does not. The first shifts a
+pattern through every chain. The second starts the tile from an unknown
+state, applies both resets and checks that the control outputs are known
+afterwards. Both run the stitched netlist with the kit's Verilog cell models
+and the project's own macro models in ``sim/``, with no cell delays, in a
+four-state simulator.
+
+The chains of the placed netlist are listed in the next table. The lengths
+are read from the stitching report, ``scan_chains.txt``, beside the netlist.
+
+=====  ==========  ======  ==========  =========================================
+Chain  Clock       Flops   Polarity    First flop
+=====  ==========  ======  ==========  =========================================
+0      core_clk    1557    inverted    u_ingress.u_beat_buffer.spare_data[196]
+1      core_clk    1557    inverted    u_rob.u_store.group_word[3][59]
+2      core_clk    1557    inverted    g_four_lanes.g_lane[3].u_lane.u_mul
+                                       .product[2]
+3      core_clk    1557    inverted    g_four_lanes.g_lane[2].u_lane.u_mul
+                                       .product[2]
+4      core_clk    1557    inverted    u_tree.u_top.sum_q[5]
+5      core_clk    1557    inverted    u_accum.stream_sum[3][8]
+6      core_clk    1554    true        u_accum.u_stream_loop.sum_q[27]
+7      ring_clk    141     inverted    u_cdc.u_core_ready_sync.stage1
+=====  ==========  ======  ==========  =========================================
+
+2 Scan shift simulation
+=======================
+
+2.1 Stimulus
+------------
+
+The netlist is held in shift mode (``test_mode`` = 1, ``scan_en`` = 1) with
+both reset pins high and every functional input at 0. The core chains are
+shifted first with ``core_clk`` at 10 ns and ``ring_clk`` held low. The ring
+chain follows with ``ring_clk`` at 10 ns and ``core_clk`` held low. Each
+chain receives random bits for its length plus 64 cycles, so that 64 bits
+leave it. Inputs change while the clock is low and outputs are sampled a
+quarter period after the rising edge.
+
+2.2 Checks
+----------
+
+All registers start unknown, so a chain shows X at ``scan_out[k]`` until its
+first bit arrives. The rules that the testbench applies after edge e of a
+chain of length L, with b(i) the i-th bit driven into ``scan_in[k]``, are
+given in the next table.
+
+======================  =====================================================
+Signal                  Expected value
+======================  =====================================================
+scan_out[k], e < L      X
+scan_out[k], e >= L     b(e - L), inverted when L is odd
+first flop QN           inverse of b(e - 1)
+last flop QN            the value expected at scan_out[k]
+other domain's output   unchanged while its clock is held low
+======================  =====================================================
+
+The X rule fixes the length from below and the pattern fixes it from above.
+The first and last flops are the ones that the stitching report names, read
+through hierarchical references. A chain that moves on the wrong clock
+fails the last rule. An odd number of inverters added to a chain by repair
+would change its polarity and also fails.
+
+2.3 Running
+-----------
+
+``make scan-shift`` runs ``scripts/scan_shift.tcl``, which reads the chain
+report and writes a package with the lengths and a module with the probes
+of the first and last flops, and then runs the testbench
+``scripts/scan_shift.sv``. It fails on any broken chain, and also when the
+report does not list eight chains or names a flop that the netlist lacks.
+The results are written under ``build/dft/scan_shift/``. The run takes
+under two seconds on the placed netlist.
+
+3 Reset simulation
+==================
+
+3.1 Stimulus
+------------
+
+The netlist is held in functional mode (``test_mode`` = 0, ``scan_en`` = 0)
+with ``core_clk`` at 1.25 ns and ``ring_clk`` at 10 ns from time 0. Every
+register and memory starts unknown. For the first 10 ns the reset pins and
+the valid and ready inputs are unknown too. Both resets are then asserted
+together for 40 ns, the specification's minimum length, and released. The
+valid inputs go to 0 and the ready inputs to 1 when the resets are
+asserted, because the partners are reset by ``core_rst_n`` at chip level.
+Data inputs and ``scan_in`` stay unknown throughout.
+
+3.2 Checks
+----------
+
+For 400 ns after the release, every control output is sampled on both
+edges of both clocks and must be 0 or 1. The outputs are ``hdr_ready``,
+``nz_ready``, ``sol_valid``, ``miss_req_valid``, ``miss_rsp_ready``,
+``ring_out_valid`` and the eight bits of ``scan_out``. The testbench lists
+each output with its last value, the number of unknown samples and the time
+of the first.
+
+3.3 Running
+-----------
+
+``make reset-sim`` runs the testbench ``scripts/reset_sim.sv`` on the same
+netlist and writes its results under ``build/dft/reset_sim/``. It takes
+under a second.
+
+4 Options
+=========
+
+Both targets take the placed netlist by default and rebuild placement when
+it is out of date. The variables in the next table select another netlist,
+such as the routed one.
+
+===============  ===============================  =============================
+Variable         Default                          Content
+===============  ===============================  =============================
+DFT_STAGE        build/trsv_tile/place/           database that make brings up
+                 3_place.odb                      to date first
+DFT_NETLIST      build/trsv_tile/place/3_place.v  netlist under test
+DFT_CHAINS       build/trsv_tile/place/           stitching report
+                 scan_chains.txt
+===============  ===============================  =============================
+
+The kit ships Verilog models for RVT cells only. The LVT and SLVT models are
+made at run time under ``build/dft/cells/`` as renamed copies, since the
+three flavours have the same functions.
+
+5 Results
+=========
+
+5.1 Placed netlist
+------------------
+
+The last results on the placed netlist are given in the next table.
+
+============  ======  =========================================================
+Target        Result  Detail
+============  ======  =========================================================
+scan-shift    pass    all eight chains shift with the lengths and polarities
+                      of section 1
+reset-sim     fail    the six handshake outputs are known, every bit of
+                      scan_out is X from the release to the end of the run
+============  ======  =========================================================
+
+The reset failure is a fault of the design. In functional mode each
+``scan_out`` bit is the QN of its chain's last flop. Chains 0 to 6 end on
+datapath registers, which have no reset. Chain 7 ends on
+``u_ring.ring_out_data[6]``, which follows the unknown ``ring_in_data``.
+With the data inputs at 0 instead of X, chain 7 becomes known and chains 0
+to 6 stay unknown. The RTL ties ``scan_out`` low, so the netlist and the RTL
+differ at these ports in functional mode.
+
+An AND gate per chain between the last flop and ``scan_out``, with
+``test_mode`` as its second input, was tried on a copy of the netlist. Both
+targets then passed. The lines below are from that run.
+
+.. code-block:: text
+
+   reset_sim: hdr_ready       1                    0                   -
+   reset_sim: scan_out[0]     0                    0                   -
+   RESET SIM PASS
+
+5.2 Faulty inputs
+-----------------
+
+Each check was run once on a faulty input made under ``build/dft/faults/``.
+The results are given in the next table.
+
+=================================  ==========================================
+Input                              Result
+=================================  ==========================================
+SI of one flop tied low            fail, chain 1 shows 0 where X is expected
+(u_fetch.g_lane[3].u_buffer        63 edges before its length, 186 faults
+.slot_value[4][14])
+chain 3 reported one flop short    fail, 54 faults on chain 3
+chain 7 reported on core_clk       fail, the first flop never moves
+RESETN of both u_core_reset flops  fail, hdr_ready, nz_ready, sol_valid and
+tied high, scan_out gated          miss_req_valid are X after the release
+=================================  ==========================================
+
+5.3 Not covered
+---------------
+
+The routed netlist has not been simulated yet, because routing does not
+exist. Capture mode (``test_mode`` = 1, ``scan_en`` = 0), each reset alone,
+and random start states are not simulated here. Cell delays and timing
+checks are off, so hold on the shift paths is left to static timing.
