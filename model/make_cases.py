@@ -649,6 +649,23 @@ def case_replay():
     add([first + 5, first + 4, first + 3, first])
     add([None] * 4)
     add([None] * 4)
+
+    # Replay that catches up with its own row. Each long row stores one
+    # group on the row before and streams about 24 far beats after it, so
+    # the group is replayed while the row's stream part is still running.
+    # A column of -1 stands for the row before. Every slot of the block is
+    # used, so the packer draws no filler and the fabric values of the rows
+    # above stay as they were.
+    add([], 9300)
+    while case.next_index < 9364:
+        add([])
+    for producer, columns in [(4, [-1, None, None, None]),
+                              (2, [-1, None]),
+                              (2, [None, None, None, None, -1, None, None, None])]:
+        add([None] * producer)
+        row = case.next_index
+        columns = [row - 1 if column == -1 else column for column in columns]
+        add(columns + [None] * (100 - len(columns)))
     return case
 
 
