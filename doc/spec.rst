@@ -312,7 +312,9 @@ stitched by placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 No chain ends on a synchronizer's first stage. Clock gates use the kit's
 integrated clock gate with its test enable driven by ``test_mode`` or
 ``scan_en``. The RTL declares the scan ports and ties the outputs low; the
-chains are added after the floorplan.
+chains are added after the floorplan, and each chain's last flip-flop
+reaches its ``scan_out`` through an AND gate with ``test_mode``, so the
+outputs stay low outside test mode, as in the RTL.
 
 7 Implementation
 ================

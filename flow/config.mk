@@ -58,6 +58,8 @@ export SCAN_CHAINS_CORE        = 7
 export SCAN_CHAINS_RING        = 1
 # No chain may end on the first stage of a synchronizer
 export SCAN_NO_END_PATTERN     = *_sync.stage1*
+# Gate that holds each scan output low outside test mode
+export SCAN_OUT_GATE           = AND2x2_ASAP7_75t_R
 
 # ============================================================================
 # Placement
@@ -65,3 +67,34 @@ export SCAN_NO_END_PATTERN     = *_sync.stage1*
 
 export PLACE_DENSITY           = 0.60
 export PLACE_SEED              = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Layers of the tree above its leaf nets
+export CTS_TRUNK_LAYERS        = M5-M7
+# Skew and register clock-pin slew aimed at, in ps at SS
+export CTS_MAX_SKEW            = 60
+export CTS_MAX_SLEW            = 60
+# Clock pins of the macros, hung on the register tree after it is built
+export MACRO_CLOCK_PINS        = clk rclk wclk
+# Slack kept in hand by the repair after the tree, in ps
+export CTS_SETUP_MARGIN        = 10
+export HOLD_MARGIN             = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each signal layer's capacity kept back from global routing
+export GRT_LAYER_ADJUSTMENT    = 0.3
+export GRT_SETUP_MARGIN        = 5
+export ROUTE_SEED              = 1
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Cores of a sign-off run, kept at four for its memory at this size
+export SIGNOFF_JOBS            = 4

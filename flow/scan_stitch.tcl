@@ -141,7 +141,17 @@ foreach chain $chains {
             odb::dbNet_destroy $old_net
         }
     }
-    $out_bterm connect $previous
+    # Outside test mode the port is held low, as the RTL ties it, so that no
+    # register's unknown or toggling value reaches it.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net $block test_mode]
+    [$gate findITerm Y] connect $gated
+    lassign [[lindex $chain end 0] getLocation] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    $out_bterm connect $gated
 
     set clock [expr {$index < $::env(SCAN_CHAINS_CORE) ? "core_clk" : "ring_clk"}]
     lappend report [format "chain %d %-8s %6d flops  first %s  last %s" $index $clock \

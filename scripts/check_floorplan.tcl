@@ -306,6 +306,8 @@ proc scan_loads {net} {
                 lappend found $iterm
             } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
+            } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
