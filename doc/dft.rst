@@ -158,21 +158,14 @@ Target        Result  Detail
 ============  ======  =========================================================
 scan-shift    pass    all eight chains shift with the lengths and polarities
                       of section 1
-reset-sim     fail    the six handshake outputs are known, every bit of
-                      scan_out is X from the release to the end of the run
+reset-sim     pass    all 14 control outputs are known after reset
 ============  ======  =========================================================
 
-The reset failure is a fault of the design. In functional mode each
-``scan_out`` bit is the QN of its chain's last flop. Chains 0 to 6 end on
-datapath registers, which have no reset. Chain 7 ends on
-``u_ring.ring_out_data[6]``, which follows the unknown ``ring_in_data``.
-With the data inputs at 0 instead of X, chain 7 becomes known and chains 0
-to 6 stay unknown. The RTL ties ``scan_out`` low, so the netlist and the RTL
-differ at these ports in functional mode.
-
-An AND gate per chain between the last flop and ``scan_out``, with
-``test_mode`` as its second input, was tried on a copy of the netlist. Both
-targets then passed. The lines below are from that run.
+The first reset run failed: every bit of ``scan_out`` stayed X after reset,
+because each port carried the QN of its chain's last flop in functional
+mode, and chains 0 to 6 end on datapath registers without a reset. The RTL
+ties ``scan_out`` low. The stitch now ends each chain in an AND gate with
+``test_mode``, and the run passes. The lines below are from that run.
 
 .. code-block:: text
 
