@@ -53,7 +53,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.
 # ============================================================================
 
 bench:
-	signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants,coverage -j 6
 
 signoff-early: early
 
