@@ -77,7 +77,9 @@ them on its inputs.
 
 Every ready output of the tile (``hdr_ready``, ``nz_ready``,
 ``miss_rsp_ready``) and every valid output (``sol_valid``,
-``miss_req_valid``) is driven from a flip-flop.
+``miss_req_valid``) is driven from a flip-flop through one gate with the
+synchronized core reset, so it is low from the assertion of
+``core_rst_n``.
 
 3 Timing budgets
 ================
