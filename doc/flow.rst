@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. flow.rst : trsv_tile implementation flow to placement
+.. flow.rst : trsv_tile implementation flow from RTL to GDS
 .. ===========================================================================
 
 ========================================
@@ -29,13 +29,25 @@ floorplan       flow/floorplan.tcl,             floorplan/2_floorplan.odb and
                 scan_swap.tcl
 placement       flow/place.tcl,                 place/3_place.odb, .def and .v,
                 scan_stitch.tcl                 timing and unit reports
+clock tree      flow/cts.tcl, corners.tcl       cts/4_cts.odb and .def,
+                                                macro_clocks.txt
+global route    flow/grt.tcl, corners.tcl       grt/5_1_grt.odb, .def and
+                                                .guide, congestion reports
+detailed route  flow/route.tcl, corners.tcl     route/5_2_route.odb and .def,
+                                                router violations
+final           flow/finish.tcl, corners.tcl    final/6_final.odb, .def, .v
+                                                and .spef
+GDS             flow/merge_gds.py               final/6_final.gds
 checks          flow/checks.tcl,                checks/, equiv/
                 scripts/check_floorplan.tcl
 ==============  ==============================  ===============================
 
-The make targets ``synth``, ``floorplan`` and ``place`` build each stage.
-``ci-flow`` builds all three and then runs the checks of section 7. Every
-tool run uses 6 threads, so that runs repeat exactly.
+The make targets ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``,
+``route``, ``final`` and ``gds`` build each stage. ``ci-flow`` builds the
+stages up to placement and then runs the checks of section 10. Every
+layout and timing run uses 6 threads, so that runs repeat exactly. The
+stages after placement time the design at two corners, which
+``flow/corners.tcl`` loads (section 7.3).
 
 2 Technology setup
 ==================
@@ -284,8 +296,200 @@ uncertainty, with ideal clocks. ``place.units.txt`` lists the endpoints with
 less slack than the stage margin, grouped by the units where their paths
 start and end, with the logic depth of the worst path of each group.
 
-7 Checks
-========
+7 Clock tree
+============
+
+7.1 Trees
+---------
+
+The stage first puts a BUFx2 (RVT) between every switching port and the
+logic behind it, as sign-off asks. The clock inputs and the inputs held by
+case analysis get none. The scan outputs are constant in functional mode
+and are passed by too, although they switch in shift mode, so every output
+still driven by logic gets its buffer in a second step. The 514 buffers are
+legalized before the tree is built.
+
+``core_clk`` and ``ring_clk`` each get one tree, built from the clock cells
+of section 2.1 with BUFx16f at the root. Registers behind the clock gates
+hang on branches below the gates, which the tree builder balances against
+the free branches. The trunk nets, which drive tree buffers alone, carry
+the rule ``clock_trunk`` of double spacing on M5 to M7 and are routed on
+those layers. The leaf nets keep the default rule. A wider trunk is not
+used, because the router draws such wires at the least width wherever the
+vias under them are narrower.
+
+The settings of the stage are given in the next table, with times at SS.
+
+==================  ======  ==================================================
+Setting             Value   Reason
+==================  ======  ==================================================
+CTS_TRUNK_LAYERS    M5-M7   the signal layers of least resistance, 12 to
+                            19 ohm/um against 36 and 46 on M3 and M2
+CTS_MAX_SKEW        60 ps   the specification's 80 ps, less 20 ps for the
+                            macro buffers of section 7.2 and for routing
+CTS_MAX_SLEW        60 ps   sign-off allows 60 ps at the clock pins at the
+                            typical corner, where slews are shorter than at
+                            SS
+CTS_SETUP_MARGIN    10 ps   slack kept for the wires still to come
+HOLD_MARGIN         10 ps   the same at both corners and in every stage; see
+                            section 8.1
+==================  ======  ==================================================
+
+7.2 Macro clock pins
+--------------------
+
+The 32 macro clock pins (``rclk`` and ``wclk`` of the 14 two-port macros,
+``clk`` of the four single-port ones) are taken off ``core_clk`` before the
+tree is built, because the tree builder would put them on a macro tree of
+their own and clock them well ahead of the registers. A macro clock pin
+loads 25 fF, as much as a leaf cluster of about 45 registers. After the
+tree each macro therefore gets a buffer of its own, of the same size as the
+nearest leaf buffer and fed from that leaf's parent net, placed beside the
+macro's pin edge. The macro then sits at the depth of the register leaves.
+Only leaves that reach the port through buffers alone are used, since a
+leaf behind a clock gate would stop the macro's clock with the gate.
+``cts/macro_clocks.txt`` lists the leaf chosen for each macro.
+
+7.3 Corners and repair
+----------------------
+
+After the tree the SDC is read again with ``clock_tree_built`` set. The
+clocks are then propagated and the port delays count from the mean clock
+arrival at the registers. Setup and hold are repaired in one session at
+both corners, slow with the SS libraries and fast with the FF libraries.
+The macros have only a typical view, which is read at both corners and
+derated by 10% in the SDC. The kit has one set of wire values and one of
+extraction rules, so the two corners share their RC, and the estimates and
+the extraction give no separate maximum and minimum RC. Detailed placement
+follows the repair.
+
+7.4 Clock targets
+-----------------
+
+``scripts/check_clock_tree.tcl`` measures ``core_clk`` at SS on the final
+database with its extracted parasitics (``make check-clock-tree``). It takes
+the late arrival at every register clock pin and at the 32 macro clock pins,
+counted from the clock port with its driving cell and the SDC's derates.
+Insertion delay is the latest arrival, and skew is the spread between the
+earliest and the latest arrival over all sinks. That spread is stricter
+than the skew between related registers that the timer reports. The limits
+are the specification's: insertion delay at most 350 ps and skew at most
+80 ps. The script fails if either is exceeded or if a sink has no clock
+arrival.
+
+8 Routing
+=========
+
+8.1 Global route
+----------------
+
+Signals are routed on M2 to M7, and clock trunks on M5 to M7. M1 holds the
+cell pins and rails, and M8 and M9 carry only the power grid. Each signal
+layer keeps back 30% of its capacity (``GRT_LAYER_ADJUSTMENT``). Global
+routes of one clock tree database were compared between 20% and 40%, with
+equal timing. Below 30% a share of the die asked for more than detailed
+routing can fill (0.4% at 20%), and above it more edges exceeded the
+reduced capacity (72 at 35%, against 9 at 30%). No edge exceeded its real
+capacity at any setting. Global routing is not allowed to end with
+overflow, so a route that does ends the stage before detailed routing. The congestion report
+of each route is kept in ``grt/``.
+
+On the global routes setup is repaired with 5 ps of margin and hold with
+the 10 ps of section 7.1, and the changed nets are routed again. A hold
+margin of 10 ps on estimated wires gave 11.3 ps at the fast corner after
+extraction.
+
+The ASAP7 technology LEF states no antenna rules. ``check_antennas`` runs
+after global and detailed routing, and a violation would be repaired with
+metal bridges, as the kit has no diode cell.
+
+8.2 Detailed route
+------------------
+
+Every macro pin is a 24 nm square on M4, in one column at a pitch of
+144 nm along the pin edge, and the macro's M4 obstruction begins 0.1 um
+inside that edge. Where an M5 track lies over the column, the router
+reaches each pin with a via from M5 and the vias of neighbouring pins
+collide. This happens on the fakeregfile_128x64 macros in R0 (cache banks
+C1, C3, C5 and C7). M5 is therefore blocked over a 0.1 um strip along each
+macro's pin edge for the time of the detailed route, and the pins are
+reached on M4 from the channel. The blockages are removed before the
+database is written.
+
+8.3 Fill
+--------
+
+Every empty site is filled with the fill cells of section 2.1, decap cells
+included, in each of the three flavours. The fill list holds RVT cells only,
+and a gap next to an LVT or SLVT cell needs a filler of the same implant.
+The router's checker runs again after the fill, because decap cells next
+to routed wires can break spacing.
+
+9 Final database and GDS
+========================
+
+9.1 Final database
+------------------
+
+The final stage writes ``6_final.odb``, its DEF, the netlist and the SPEF.
+The database and DEF are written before extraction, which drops the
+router's patches. Timing is then reported at both corners on the extracted
+parasitics, which the timer reads from the SPEF. The sign-off
+configuration reads ``final/6_final.def`` and ``final/6_final.gds``.
+
+9.2 GDS
+-------
+
+KLayout streams the final DEF with the layer map of the platform's
+technology file. The LEF files are given with their full paths, because
+the technology file's own paths count from the DEF's folder and vias would
+be lost without an error. Every cell is read as an empty shell and filled
+from the kit's cell GDS in the flavours that the design uses.
+
+The kit ships no layout for the fakeram_256x64, fakeregfile_128x64 and
+fakeregfile_64x64 macros. Their cells are left empty in the GDS, at their
+places and under their names, and sign-off treats them as black boxes,
+checking spacing and shorts against their LEF views. Any other cell
+without a layout stops the merge.
+
+9.3 Results
+-----------
+
+The figures of each stage are given in the next table. Placement is timed
+with ideal clocks, the later stages with the tree. Stages up to the global
+route are timed on estimated wires, the final stage on extracted ones.
+Figures at the macro pins rest on the typical-only macro views and are
+estimates.
+
+===========  ==========  ==========  =========  =========  =========  ======
+Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
+===========  ==========  ==========  =========  =========  =========  ======
+placement    +40.7 ps    0           -5.9 ps    not timed  not timed
+clock tree   +34.4 ps    0           +35.7 ps   +336.2 ps  +10.1 ps
+global       +27.7 ps    0           +33.4 ps   +343.3 ps  +10.5 ps
+final        +36.0 ps    0           +34.7 ps   +347.0 ps  +11.3 ps   0
+===========  ==========  ==========  =========  =========  =========  ======
+
+The clock tree against its targets is given below, at SS.
+
+==================  ==========  ==========  ======
+Figure              Clock tree  Final       Limit
+==================  ==========  ==========  ======
+insertion delay     290.1 ps    252.3 ps    350 ps
+skew (all sinks)    46.7 ps     38.4 ps     80 ps
+==================  ==========  ==========  ======
+
+On the first routed tile, before the port buffers of section 7.1, sign-off
+read +45.9 ps of setup slack at SS and +12.0 ps of hold slack at FF, against
+the flow's +32.5 ps and +12.5 ps, and passed its clock checks.
+
+The final design has 76,301 logic cells, 18.1% of them LVT, 77.3% RVT and
+4.6% SLVT, and 17,342 um2 of cell and macro area. Global routing left
+7 gcell edges over the reduced capacity and none over the real one, and
+detailed routing ended with no violation.
+
+10 Checks
+=========
 
 ``make ci-flow`` fails on any of the faults below. Each check reads the
 placed database or its DEF.
@@ -314,8 +518,8 @@ floorplan or scan target missed  scripts/check_floorplan.tcl: utilization
                                  pins no higher than M7
 ===============================  ===========================================
 
-8 Constraints
-=============
+11 Constraints
+==============
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes,
 with the clocks, held inputs and port budgets of the specification and of
@@ -348,3 +552,16 @@ set_max_delay 1250 from core_rst_n     asynchronous assertion, release
 and ring_rst_n                         through reset_sync
 set_false_path -hold from the resets   the release is resynchronized
 =====================================  ======================================
+
+12 Sign-off run
+===============
+
+``make signoff`` removes the build folders, builds the design from the
+technology setup to the GDS, and runs the full sign-off of
+``signoff/trsv_tile.toml`` on 4 cores. It then runs the project's own
+scripts: the clock tree check of section 7.4 and the scan shift and reset
+simulations on the final netlist. Every step runs even when an earlier one
+fails, and the target fails if any of them did. A full sign-off takes about
+20 minutes and up to 36 GB at this size, so only one runs at a time.
+Between layouts, ``make signoff-timing`` runs the slack, electrical and
+clock checks alone.

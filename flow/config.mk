@@ -72,6 +72,9 @@ export PLACE_SEED              = 1
 # Clock tree
 # ============================================================================
 
+# Buffer on each port, the cell that the SDC takes as the neighbour's
+export PORT_BUFFER_CELL        = BUFx2_ASAP7_75t_R
+
 # Layers of the tree above its leaf nets
 export CTS_TRUNK_LAYERS        = M5-M7
 # Skew and register clock-pin slew aimed at, in ps at SS

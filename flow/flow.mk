@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : flow targets from synthesis to sign-off
 # ============================================================================
 
 include flow/config.mk
@@ -13,10 +13,15 @@ SYNTH_DIR     = $(BUILD_DIR)/synth
 FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 PLACE_DIR     = $(BUILD_DIR)/place
 CHECK_DIR     = $(BUILD_DIR)/checks
+CTS_DIR       = $(BUILD_DIR)/cts
+GRT_DIR       = $(BUILD_DIR)/grt
+ROUTE_DIR     = $(BUILD_DIR)/route
+FINAL_DIR     = $(BUILD_DIR)/final
 
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv early check-floorplan
+.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv early check-floorplan \
+	cts grt route final gds picture-routed check-clock-tree signoff signoff-timing
 
 # ============================================================================
 # Technology setup
@@ -65,6 +70,58 @@ $(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/2_floorplan.odb flow/load.tcl flow/pl
 		$(call run_pnr,flow/place.tcl,$(PLACE_DIR)/place.log)
 	cat $(PLACE_DIR)/place.summary.txt
 
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+cts: $(CTS_DIR)/4_cts.odb
+
+$(CTS_DIR)/4_cts.odb: $(PLACE_DIR)/3_place.odb flow/corners.tcl flow/cts.tcl
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DIR)/3_place.odb \
+		$(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	cat $(CTS_DIR)/cts.summary.txt
+
+grt: $(GRT_DIR)/5_1_grt.odb
+
+$(GRT_DIR)/5_1_grt.odb: $(CTS_DIR)/4_cts.odb flow/corners.tcl flow/grt.tcl
+	rm -rf $(GRT_DIR) && mkdir -p $(GRT_DIR)
+	STAGE_DIR=$(GRT_DIR) CTS_DB=$(CTS_DIR)/4_cts.odb \
+		$(call run_pnr,flow/grt.tcl,$(GRT_DIR)/grt.log)
+	cat $(GRT_DIR)/grt.summary.txt
+
+route: $(ROUTE_DIR)/5_2_route.odb
+
+$(ROUTE_DIR)/5_2_route.odb: $(GRT_DIR)/5_1_grt.odb flow/corners.tcl flow/route.tcl
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) GRT_DB=$(GRT_DIR)/5_1_grt.odb GRT_GUIDES=$(GRT_DIR)/5_1_grt.guide \
+		$(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	tail -4 $(ROUTE_DIR)/route.wire_length.txt
+
+final: $(FINAL_DIR)/6_final.odb
+
+$(FINAL_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_route.odb flow/corners.tcl flow/finish.tcl
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DIR)/5_2_route.odb \
+		$(call run_pnr,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+	cat $(FINAL_DIR)/route.summary.txt
+
+# ============================================================================
+# GDS and pictures
+# ============================================================================
+
+gds: $(FINAL_DIR)/6_final.gds
+
+$(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.odb flow/merge_gds.py
+	klayout -zz -rd def_file=$(FINAL_DIR)/6_final.def -rd gds_file=$@ -rd tech_dir=$(TECH_DIR) \
+		-r flow/merge_gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
+	grep "^merge_gds" $(FINAL_DIR)/gds.log
+
+picture-routed: $(FINAL_DIR)/6_final.odb
+	LAYOUT_DEF=$(FINAL_DIR)/6_final.def PICTURE=doc/layout_routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| (tail -20 $(FINAL_DIR)/picture.log; false)
+
 # The picture is drawn by OpenROAD from the placed DEF.
 picture: $(PLACE_DIR)/3_place.odb
 	LAYOUT_DEF=$(PLACE_DIR)/3_place.def PICTURE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
@@ -101,3 +158,39 @@ check-floorplan: $(PLACE_DIR)/3_place.odb
 	tail -3 $(CHECK_DIR)/check_floorplan.log
 
 ci-flow: flow-checks equiv early check-floorplan
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+check-clock-tree: $(FINAL_DIR)/6_final.odb
+	LAYOUT_DEF=$(FINAL_DIR)/6_final.def SPEF_FILE=$(FINAL_DIR)/6_final.spef \
+		openroad -exit -no_init scripts/check_clock_tree.tcl > $(FINAL_DIR)/check_clock_tree.log 2>&1 \
+		|| (tail -8 $(FINAL_DIR)/check_clock_tree.log; false)
+	tail -6 $(FINAL_DIR)/check_clock_tree.log
+
+# Timing groups alone, between layouts
+signoff-timing: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \
+		--out $(BUILD_DIR)/so_timing
+
+# From a clean tree to GDS, then the full sign-off and the project's own
+# scripts, the simulations on the final netlist. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_SCRIPTS = check-clock-tree scan-shift reset-sim
+FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_final.v \
+	DFT_CHAINS=$(PLACE_DIR)/scan_chains.txt
+
+# The sign-off command stands on a line of its own, because make runs every
+# line that holds $(MAKE) even under -n.
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
+
+signoff:
+	rm -rf $(BUILD_DIR) $(TECH_DIR)
+	$(MAKE) gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || echo signoff >> $(SIGNOFF_FAILED)
+	for target in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) $$target $(FINAL_NETLIST) || echo $$target >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: every step passed"

@@ -7,3 +7,16 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-22,ci-flow,place,55.2,0.0,6.7,0.0999,,17145.5,
 2026-12-22,scan-pins-replaced,place,39.7,0.0,-6.1,0.0991,,17135.7,
 2026-12-23,ci-clean-clone,place,39.7,0.0,-6.1,0.0991,,17135.7,
+2026-12-23,cts-macro-leaves,cts,,,10.0,,,17327.5,2026-12-23-clock-tree.rst
+2026-12-23,cts-macro-buffers,cts,31.5,0.0,10.0,,,17251.9,2026-12-23-clock-tree.rst
+2026-12-23,grt-adjust-0.20,grt,20.3,0.0,10.5,1,,17302.0,2026-12-23-first-route.rst
+2026-12-23,grt-adjust-0.25,grt,19.7,0.0,10.7,3,,17301.3,2026-12-23-first-route.rst
+2026-12-23,grt-adjust-0.30,grt,19.2,0.0,10.5,9,,17300.6,2026-12-23-first-route.rst
+2026-12-23,grt-adjust-0.35,grt,19.9,0.0,11.0,72,,17304.2,2026-12-23-first-route.rst
+2026-12-23,grt-adjust-0.40,grt,19.2,0.0,11.0,156,,17303.6,2026-12-23-first-route.rst
+2026-12-23,route-first,route,,,,9,1393,17300.6,2026-12-23-first-route.rst
+2026-12-23,route-pin-columns,final,32.5,0.0,12.5,10,0,17302.0,2026-12-23-first-route.rst
+2026-12-23,signoff-timing,final,45.9,0.0,12.0,10,0,17302.0,2026-12-23-signoff-timing.rst
+2026-12-23,port-buffers,final,35.7,0.0,11.0,3,0,17318.7,2026-12-23-signoff-timing.rst
+2026-12-23,signoff-full,final,45.7,0.0,11.1,3,0,17318.7,2026-12-23-signoff-full.rst
+2026-12-23,output-buffers,final,36.0,0.0,11.3,7,0,17341.6,2026-12-23-signoff-full.rst
