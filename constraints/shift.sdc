@@ -24,6 +24,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode holds the scan shift enable high.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while it shifts, or the chains
+# would lose their contents. In test mode reset_sync passes the raw reset
+# straight to the registers and to the ready outputs, so a live reset
+# would time a port-to-port path that shifting never uses.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # ============================================================================
 # On-chip variation
@@ -80,7 +85,7 @@ set_output_delay {*}$ring_reference -max 4000 $ring_outputs
 set_output_delay {*}$ring_reference -min 0    $ring_outputs
 
 # ============================================================================
-# Crossings and resets
+# Crossings
 # ============================================================================
 
 # The chains never cross between the clocks. The functional crossing
@@ -93,9 +98,3 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# In test mode reset_sync passes the raw reset straight through, so the
-# reset inputs reach the registers' reset logic within this bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# Reset is held steady around shift clocks by the tester, so the raw
-# input has no hold check.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
