@@ -20,3 +20,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-23,port-buffers,final,35.7,0.0,11.0,3,0,17318.7,2026-12-23-signoff-timing.rst
 2026-12-23,signoff-full,final,45.7,0.0,11.1,3,0,17318.7,2026-12-23-signoff-full.rst
 2026-12-23,output-buffers,final,36.0,0.0,11.3,7,0,17341.6,2026-12-23-signoff-full.rst
+2026-12-23,shift-reset-case,final,45.7,0.0,11.1,7,0,17341.6,2026-12-23-signoff-timing.rst
