@@ -70,6 +70,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The reset bypass gates keep their AND-OR form, so that case analysis on
+# test_mode cuts the raw reset pin from the registers.
+set bypass [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R" *]
+if {[llength $bypass] != 2} {
+    error "expected 2 reset bypass gates, found [llength $bypass]"
+}
+set_dont_touch $bypass
+
 # ============================================================================
 # Synthesis
 # ============================================================================
