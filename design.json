@@ -59,6 +59,7 @@
   "bench": {
     "top": "trsv_tile_tb",
     "files": [
+      "sim/AO22x1_ASAP7_75t_R.v",
       "sim/ICGx1_ASAP7_75t_R.v",
       "sim/fakeregfile_64x64.v",
       "sim/fakeregfile_128x64.v",

@@ -316,6 +316,13 @@ chains are added after the floorplan, and each chain's last flip-flop
 reaches its ``scan_out`` through an AND gate with ``test_mode``, so the
 outputs stay low outside test mode, as in the RTL.
 
+In test mode each ``reset_sync`` passes its reset pin straight to its
+domain, so that the tester controls the synchronous resets. The bypass is an
+instantiated AND-OR cell of the kit, held through synthesis, because a mapped
+multiplexer can keep the raw pin in a redundant term that case analysis on
+``test_mode`` = 0 does not remove. Every register would then see the raw
+reset as an asynchronous crossing.
+
 7 Implementation
 ================
 
