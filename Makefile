@@ -10,6 +10,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/dft.mk
+include scripts/measure.mk
 -include model/murphi/model.mk
 
 # ============================================================================
@@ -52,7 +53,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.
 # Sign-off groups run in CI
 # ============================================================================
 
-bench:
+bench: views
 	signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants,coverage -j 6
 
 signoff-early: early

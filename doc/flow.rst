@@ -250,8 +250,8 @@ M2     0.018 um   rows      rails       M2 to M5
 M5     0.120 um   5.4 um    vertical    to M4 macro rails and to M6
 M6     0.288 um   5.4 um    horizontal  to M7, cut pitch 0.078 um
 M7     0.544 um   10.8 um   vertical    to M8
-M8     1.600 um   21.6 um   horizontal  to M9, cut pitch 0.114 um
-M9     1.600 um   21.6 um   vertical    supply pins
+M8     1.600 um   10.8 um   horizontal  to M9, cut pitch 0.114 um
+M9     1.600 um   10.8 um   vertical    supply pins, bump pads
 =====  =========  ========  ==========  ====================================
 
 The macros bring VDD and VSS on M4 rails across their full width. The core
@@ -262,6 +262,31 @@ pitches in the table.
 
 Taps are placed at a distance of 25 um, inside the 30 um that the kit
 allows between a cell and its tap.
+
+4.6 Supply feed
+---------------
+
+The chip feeds its tiles from flip-chip bumps on a fine-pitch array. The
+tile is planned for a tile-periodic array of 6 by 4 sites (37.44 um by
+37.26 um), so every one of the 32 tiles sees the same bumps. The sites
+alternate between VDD and VSS like a checkerboard, which gives each rail 12
+bumps over the tile and a same-rail neighbour about 53 um away. Each bump
+lands on a 16 um pad over M9. The pitch of 10.8 um per rail on M8 and M9
+puts at least one whole strap of the pad's rail under every pad, wherever
+the array lands.
+
+Sign-off feeds each rail only at these bumps, at points every 2 um along
+each of its M9 straps under a pad, and not over the whole length of the
+straps. flow/bumps.py writes the points from the routed DEF into
+signoff/bumps.toml, and fails if a pad covers no strap of its rail.
+
+The specification takes the power of each macro as 3 mW (256x64), 2 mW
+(128x64) and 1 mW (64x64). Sign-off adds these figures to the power that the
+macro's Liberty gives, and the kit's fake macro views carry placeholder clock
+energies of 1.3 pJ an edge, which come to 2.2 to 4.3 mW an instance at the
+workload's activity. Sign-off therefore reads copies of the three views
+without their power groups and leakage, made by flow/macro_views.py. Their
+timing arcs and pins are unchanged.
 
 5 Scan
 ======

@@ -4,6 +4,7 @@
 
 source [file join $::env(TECH_DIR) tech.tcl]
 source [file join $::env(TECH_DIR) margins.tcl]
+source [file join $::env(FLOW_DIR) endpoints.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_lef $tech_lef
@@ -85,6 +86,7 @@ proc report_corners {stage out_dir} {
         puts $channel "margin_ps $::stage_margin($stage)"
     }
     close $channel
+    write_endpoint_slack [file join $out_dir $stage.endpoints.txt] -corner slow
 }
 
 proc write_stage {name out_dir} {

@@ -20,7 +20,7 @@ FINAL_DIR     = $(BUILD_DIR)/final
 
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv early check-floorplan \
+.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv equiv-final early check-floorplan views bumps \
 	cts grt route final gds picture-routed check-clock-tree signoff signoff-timing
 
 # ============================================================================
@@ -107,6 +107,24 @@ $(FINAL_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_route.odb flow/corners.tcl flow/finis
 	cat $(FINAL_DIR)/route.summary.txt
 
 # ============================================================================
+# Views and feed points for sign-off
+# ============================================================================
+
+VIEWS_DIR = build/views
+
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.done: flow/macro_views.py $(TECH_DIR)/tech.mk
+	rm -rf $(VIEWS_DIR)
+	python3 flow/macro_views.py $(VIEWS_DIR) $(MACRO_LIBS)
+	touch $@
+
+# The feed points follow the routed straps. The file is committed, so a
+# layout that moves them shows as a change in the checkout.
+bumps: $(FINAL_DIR)/6_final.odb flow/bumps.py
+	python3 flow/bumps.py $(FINAL_DIR)/6_final.def signoff/bumps.toml
+
+# ============================================================================
 # GDS and pictures
 # ============================================================================
 
@@ -145,6 +163,11 @@ EQUIV_LIBS = $(LIB_FILES_SS) $(MACRO_LIBS)
 equiv: $(PLACE_DIR)/3_place.odb
 	$(call run_equiv,$(SYNTH_DIR)/sources.f,$(PLACE_DIR)/3_place.v,$(BUILD_DIR)/equiv,$(SYNTH_DIR)/stages)
 
+# The final netlist against the RTL, in place of sign-off's register
+# comparison, which pairs the registers of two-dimensional arrays wrongly
+equiv-final: $(FINAL_DIR)/6_final.odb
+	$(call run_equiv,$(SYNTH_DIR)/sources.f,$(FINAL_DIR)/6_final.v,$(BUILD_DIR)/equiv_final,$(SYNTH_DIR)/stages)
+
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
 early: $(PLACE_DIR)/3_place.odb
@@ -177,7 +200,7 @@ signoff-timing: gds
 # From a clean tree to GDS, then the full sign-off and the project's own
 # scripts, the simulations on the final netlist. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_SCRIPTS = check-clock-tree scan-shift reset-sim
+SIGNOFF_SCRIPTS = equiv-final check-clock-tree check-correlation check-vt-share scan-shift reset-sim
 FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_final.v \
 	DFT_CHAINS=$(PLACE_DIR)/scan_chains.txt
 
@@ -187,8 +210,8 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 
 signoff:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)
-	$(MAKE) gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) gds views bumps
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || echo signoff >> $(SIGNOFF_FAILED)
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) $$target $(FINAL_NETLIST) || echo $$target >> $(SIGNOFF_FAILED); \
 	done

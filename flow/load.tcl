@@ -4,6 +4,7 @@
 
 source [file join $::env(TECH_DIR) tech.tcl]
 source [file join $::env(TECH_DIR) margins.tcl]
+source [file join $::env(FLOW_DIR) endpoints.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_lef $tech_lef
@@ -42,6 +43,7 @@ proc report_stage {stage out_dir} {
     puts $channel "margin_ps $::stage_margin($stage)"
     close $channel
     report_failing_units [file join $out_dir $stage.units.txt] $::stage_margin($stage)
+    write_endpoint_slack [file join $out_dir $stage.endpoints.txt]
 }
 
 # Unit of a pin: the top instance that holds it, or the port.
