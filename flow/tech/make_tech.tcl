@@ -249,12 +249,13 @@ write_lines [file join $out_dir removed.txt] $removed_lines
 # Wire values for estimation
 # ============================================================================
 
-# Per-layer values start from the kit's correlation file. The scale on each
-# layer is fitted to extraction of this block after its first routing and
-# stays at 1.0 until then.
+# Per-layer values start from the kit's correlation file. The scales
+# (resistance, capacitance) are the least-squares fit of make
+# check-correlation on the first routed tile. M1 carries no routed signal
+# wire and keeps 1.0.
 set fitted_scale {
-    M1 {1.0 1.0} M2 {1.0 1.0} M3 {1.0 1.0} M4 {1.0 1.0}
-    M5 {1.0 1.0} M6 {1.0 1.0} M7 {1.0 1.0}
+    M1 {1.000 1.000} M2 {0.635 1.220} M3 {0.852 1.102} M4 {0.883 1.042}
+    M5 {0.982 0.945} M6 {0.999 1.002} M7 {0.996 1.086}
 }
 
 set layer_rc [dict create]
