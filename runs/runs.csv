@@ -21,3 +21,7 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-23,signoff-full,final,45.7,0.0,11.1,3,0,17318.7,2026-12-23-signoff-full.rst
 2026-12-23,output-buffers,final,36.0,0.0,11.3,7,0,17341.6,2026-12-23-signoff-full.rst
 2026-12-23,shift-reset-case,final,45.7,0.0,11.1,7,0,17341.6,2026-12-23-signoff-timing.rst
+2026-12-23,reset-bypass,final,55.5,0.0,12.0,14,0,17436.8,2026-12-23-rtl-freeze.rst
+2026-12-23,bump-grid,final,55.5,0.0,12.0,14,0,17436.8,2026-12-23-rtl-freeze.rst
+2026-12-23,fitted-scales,final,38.8,0.0,10.2,25,0,17369.1,2026-12-23-rtl-freeze.rst
+2026-12-23,rtl-freeze-signoff,final,50.2,0.0,6.8,25,0,17369.1,2026-12-23-rtl-freeze.rst
