@@ -101,15 +101,30 @@ Per-layer resistance and capacitance start from the platform's own
 correlation values. M1 capacitance there is a placeholder of 1e-10 pF/um,
 which is replaced by the M2 value so that short local nets are not under
 counted. M8 and M9 carry only power and get the resistance of the
-extraction rules (8.45 and 8.89 mohm/um), without which the power-grid
+extraction rules (8.45 and 8.89 ohm/um), without which the power-grid
 analysis cannot run. Signal wires are estimated at the mean of M2 to M5,
 where nets route at placement, and clock wires at M5, the lowest layer that
 the tree is to use.
 
 Each layer also has a scale for resistance and one for capacitance, fitted
 to extraction of this block after routing so that estimated totals over nets
-longer than 20 um come within 5% of extracted ones. Until the first routed
-database exists every scale is 1.0.
+longer than 20 um come within 5% of extracted ones (section 12.2). The
+scales in use are given below. M1 carries no routed signal wire and keeps
+1.0.
+
+=====  ==========  ===========
+Layer  Resistance  Capacitance
+=====  ==========  ===========
+M2     0.635       1.220
+M3     0.852       1.102
+M4     0.883       1.042
+M5     0.982       0.945
+M6     0.999       1.002
+M7     0.996       1.086
+=====  ==========  ===========
+
+The fitted resistances of M2 to M5 come within 2% of the extraction rules'
+own values for those layers.
 
 3 Stage margins
 ===============
@@ -144,25 +159,29 @@ route      15 ps   The same extraction rules as sign-off; the remaining
 4.1 Outline
 -----------
 
-The outline is computed from the measured synthesis netlist. Standard cell
+The outline was computed from the synthesis netlist of the RTL freeze and
+is fixed from then on (``CORE_WIDTH`` and ``CORE_HEIGHT``). Standard cell
 area is counted with every flop at the size of its scan twin, and the core
 is sized so that those cells and the macros fill 52% of it, with a width of
 1.5 times the height. The height is rounded to 2.16 um (eight rows and 45 M4
 tracks) and the width to 0.432 um (eight sites and nine M5 tracks). The die
-adds 2.16 um on each side. ``floorplan/outline.txt`` records the figures of
-each build.
+adds 2.16 um on each side. Each build still sizes the core this way and
+records it in ``floorplan/outline.txt`` next to the fixed one, which it
+uses.
 
-The RTL at the time of writing (69,077 cells) gave the figures below.
+The frozen outline and the netlist of the freeze (70,001 cells) are given
+below.
 
-=========================  ================
+=========================  ==========================
 Figure                     Value
-=========================  ================
-scan cell area             10,114 um2
+=========================  ==========================
+scan cell area             10,170 um2
 macro area                 6,461 um2
-core                       220.3 x 144.7 um
-die                        224.6 x 149.0 um
-starting utilization       52.0%
-=========================  ================
+core                       218.16 x 146.88 um
+die                        222.48 x 151.20 um
+die area                   33,638.976 um2
+starting utilization       51.9%
+=========================  ==========================
 
 The lane FIFO column needs 112 um of core height, which the outline keeps
 while the scan cell area stays above about 4,900 um2.
@@ -480,37 +499,39 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage are given in the next table. Placement is timed
-with ideal clocks, the later stages with the tree. Stages up to the global
-route are timed on estimated wires, the final stage on extracted ones.
-Figures at the macro pins rest on the typical-only macro views and are
-estimates.
+The figures of each stage of the ``make signoff`` run of the RTL freeze are
+given in the next table. Placement is timed with ideal clocks, the later
+stages with the tree. Stages up to the global route are timed on estimated
+wires, the final stage on extracted ones. Figures at the macro pins rest on
+the typical-only macro views and are estimates.
 
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +40.7 ps    0           -5.9 ps    not timed  not timed
-clock tree   +34.4 ps    0           +35.7 ps   +336.2 ps  +10.1 ps
-global       +27.7 ps    0           +33.4 ps   +343.3 ps  +10.5 ps
-final        +36.0 ps    0           +34.7 ps   +347.0 ps  +11.3 ps   0
+placement    +43.0 ps    0           -5.4 ps    not timed  not timed
+clock tree   +33.6 ps    0           +29.7 ps   +294.7 ps  +10.0 ps
+global       +21.4 ps    0           +30.5 ps   +295.8 ps  +10.4 ps
+final        +38.8 ps    0           +29.8 ps   +305.7 ps  +10.2 ps   0
 ===========  ==========  ==========  =========  =========  =========  ======
 
-The clock tree against its targets is given below, at SS.
+The clock tree of the final database against its targets is given below,
+at SS (``make check-clock-tree``).
 
-==================  ==========  ==========  ======
-Figure              Clock tree  Final       Limit
-==================  ==========  ==========  ======
-insertion delay     290.1 ps    252.3 ps    350 ps
-skew (all sinks)    46.7 ps     38.4 ps     80 ps
-==================  ==========  ==========  ======
+==================  ==========  ======
+Figure              Final       Limit
+==================  ==========  ======
+insertion delay     246.1 ps    350 ps
+skew (all sinks)    34.9 ps     80 ps
+==================  ==========  ======
 
-On the first routed tile, before the port buffers of section 7.1, sign-off
-read +45.9 ps of setup slack at SS and +12.0 ps of hold slack at FF, against
-the flow's +32.5 ps and +12.5 ps, and passed its clock checks.
+Sign-off read +50.2 ps of setup slack at SS and +6.8 ps of hold slack at FF
+on the same database, against the flow's +38.8 ps and +10.2 ps. Its worst
+hold path at FF runs from the input ``hdr_data[27]`` to a register of the
+header buffer.
 
-The final design has 76,301 logic cells, 18.1% of them LVT, 77.3% RVT and
-4.6% SLVT, and 17,342 um2 of cell and macro area. Global routing left
-7 gcell edges over the reduced capacity and none over the real one, and
+The final design has 76,688 logic cells, 19.4% of them LVT, 75.6% RVT and
+5.0% SLVT, and 17,369 um2 of cell and macro area. Global routing left
+25 gcell edges over the reduced capacity and none short of tracks, and
 detailed routing ended with no violation.
 
 10 Checks
@@ -581,12 +602,57 @@ set_false_path -hold from the resets   the release is resynchronized
 12 Sign-off run
 ===============
 
+12.1 Sequence
+-------------
+
 ``make signoff`` removes the build folders, builds the design from the
-technology setup to the GDS, and runs the full sign-off of
-``signoff/trsv_tile.toml`` on 4 cores. It then runs the project's own
-scripts: the clock tree check of section 7.4 and the scan shift and reset
-simulations on the final netlist. Every step runs even when an earlier one
-fails, and the target fails if any of them did. A full sign-off takes about
-20 minutes and up to 36 GB at this size, so only one runs at a time.
+technology setup to the GDS, writes the macro views and the bump feed
+points of section 4.6, and runs the full sign-off of
+``signoff/trsv_tile.toml`` on 4 cores with ``--record``. It then runs the
+project's own scripts, listed below. Every step runs even when an earlier
+one fails, and the target fails if any of them did. A full sign-off takes
+about 50 minutes and up to 36 GB at this size, so only one runs at a time.
 Between layouts, ``make signoff-timing`` runs the slack, electrical and
 clock checks alone.
+
+=====================  =====================================================
+Target                 Check
+=====================  =====================================================
+``equiv-final``        the routed netlist proved equal to the RTL, scan_en
+                       held at 0; it stands in for sign-off's register
+                       comparison (signoff/pending)
+``check-clock-tree``   insertion delay and skew at SS (section 7.4)
+``check-correlation``  wire estimate and stage slack against extraction
+                       (section 12.2)
+``check-vt-share``     SLVT share of the final cells, at most 35%
+``scan-shift``         a pattern through each of the eight chains
+``reset-sim``          no unknown control output after reset
+=====================  =====================================================
+
+12.2 Correlation
+----------------
+
+``make check-correlation`` compares the flow's wire estimate with
+extraction on the final routed database. Every net longer than 20 um is
+measured on the routed DEF, its length on each layer multiplied by that
+layer's value and each via counted at its own resistance. Extracted
+capacitance is the SPEF's net total without pins, and extracted resistance
+the sum of the net's resistors. A least-squares fit of the extracted values
+on the per-layer lengths gives each layer's scale. The estimated totals must
+lie within 5% of the extracted ones.
+
+Each stage writes the setup slack of every endpoint at SS
+(STAGE.endpoints.txt), the final stage from the extracted parasitics. The
+script takes the worst 200 endpoints of the final stage, and holds each
+stage's worst slack on them within its margin of section 3. Synthesis is
+not compared, and the route margin is not checked because the final stage
+is the reference.
+
+``make check-vt-share`` counts the final netlist's cells by flavour,
+without tap, fill and decap cells and without macros. Tie cells count as
+logic.
+
+Each script was seen to fail on a bad input: a copy of rc.tcl with every
+capacitance raised by 10% (C 10.5% over), stage margins lowered to 5 ps,
+a limit of 3% for the SLVT share, and a netlist with its RVT logic renamed
+to SLVT (64.2%).

@@ -25,6 +25,10 @@ export CORE_UTILIZATION        = 52
 export CORE_ASPECT             = 1.5
 # Die edge to core, a multiple of 2.16 um so that rows and M4 tracks agree
 export CORE_MARGIN             = 2.16
+# Core frozen with the RTL: the size that 52% gave for the scan netlist of
+# the freeze. Leave both empty to size the core from CORE_UTILIZATION again.
+export CORE_WIDTH              = 218.160
+export CORE_HEIGHT             = 146.880
 
 # Keep-out on macro edges without pins
 export MACRO_HALO              = 1.08

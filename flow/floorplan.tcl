@@ -54,6 +54,12 @@ set height_step 2.16
 set width_step  0.432
 set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
 set core_width  [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
+set sized_width  $core_width
+set sized_height $core_height
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width  $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
 set margin      $::env(CORE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -67,6 +73,8 @@ source $tracks_file
 set channel [open [file join $out_dir outline.txt] w]
 puts $channel [format "scan_cell_area_um2  %10.1f" $cell_area]
 puts $channel [format "macro_area_um2      %10.1f" $macro_area]
+puts $channel [format "sized_width_um      %10.3f" $sized_width]
+puts $channel [format "sized_height_um     %10.3f" $sized_height]
 puts $channel [format "core_area_um2       %10.1f" [expr {$core_width * $core_height}]]
 puts $channel [format "core_width_um       %10.3f" $core_width]
 puts $channel [format "core_height_um      %10.3f" $core_height]
