@@ -48,7 +48,7 @@ The project's own scripts gave the lines below.
 
 .. code-block:: text
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0)            (make equiv-final)
+   equivalence of the routed netlist: EQUIVALENT      (make equiv-final)
    insertion delay      246.1 ps  limit 350
    skew                  34.9 ps  limit 80
    R (kohm)       13668.14     13666.52     0.01%

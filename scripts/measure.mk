@@ -7,7 +7,6 @@
 # Routed build to measure and the folder for the results
 MEASURE_BUILD ?= build/$(DESIGN_NAME)
 MEASURE_DIR   ?= $(MEASURE_BUILD)/measure
-MEASURE_SDC   ?= $(SDC_FILE)
 
 # ============================================================================
 # Wire values and stage slack
