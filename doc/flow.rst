@@ -534,6 +534,33 @@ The final design has 76,688 logic cells, 19.4% of them LVT, 75.6% RVT and
 25 gcell edges over the reduced capacity and none short of tracks, and
 detailed routing ended with no violation.
 
+9.4 Hand-off views
+------------------
+
+``make handoff`` writes the views that integration takes into
+``build/trsv_tile/handoff``. They are listed below.
+
+=====================  =====================================================
+File                   Content
+=====================  =====================================================
+trsv_tile.gds          the merged GDS of section 9.2, macros as empty cells
+trsv_tile.lef          abstract with its pins, M9 supply straps and the
+                       obstruction of every used layer
+trsv_tile_SS.lib       timing view at SS, from the extracted parasitics
+trsv_tile_FF.lib       timing view at FF, written in a session of its own
+trsv_tile.sdc          functional constraints as the views were written
+trsv_tile.v            final netlist
+trsv_tile.spef         parasitics of the flow's extraction
+=====================  =====================================================
+
+The views are written from the functional SDC without its port drivers,
+because a driving cell would be counted into every arc of the timing view;
+the level above brings its own drivers. Path exceptions that end at a pin
+(``-to``, ``-through``) are left out of the timing views, so the views can be
+slightly pessimistic on the paths between ``ring_clk`` and ``core_clk``,
+which do not reach the ports. On the tile of the RTL freeze the clock to
+output delay of ``sol_valid`` is 403 ps at SS and 220 ps at FF.
+
 10 Checks
 =========
 

@@ -20,7 +20,7 @@ FINAL_DIR     = $(BUILD_DIR)/final
 
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv equiv-final early check-floorplan views bumps \
+.PHONY: tech synth floorplan place picture ci-flow flow-checks equiv equiv-final early check-floorplan views bumps handoff \
 	cts grt route final gds picture-routed check-clock-tree signoff signoff-timing
 
 # ============================================================================
@@ -145,6 +145,29 @@ picture: $(PLACE_DIR)/3_place.odb
 	LAYOUT_DEF=$(PLACE_DIR)/3_place.def PICTURE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 		|| (tail -20 $(PLACE_DIR)/picture.log; false)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Abstract, timing views at SS and FF, constraints, netlist, parasitics and
+# GDS of the routed tile. The views are written from the functional SDC
+# without its port drivers, because a driving cell would be counted into
+# every arc of the timing view; the level above brings its own drivers.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+handoff: $(FINAL_DIR)/6_final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_DIR)/views.sdc
+	for corner in SS FF; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
+		FINAL_DB=$(FINAL_DIR)/6_final.odb FINAL_SPEF=$(FINAL_DIR)/6_final.spef \
+		$(call run_pnr,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) || exit 1; \
+	done
+	cp $(FINAL_DIR)/6_final.gds  $(HANDOFF_DIR)/trsv_tile.gds
+	cp $(FINAL_DIR)/6_final.v    $(HANDOFF_DIR)/trsv_tile.v
+	cp $(FINAL_DIR)/6_final.spef $(HANDOFF_DIR)/trsv_tile.spef
+	ls -l $(HANDOFF_DIR)
 
 # ============================================================================
 # Checks
