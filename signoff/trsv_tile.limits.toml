@@ -87,3 +87,9 @@ min = 85.0
 [[goal]]
 figure = "bench_latency_cycles"     # FIGURE latency_cycles, uncontended latency run
 max = 24
+
+# Outline fixed at RTL freeze: 222.48 x 151.20 um die, from 52% starting
+# utilization at 3:2 for the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 33639.0
