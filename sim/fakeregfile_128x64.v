@@ -35,10 +35,20 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read port, old word on a collision
+  // A read of the word being written returns an undefined word, as a real
+  // two-port memory may. Four-state simulators see x, two-state ones a
+  // random word, so no result can depend on it unnoticed.
+  reg four_state;
+  initial four_state = 1'bx;
+
+  wire collision = (ren_in === 1'b1) && (wen_in === 1'b1) && (raddr_in === waddr_in);
+
+  // Read port
   always @(posedge rclk) begin
     if (read_unknown)
       rdata_out <= {64{1'bx}};
+    else if (collision)
+      rdata_out <= (four_state === 1'bx) ? {64{1'bx}} : {$urandom, $urandom};
     else if (ren_in)
       rdata_out <= memory[raddr_in];
   end
