@@ -41,6 +41,14 @@ run_pnr = laypnr -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 run_sim = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	> $(3) 2>&1 || (tail -30 $(3); false)
 
+# The testbench in the simulator, four-state from unknown values. With a
+# seed in $(4) the tile alone runs two-state from random values drawn from
+# that seed.
+# $(1) sources list, $(2) plusargs, $(3) log, $(4) start seed or empty
+run_bench_sim = poppy sim -f $(1) --top trsv_tile_tb --timescale 1ns/1ps --threads 1 \
+	$(if $(4),--two-state=random:$(4) --two-state-module trsv_tile) $(2) \
+	> $(3) 2>&1 || (grep -m 5 'BENCH FAIL' $(3); false)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
