@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci cases cases-check unit bench model signoff-early clean
+.PHONY: all ci cases cases-check unit unit-mutants bench-sim bench model signoff-early clean
 
 all: ci
 
@@ -37,9 +37,10 @@ cases-check:
 
 UNIT_DIR = build/unit
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
-UNIT_TOP_ring_tb = ring_tb
+UNIT_TOP_ring_tb         = ring_tb
+UNIT_TOP_bank_arbiter_tb = bank_arbiter_tb
 
-unit: $(UNIT_DIR)/fp32.pass $(UNIT_DIR)/trsv_tree.pass $(UNIT_DIR)/ring_tb.pass
+unit: $(UNIT_DIR)/fp32.pass $(UNIT_DIR)/trsv_tree.pass $(UNIT_DIR)/ring_tb.pass $(UNIT_DIR)/bank_arbiter_tb.pass
 
 $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.sv) $(wildcard sim/*.v)
 	rm -rf $(UNIT_DIR)/$* && mkdir -p $(UNIT_DIR)/$*
@@ -47,6 +48,59 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.
 		|| (tail -20 $(UNIT_DIR)/$*/build.log; false)
 	$(UNIT_DIR)/$*/sim > $(UNIT_DIR)/$*/run.log 2>&1 || (tail -20 $(UNIT_DIR)/$*/run.log; false)
 	grep -q "UNIT PASS" $(UNIT_DIR)/$*/run.log || (tail -20 $(UNIT_DIR)/$*/run.log; false)
+	touch $@
+
+# Each deliberate fault in tests/unit/mutants is applied to a copy of the RTL,
+# and the bank arbiter bench must fail on it. A copy that does not patch or
+# build fails the target.
+UNIT_MUTANTS = $(basename $(notdir $(wildcard tests/unit/mutants/*.patch)))
+
+unit-mutants: $(foreach mutant,$(UNIT_MUTANTS),$(UNIT_DIR)/mutants/$(mutant).caught)
+
+$(UNIT_DIR)/mutants/%.caught: tests/unit/mutants/%.patch tests/unit/bank_arbiter_tb.f tests/unit/bank_arbiter_tb.sv $(wildcard rtl/*.sv)
+	rm -rf $(UNIT_DIR)/mutants/$* && mkdir -p $(UNIT_DIR)/mutants/$*
+	cp -r rtl $(UNIT_DIR)/mutants/$*/rtl
+	patch -s -p1 -d $(UNIT_DIR)/mutants/$* < $<
+	sed 's|^rtl/|$(UNIT_DIR)/mutants/$*/rtl/|' tests/unit/bank_arbiter_tb.f > $(UNIT_DIR)/mutants/$*/sources.f
+	verilator $(VERILATOR_FLAGS) --top-module bank_arbiter_tb -f $(UNIT_DIR)/mutants/$*/sources.f \
+		--Mdir $(UNIT_DIR)/mutants/$*/obj -o sim > $(UNIT_DIR)/mutants/$*/build.log 2>&1 \
+		|| (tail -20 $(UNIT_DIR)/mutants/$*/build.log; false)
+	! $(UNIT_DIR)/mutants/$*/obj/sim > $(UNIT_DIR)/mutants/$*/run.log 2>&1
+	! grep -q "UNIT PASS" $(UNIT_DIR)/mutants/$*/run.log
+	grep -m 1 "FAIL" $(UNIT_DIR)/mutants/$*/run.log
+	touch $@
+
+# ============================================================================
+# Testbench in the simulator
+# ============================================================================
+
+# The resets and ring runs start the tile from random values, three seeds
+# each, and the collide run goes through four states once. A run is named
+# TEST-SEED, and its seed also draws the start state.
+BENCH_SIM_DIR     = build/bench_sim
+RANDOM_START_RUNS = resets-1 resets-2 resets-3 ring-1 ring-2 ring-3
+FOUR_STATE_RUNS   = collide-2
+BENCH_SOURCES     = rtl/trsv_pkg.sv $(filter-out rtl/trsv_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.v) \
+                    tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
+                    tb/trsv_ring_master.sv tb/trsv_tile_tb.sv
+
+bench-sim: $(foreach run,$(RANDOM_START_RUNS),$(BENCH_SIM_DIR)/random/$(run).pass) \
+           $(foreach run,$(FOUR_STATE_RUNS),$(BENCH_SIM_DIR)/unknown/$(run).pass)
+
+$(BENCH_SIM_DIR)/sources.f: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_SIM_DIR)/random/%.pass: $(BENCH_SIM_DIR)/sources.f
+	mkdir -p $(@D)
+	$(call run_bench_sim,$<,+test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)),$(@D)/$*.log,$(lastword $(subst -, ,$*)))
+	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
+	touch $@
+
+$(BENCH_SIM_DIR)/unknown/%.pass: $(BENCH_SIM_DIR)/sources.f
+	mkdir -p $(@D)
+	$(call run_bench_sim,$<,+test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)),$(@D)/$*.log,)
+	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
 	touch $@
 
 # ============================================================================
@@ -62,8 +116,8 @@ signoff-early: early
 # Continuous integration
 # ============================================================================
 
-ci: cases-check unit bench ci-flow
-	@echo "ci: 4 passed, 0 failed"
+ci: cases-check unit unit-mutants bench-sim bench ci-flow
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf build/*

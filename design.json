@@ -89,7 +89,7 @@
       "+test=errors",
       "+test=ring",
       "+test=resets",
-      "+test=basic +seed=2"
+      "+test=collide +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -895,11 +895,62 @@ def case_reset():
 
 
 # =============================================================================
+# 11 collide
+# =============================================================================
+
+# The rows of the basic case come first and draw from the same generator, so
+# the collide run with seed 2 also repeats the basic run with that seed. The
+# collision block draws from a generator of its own.
+def case_collide():
+    case = case_basic()
+    case.name = "collide"
+    extra = random.Random(1111)
+    start = 4096
+
+    def add(columns):
+        nonzeros = [(matrix_value(extra, len(columns)), column) for column in columns]
+        return case.add_next(nonzeros, rhs_value(extra), diagonal_value(extra))
+
+    def far(row):
+        return extra.randint(max(start, row - FAR_LIMIT), row - NEAR_LIMIT - 1)
+
+    # Window warm-up with near columns
+    case.add_row(start, [])
+    while case.next_index < start + 64:
+        row = case.next_index
+        add([extra.randint(start, row - 1) for _ in range(extra.randint(0, 3))])
+
+    # Each odd row ends about four cycles after the even row before it,
+    # behind four beats of far columns. The odd rows three to six pairs later
+    # read that even row, the other half of the same cache word, at about
+    # that time.
+    for _ in range(150):
+        row = case.next_index
+        add([far(row) for _ in range(2)])
+        row = case.next_index
+        add([row - 1 - 2 * extra.randint(3, 6) for _ in range(4)]
+            + [far(row) for _ in range(16)])
+
+    # Even rows wait on a miss and end after the odd row beside them. The
+    # stored groups of each even row read odd rows just before it, while the
+    # even row before it ends.
+    for _ in range(150):
+        row = case.next_index
+        columns = [extra.randint(1400, start - 1)] + [far(row) for _ in range(3)]
+        columns += [row - 1 - 2 * extra.randint(0, 3) for _ in range(extra.randint(1, 6))]
+        add(columns)
+        row = case.next_index
+        add([far(row) for _ in range(extra.randint(2, 4))])
+    return case
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 CASES = [case_basic, case_short, case_numerics, case_replay, case_misses,
-         case_restart, case_errors, case_workload, case_latency, case_reset]
+         case_restart, case_errors, case_workload, case_latency, case_reset,
+         case_collide]
 
 
 def main():

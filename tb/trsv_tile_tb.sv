@@ -1110,7 +1110,7 @@ module trsv_tile_tb;
     ring.configure(0, seed);
     case (test_name)
       "workload", "latency": ;
-      "basic": begin
+      "basic", "collide": begin
         driver.configure(30, 8, seed);
         sink.configure(70, 0, seed);
         fabric.configure(1, 20, 70, seed);
