@@ -30,6 +30,15 @@ run_synth = gatesyn tools/synth.tcl $(1) $(2) $(TECH_DIR) $(3) $(NUM_CORES) \
 # $(1) stage script, $(2) log
 run_pnr = laypnr -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 
+# laypnr stamps the first line of every file it writes with its own name
+# and build. A hand-off view gets the project's header line in its place,
+# so that it names no tool and a rebuild by another build compares equal.
+# The stamp must be there, or the view came from something else.
+# $(1) file, $(2) header line
+view_header = head -1 $(1) | grep -q 'generated-by: laypnr' \
+	&& sed -i -e '1i\$(2)' -e '1d' $(1) \
+	|| (echo "view_header: no laypnr stamp in $(1)"; false)
+
 # ============================================================================
 # Simulation
 # ============================================================================
