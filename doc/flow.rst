@@ -286,8 +286,8 @@ allows between a cell and its tap.
 ---------------
 
 The chip feeds its tiles from flip-chip bumps on a fine-pitch array. The
-tile is planned for a tile-periodic array of 6 by 4 sites (37.44 um by
-37.26 um), so every one of the 32 tiles sees the same bumps. The sites
+tile is planned for a tile-periodic array of 6 by 4 sites (37.08 um by
+37.80 um), so every one of the 32 tiles sees the same bumps. The sites
 alternate between VDD and VSS like a checkerboard, which gives each rail 12
 bumps over the tile and a same-rail neighbour about 53 um away. Each bump
 lands on a 16 um pad over M9. The pitch of 10.8 um per rail on M8 and M9
@@ -549,9 +549,17 @@ trsv_tile.lef          abstract with its pins, M9 supply straps and the
 trsv_tile_SS.lib       timing view at SS, from the extracted parasitics
 trsv_tile_FF.lib       timing view at FF, written in a session of its own
 trsv_tile.sdc          functional constraints as the views were written
+trsv_tile_shift.sdc    scan shift constraints, written the same way in a
+                       session of their own
 trsv_tile.v            final netlist
 trsv_tile.spef         parasitics of the flow's extraction
 =====================  =====================================================
+
+The first line of the LEF, Liberty and SDC files names the file and the
+target that made it. ``make handoff-views`` copies them into ``views/``,
+where sign-off compares each rebuild with them, and ``make check-views``
+compares the timing views with the routed tile (Hapuku-TRSV integration
+notes, section 11).
 
 The views are written from the functional SDC without its port drivers,
 because a driving cell would be counted into every arc of the timing view;

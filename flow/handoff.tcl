@@ -5,6 +5,7 @@
 source [file join $::env(TECH_DIR) tech.tcl]
 set_thread_count $::env(NUM_CORES)
 set corner  $::env(HANDOFF_CORNER)
+set mode    $::env(HANDOFF_MODE)
 set out_dir $::env(HANDOFF_DIR)
 
 read_lef $tech_lef
@@ -27,9 +28,14 @@ read_spef $::env(FINAL_SPEF)
 # Views
 # ============================================================================
 
-write_timing_model -library_name trsv_tile_$corner [file join $out_dir trsv_tile_$corner.lib]
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out_dir trsv_tile.lef]
-    write_sdc -no_timestamp [file join $out_dir trsv_tile.sdc]
+# The shift-mode session writes its constraints alone. The timing views
+# and the abstract come from the functional mode.
+if {$mode eq "shift"} {
+    write_sdc -no_timestamp [file join $out_dir trsv_tile_shift.sdc]
+} else {
+    write_timing_model -library_name trsv_tile_$corner [file join $out_dir trsv_tile_$corner.lib]
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers [file join $out_dir trsv_tile.lef]
+        write_sdc -no_timestamp [file join $out_dir trsv_tile.sdc]
+    }
 }

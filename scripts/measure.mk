@@ -1,8 +1,8 @@
 # ============================================================================
-# measure.mk : wire and slack correlation, SLVT share
+# measure.mk : correlation, SLVT share, hand-off view timing
 # ============================================================================
 
-.PHONY: check-correlation check-vt-share
+.PHONY: check-correlation check-vt-share check-views
 
 # Routed build to measure and the folder for the results
 MEASURE_BUILD ?= build/$(DESIGN_NAME)
@@ -41,3 +41,34 @@ check-vt-share:
 	NETLIST=$(MEASURE_NETLIST) tclsh scripts/check_vt_share.tcl > $(MEASURE_DIR)/check_vt_share.log 2>&1 \
 		|| (cat $(MEASURE_DIR)/check_vt_share.log; false)
 	cat $(MEASURE_DIR)/check_vt_share.log
+
+# ============================================================================
+# Hand-off views against the routed tile
+# ============================================================================
+
+# Each corner takes two sessions: the routed tile flat, then its timing
+# view in a wrapper with the same port budgets. The views must exist
+# (make handoff); a missing one fails the check.
+VIEWS_CHECK_DIR   = $(MEASURE_DIR)/views
+VIEW_DIR          ?= $(MEASURE_BUILD)/handoff
+VIEW_TOLERANCE_PS ?= 5
+VIEWS_CHECK_RUN   = CHECK_DIR=$(VIEWS_CHECK_DIR) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	LAYOUT_DEF=$(MEASURE_BUILD)/final/6_final.def SPEF_FILE=$(MEASURE_BUILD)/final/6_final.spef \
+	VIEW_LEF=$(VIEW_DIR)/trsv_tile.lef
+
+check-views: $(MEASURE_BUILD)/final/6_final.def $(MEASURE_BUILD)/final/6_final.spef
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	failed=0; \
+	for corner in SS FF; do \
+		CHECK_SIDE=tile CHECK_CORNER=$$corner $(VIEWS_CHECK_RUN) \
+			openroad -exit -no_init scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/tile_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_CHECK_DIR)/tile_$$corner.log; failed=1; continue; }; \
+		grep -E '^(core_clk|ring_clk) ' $(VIEWS_CHECK_DIR)/tile_$$corner.log; \
+		CHECK_SIDE=view CHECK_CORNER=$$corner VIEW_LIB=$(VIEW_DIR)/trsv_tile_$$corner.lib $(VIEWS_CHECK_RUN) \
+			openroad -exit -no_init scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/view_$$corner.log 2>&1 \
+			|| failed=1; \
+		sed -n '/^group /,$$p' $(VIEWS_CHECK_DIR)/view_$$corner.log; \
+		grep -q "^check_views: $$corner PASS" $(VIEWS_CHECK_DIR)/view_$$corner.log || failed=1; \
+		grep -q "^check_views:" $(VIEWS_CHECK_DIR)/view_$$corner.log || tail -5 $(VIEWS_CHECK_DIR)/view_$$corner.log; \
+	done; \
+	exit $$failed

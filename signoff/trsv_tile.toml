@@ -131,3 +131,29 @@ scheme = "qualified"
 from   = ["u_cdc.response_data"]
 to     = ["u_cdc.read_data"]
 reason = "held by the core until the request falls, captured on the synchronized acknowledge"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views committed in views/ must equal those that make handoff writes
+# from the layout under judgement.
+[[rebuilt]]
+committed = "views/trsv_tile.lef"
+built     = "$build/handoff/trsv_tile.lef"
+
+[[rebuilt]]
+committed = "views/trsv_tile_SS.lib"
+built     = "$build/handoff/trsv_tile_SS.lib"
+
+[[rebuilt]]
+committed = "views/trsv_tile_FF.lib"
+built     = "$build/handoff/trsv_tile_FF.lib"
+
+[[rebuilt]]
+committed = "views/trsv_tile.sdc"
+built     = "$build/handoff/trsv_tile.sdc"
+
+[[rebuilt]]
+committed = "views/trsv_tile_shift.sdc"
+built     = "$build/handoff/trsv_tile_shift.sdc"

@@ -1,0 +1,346 @@
+# ============================================================================
+# check_views.tcl : port timing of the hand-off views against the tile
+# ============================================================================
+
+set side      $::env(CHECK_SIDE)
+set corner    $::env(CHECK_CORNER)
+set check_dir $::env(CHECK_DIR)
+set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 5}]
+set tile_file [file join $check_dir tile_$corner.txt]
+set clocks    {core_clk ring_clk}
+
+# Setup is judged at SS and hold at FF
+if {$corner eq "SS"} {
+    set check setup
+    set slack_property slack_max
+} else {
+    set check hold
+    set slack_property slack_min
+}
+
+source [file join $::env(TECH_DIR) tech.tcl]
+read_lef $tech_lef
+
+# ============================================================================
+# Port slack by group
+# ============================================================================
+
+# Worst slack of the paths from the inputs and to the outputs of each
+# group, or "none" where no path is timed
+proc group_slacks {port_groups} {
+    global slack_property
+    set worst [dict create]
+    dict for {name entry} $port_groups {
+        lassign $entry group direction
+        set key [list $group $direction]
+        set slack [get_property [get_ports $name] $slack_property]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e9} {
+            if {![dict exists $worst $key]} {
+                dict set worst $key none
+            }
+            continue
+        }
+        if {![dict exists $worst $key] || [dict get $worst $key] eq "none" || $slack < [dict get $worst $key]} {
+            dict set worst $key $slack
+        }
+    }
+    return $worst
+}
+
+# ============================================================================
+# Constraint records
+# ============================================================================
+
+# The port delays and case values of the SDC are recorded as it is read,
+# so that each port is judged only where it has a budget. In the view
+# session every port delay is also moved by the shift of its clock.
+namespace eval ::check_views {
+    variable budgeted {}
+    variable constant {}
+    variable reference
+    variable shift
+}
+
+proc ::check_views::port_names {objects} {
+    lmap object $objects {get_full_name $object}
+}
+
+proc ::check_views::moved {sign arguments} {
+    variable budgeted
+    variable reference
+    variable shift
+    set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at >= 0} {
+        set reference($clock) [get_full_name [lindex $arguments $at+1]]
+    }
+    lappend budgeted {*}[port_names [lindex $arguments end]]
+    set value_at [expr {[llength $arguments] - 2}]
+    set bound [expr {"-min" in $arguments ? "min" : "max"}]
+    if {![info exists shift($clock,$bound)]} {
+        return $arguments
+    }
+    set value [lindex $arguments $value_at]
+    return [lreplace $arguments $value_at $value_at [expr {$value + $sign * $shift($clock,$bound)}]]
+}
+
+rename set_input_delay   ::check_views::set_input_delay
+rename set_output_delay  ::check_views::set_output_delay
+rename set_case_analysis ::check_views::set_case_analysis
+proc set_input_delay {args} {
+    ::check_views::set_input_delay {*}[::check_views::moved 1 $args]
+}
+proc set_output_delay {args} {
+    ::check_views::set_output_delay {*}[::check_views::moved -1 $args]
+}
+proc set_case_analysis {value objects} {
+    lappend ::check_views::constant {*}[::check_views::port_names $objects]
+    ::check_views::set_case_analysis $value $objects
+}
+
+# ============================================================================
+# Routed tile
+# ============================================================================
+
+if {$side eq "tile"} {
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat $lib_files($corner) $macro_libs] {
+        read_liberty $lib
+    }
+    read_def $::env(LAYOUT_DEF)
+
+    set clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    source [file join $::env(TECH_DIR) rc.tcl]
+    read_spef $::env(SPEF_FILE)
+
+    # Groups by the edge that each pin sits on, scan ports apart
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set port_groups [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || $name in $clocks || $name in $::check_views::constant} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set distances [list \
+            West  [expr {[$box xMin] - [$die xMin]}] \
+            East  [expr {[$die xMax] - [$box xMax]}] \
+            South [expr {[$box yMin] - [$die yMin]}] \
+            North [expr {[$die yMax] - [$box yMax]}]]
+        set group [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+        if {[string match scan_in* $name] || [string match scan_out* $name]} {
+            set group scan
+        }
+        if {$name ni $::check_views::budgeted} {
+            set group async
+        }
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        dict set port_groups $name [list $group $direction]
+    }
+
+    # Clock arrivals at the register and macro clock pins, as the clock
+    # tree check takes them, and at the pin that the port budgets count from
+    set macro_masters {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            lappend macro_masters [[$inst getMaster] getName]
+        }
+    }
+    set macro_clock_pins {}
+    foreach master [lsort -unique $macro_masters] {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$master"]] {
+            if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
+                lappend macro_clock_pins $pin
+            }
+        }
+    }
+    set clock_figures [dict create]
+    foreach clock $clocks {
+        set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+        if {$clock eq "core_clk"} {
+            set sinks [concat $sinks $macro_clock_pins]
+        }
+        set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+        set arrivals [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set reference [get_pins $::check_views::reference($clock)]
+        dict set clock_figures $clock [list \
+            sinks     [llength $arrivals] \
+            earliest  [lindex $arrivals 0] \
+            mean      $mean \
+            latest    [lindex $arrivals end] \
+            reference [get_full_name $reference] \
+            late      [get_property $reference arrival_max_rise] \
+            early     [get_property $reference arrival_min_rise]]
+    }
+
+    set slacks [group_slacks $port_groups]
+
+    set out [open $tile_file w]
+    puts $out [list corner $corner]
+    puts $out [list clocks $clock_figures]
+    puts $out [list ports $port_groups]
+    puts $out [list slacks $slacks]
+    close $out
+
+    dict for {clock figures} $clock_figures {
+        dict with figures {
+            puts [format "%-8s %s  %5d sinks  earliest %6.1f  mean %6.1f  latest %6.1f  skew %5.1f ps" \
+                $clock $corner $sinks $earliest $mean $latest [expr {$latest - $earliest}]]
+            puts [format "%-8s %s  budgets count from %s, late %.1f, early %.1f ps" \
+                $clock $corner $reference $late $early]
+        }
+    }
+    dict for {key slack} $slacks {
+        puts [format "tile %-6s %-4s %s %s %s" {*}$key $corner $check $slack]
+    }
+    exit 0
+}
+
+# ============================================================================
+# View in a wrapper
+# ============================================================================
+
+set tile_in [open $tile_file]
+set tile [dict create {*}[read $tile_in]]
+close $tile_in
+if {[dict get $tile corner] ne $corner} {
+    puts "check_views: $tile_file holds corner [dict get $tile corner], not $corner"
+    exit 1
+}
+
+# The abstract gives the pins of the wrapper, so it must read and match
+# the timing view.
+read_lef $::env(VIEW_LEF)
+set master [[ord::get_db] findMaster trsv_tile]
+if {$master eq "NULL"} {
+    puts "check_views: no trsv_tile in $::env(VIEW_LEF)"
+    exit 1
+}
+foreach lib [concat $lib_files($corner) $macro_libs] {
+    read_liberty $lib
+}
+read_liberty $::env(VIEW_LIB)
+
+set buses [dict create]
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$mterm getName]
+    set direction [expr {[$mterm getIoType] eq "INPUT" ? "input" : "output"}]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+        set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $index + 1) : $index + 1}]
+        dict set buses $base [list $direction $width]
+    } else {
+        dict set buses $name [list $direction 0]
+    }
+}
+
+set wrapper_file [file join $check_dir wrapper_$corner.v]
+set wrapper [open $wrapper_file w]
+puts $wrapper "module trsv_tile_wrapper ([join [dict keys $buses] {, }]);"
+dict for {name entry} $buses {
+    lassign $entry direction width
+    if {$width > 0} {
+        puts $wrapper "  $direction \[[expr {$width - 1}]:0\] $name;"
+    } else {
+        puts $wrapper "  $direction $name;"
+    }
+}
+set connections [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}]
+puts $wrapper "  trsv_tile u_tile ([join $connections {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+
+read_verilog $wrapper_file
+link_design trsv_tile_wrapper
+
+# ============================================================================
+# Budgets at the wrapper ports
+# ============================================================================
+
+# The budgets count from the clock arrival at the pin that the tile's SDC
+# chose. The wrapper has no tree, so each port delay is moved by that
+# arrival, late for -max and early for -min, as the tile's run applied it.
+# The SDC is read without the sign-off helper, which would find no
+# registers here, and keeps its derates, which the view's delay arcs lack.
+dict for {clock figures} [dict get $tile clocks] {
+    set ::check_views::shift($clock,max) [dict get $figures late]
+    set ::check_views::shift($clock,min) [dict get $figures early]
+}
+
+proc at_mean_arrival {clock} {
+    return [list -clock $clock]
+}
+
+set sdc_in [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set view_sdc [file join $check_dir wrapper_$corner.sdc]
+set sdc_out [open $view_sdc w]
+foreach line [split $sdc_text "\n"] {
+    if {![string match "source *" [string trim $line]]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_out
+
+set clock_tree_built 1
+read_sdc $view_sdc
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+set port_groups [dict get $tile ports]
+set view_slacks [group_slacks $port_groups]
+set tile_slacks [dict get $tile slacks]
+
+set faults 0
+puts [format "%-6s %-4s %-6s %-6s %10s %10s %9s  %s" group dir corner check tile_ps view_ps diff_ps result]
+set order {West East North South scan async}
+set keys [lsort -command {apply {{a b} {
+    global order
+    set rank [expr {[lsearch $order [lindex $a 0]] - [lsearch $order [lindex $b 0]]}]
+    expr {$rank != 0 ? $rank : [string compare [lindex $a 1] [lindex $b 1]]}
+}}} [dict keys $tile_slacks]]
+foreach key $keys {
+    set tile_slack [dict get $tile_slacks $key]
+    set view_slack [expr {[dict exists $view_slacks $key] ? [dict get $view_slacks $key] : "missing"}]
+    if {[lindex $key 0] eq "async"} {
+        set difference -
+        if {[string is double -strict $tile_slack] && [string is double -strict $view_slack]} {
+            set difference [format %+.1f [expr {$view_slack - $tile_slack}]]
+        }
+        set result "not judged"
+    } elseif {$tile_slack eq "none" && $view_slack eq "none"} {
+        set difference -
+        set result pass
+    } elseif {$tile_slack eq "none" || $view_slack eq "none" || $view_slack eq "missing"} {
+        set difference -
+        set result FAIL
+    } else {
+        set difference [format %+.1f [expr {$view_slack - $tile_slack}]]
+        set result [expr {abs($view_slack - $tile_slack) <= $tolerance ? "pass" : "FAIL"}]
+    }
+    foreach name {tile_slack view_slack} {
+        if {[string is double -strict [set $name]]} {
+            set $name [format %.1f [set $name]]
+        }
+    }
+    if {$result eq "FAIL"} {
+        incr faults
+    }
+    puts [format "%-6s %-4s %-6s %-6s %10s %10s %9s  %s" {*}$key $corner $check $tile_slack $view_slack $difference $result]
+}
+
+if {$faults} {
+    puts "check_views: $corner FAIL, $faults groups outside $tolerance ps"
+    exit 1
+}
+puts "check_views: $corner PASS, every group within $tolerance ps"
