@@ -75,11 +75,11 @@ $(UNIT_DIR)/mutants/%.caught: tests/unit/mutants/%.patch tests/unit/bank_arbiter
 # ============================================================================
 
 # The resets and ring runs start the tile from random values, three seeds
-# each, and the collide run goes through four states once. A run is named
+# each, and the collide and strides runs go through four states once. A run is named
 # TEST-SEED, and its seed also draws the start state.
 BENCH_SIM_DIR     = build/bench_sim
 RANDOM_START_RUNS = resets-1 resets-2 resets-3 ring-1 ring-2 ring-3
-FOUR_STATE_RUNS   = collide-2
+FOUR_STATE_RUNS   = collide-2 strides-1
 BENCH_SOURCES     = rtl/trsv_pkg.sv $(filter-out rtl/trsv_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.v) \
                     tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
                     tb/trsv_ring_master.sv tb/trsv_tile_tb.sv

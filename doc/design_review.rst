@@ -88,13 +88,76 @@ S4    Columns 0, 18, 36 ... 270: twelve words     moderate  Bank map c[3:1] xor 
       OR map, 33% of peak.                                  over every base for strides 14
                                                             and 18 is 5 words in one bank per
                                                             16 columns.
+T4    Rows of 16 at strides 10, 12 or 20 from     moderate  No change. No candidate map keeps   strides
+      some bases put 8 words into one bank                  every stride that now reaches 85%
+      under the GF(8) map (about 50% of peak).              and raises the worst case (section
+                                                            3). The worst strides are measured
+                                                            and listed as misses.
 ====  ==========================================  ========  ==================================  ========================
 
-3 Residual weakness
-===================
+3 Bank map at strides outside the workload
+==========================================
 
-No bank map of this kind spreads every stride. With the GF(8) map, 16
-columns at strides 10, 12 or 20 can still place 8 words in one bank for some
-bases, against 12 for strides 14 and 18 under the first map. The workload
-run reports the strides it measures; strides outside that set are not
-covered by a throughput figure.
+The GF(8) map spreads the strides of the workload run, but the
+requirement covers every row of 16 or more far operands. Its worst load
+was computed for every stride from 1 to 128 and every base c mod 2048 by
+the bank map script of the reference model folder. At 16 nonzeros a row,
+112 of the 128 strides can put more than 4 words into one bank (the most
+that keeps 85% of peak), and strides 119 and 125 reach 10 words. At 32
+nonzeros a row, 23 of the 64 strides that fit the window exceed 9 words. The measured cases are listed
+below, with the largest load L, the bound 16 / (4 L) (32 / (4 L) for rows
+of 32), and the figure of the strides run of the testbench on the current
+RTL.
+
+======  =============  ========  =========  ========
+Stride  Nonzeros/row   L         Bound      Measured
+======  =============  ========  =========  ========
+10      16             8         50.0%      52.17%
+12      16             8         50.0%      52.91%
+20      16             8         50.0%      52.86%
+45      16             9         44.4%      50.23%
+119     16             10        40.0%      42.86%
+121     16             9         44.4%      46.42%
+125     16             10        40.0%      42.40%
+20      32             15        53.3%      53.33%
+======  =============  ========  =========  ========
+
+The measured figures lie above the bound because few bases reach the
+worst load, so neighbouring rows of a phase share words, and their reads
+merge when they meet in the arbiter. In every phase the busiest bank was
+read in every cycle.
+
+Four families of maps were compared, each keeping word c[10:4] and
+offsetting c[3:1] by a function of the word index, which keeps every map
+one to one within a word:
+
+- c[3:1] xor m1*c[6:4] xor m2*c[9:7], m1 and m2 nonzero in GF(8) (49 maps);
+- (c[3:1] + u1*c[6:4] + u2*c[9:7]) mod 8, u1 and u2 odd (16 maps);
+- (c[3:1] + (m1*c[6:4] xor m2*c[9:7])) mod 8 (49 maps);
+- c[3:1] xor ((u1*c[6:4] + u2*c[9:7]) mod 8) (16 maps).
+
+Only units were taken as multipliers, so that a stride that steps one
+field alone still reaches all eight banks. A map was to be adopted only if
+it raises the lowest bound and leaves at or above 85% every stride that
+the current map keeps there. The maps were ranked by the number of points
+(stride and row length) below 85%, then by the lowest bound, then by the
+depth of the select. The best of each kind is compared below with the
+current map.
+
+===========================================  ======  ======  =====================
+Map                                          Below   Lowest  Points lost
+===========================================  ======  ======  =====================
+c[3:1] xor a*c[6:4] xor a^2*c[9:7] (current) 135     40.0%   none
+(c[3:1] + 5*c[6:4] + 3*c[9:7]) mod 8         35      30.8%   72/16, 11/32, 36/32
+(c[3:1] + 5*c[6:4] + 7*c[9:7]) mod 8         45      50.0%   72/16, 26/32, 36/32
+c[3:1] xor ((3*c[6:4] + 5*c[9:7]) mod 8)     87      26.7%   8 points
+===========================================  ======  ======  =====================
+
+Every additive map with odd multipliers puts stride 72 into one bank,
+because its step (4, 4, 0) in the three fields adds 4 * (1 + u1), a
+multiple of 8. The additive map with 5 and 7 has a third of the points
+below 85% and a better lowest bound, but it drops stride 72 at rows of 16
+from 100% to 57.1%. No candidate meets the rule, so the GF(8) map stays,
+with its three levels of two-input exclusive OR. Every stride whose load
+exceeds 4 words is a known miss of the throughput requirement, listed in
+the specification, section 7.4.

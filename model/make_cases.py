@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import bank_map  # noqa: E402
 # =============================================================================
 # make_cases.py : tile-level test cases from the reference model
 # =============================================================================
@@ -945,12 +946,80 @@ def case_collide():
 
 
 # =============================================================================
+# 12 strides
+# =============================================================================
+
+# Worst strides of the bank map in use, as (stride, nonzeros a row)
+STRIDE_PHASES = [(10, 16), (12, 16), (20, 16), (45, 16), (119, 16), (121, 16),
+                 (125, 16), (20, 32)]
+
+
+def case_strides():
+    case = Case("strides", 111)
+    rng = case.rng
+    phase_rows = 300
+    lead_beats = 192
+    cache_map = bank_map.current_map()
+
+    case.add_row(0, [])
+    while case.next_index < FAR_LIMIT:
+        case.add_random(rng.randint(1, 3), far=0.7, near=0.3)
+    case.align(0)
+
+    # Every row of a phase loads one bank, the one that gives the phase the
+    # most reads, with the base of the most words there. Among such bases,
+    # one that shares no word with the two rows before is taken if there is
+    # one, because reads of one word merge across rows. Few bases reach the
+    # worst load, so most rows still share words.
+    #
+    # The lane FIFOs take about 70 beats ahead of the cache reads, so the
+    # ingress rate of a phase follows the reads of the rows before it. Each
+    # phase therefore starts with unmeasured rows of its own kind that fill
+    # the FIFOs.
+    for stride, count in STRIDE_PHASES:
+        residues = []
+        for base in range(bank_map.CACHE_ROWS):
+            words = [set() for _ in range(bank_map.BANKS)]
+            for position in range(count):
+                column = (base + position * stride) % bank_map.CACHE_ROWS
+                words[cache_map.bank(column)].add(column >> 1)
+            residues.append(([len(bank) for bank in words],
+                             frozenset().union(*words)))
+
+        lead_rows = lead_beats * 4 // count
+        first = len(case.rows) + lead_rows
+        rows = range(case.next_index, case.next_index + lead_rows + phase_rows)
+
+        def bases(row):
+            return range(row - FAR_LIMIT, row - NEAR_LIMIT - (count - 1) * stride)
+
+        def reads(bank):
+            return sum(max(residues[base % bank_map.CACHE_ROWS][0][bank] for base in bases(row))
+                       for row in rows)
+
+        hot = max(range(bank_map.BANKS), key=reads)
+        recent = []
+        for row in rows:
+            def rank(base):
+                loads, words = residues[base % bank_map.CACHE_ROWS]
+                return (loads[hot], all(words.isdisjoint(previous) for previous in recent))
+
+            best = max(rank(base) for base in bases(row))
+            base = rng.choice([base for base in bases(row) if rank(base) == best])
+            recent = (recent + [residues[base % bank_map.CACHE_ROWS][1]])[-2:]
+            case.add_next([(matrix_value(rng, count), base + position * stride)
+                           for position in range(count)])
+        case.phase(first, len(case.rows) - 1, stride)
+    return case
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 CASES = [case_basic, case_short, case_numerics, case_replay, case_misses,
          case_restart, case_errors, case_workload, case_latency, case_reset,
-         case_collide]
+         case_collide, case_strides]
 
 
 def main():

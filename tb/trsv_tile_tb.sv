@@ -488,7 +488,7 @@ module trsv_tile_tb;
     return total;
   endfunction
 
-  // S4: throughput phases on strides 14 and 18
+  // S4 and T4: throughput phases on the named strides
   function automatic bit has_stride_phase(input int stride);
     for (int phase = 0; phase < phase_total; phase++)
       if (config_word[7 + 2 * phase_total + phase] == stride)
@@ -507,9 +507,10 @@ module trsv_tile_tb;
     reached["S2"]       = count_held_windows();
     reached["S3"]       = count_band_phases();
     reached["S4"]       = (has_stride_phase(14) && has_stride_phase(18)) ? 1 : 0;
-    $display("COVER R2 %0d R4 %0d long_row %0d R6 %0d R7 %0d R8 %0d S1 %0d S2 %0d S3 %0d S4 %0d",
+    reached["T4"]       = (has_stride_phase(10) && has_stride_phase(12) && has_stride_phase(20)) ? 1 : 0;
+    $display("COVER R2 %0d R4 %0d long_row %0d R6 %0d R7 %0d R8 %0d S1 %0d S2 %0d S3 %0d S4 %0d T4 %0d",
              reached["R2"], reached["R4"], reached["long_row"], reached["R6"], reached["R7"],
-             reached["R8"], reached["S1"], reached["S2"], reached["S3"], reached["S4"]);
+             reached["R8"], reached["S1"], reached["S2"], reached["S3"], reached["S4"], reached["T4"]);
     if (reset_misses >= 0)
       $display("COVER core reset with %0d misses outstanding, row half taken %0d", reset_misses, reset_mid_row);
     if (fabric.east_requests > 0)
@@ -538,33 +539,63 @@ module trsv_tile_tb;
     check_registers(1);
   endtask
 
-  task automatic run_workload();
-    real    lowest;
+  // Throughput of one phase of the case, from its first to its last beat
+  function automatic real measure_phase(input int phase);
     real    throughput;
     longint nonzeros;
     longint cycles;
     int     first;
     int     last;
+    first    = config_word[7 + 2 * phase];
+    last     = config_word[8 + 2 * phase];
+    nonzeros = 0;
+    for (int beat = first; beat <= last; beat++)
+      nonzeros += longint'(driver.beat_used[beat]);
+    cycles     = driver.beat_edge[last] - driver.beat_edge[first] + 1;
+    throughput = 100.0 * real'(nonzeros) / (4.0 * real'(cycles));
+    $display("PHASE %0d stride %0d rows back %0d to %0d beats %0d to %0d nonzeros %0d cycles %0d throughput %.2f %%",
+             phase, config_word[7 + 2 * phase_total + phase], phase_low[phase], phase_high[phase],
+             first, last, nonzeros, cycles, throughput);
+    return throughput;
+  endfunction
+
+  // Nonzeros of the row that starts a phase
+  function automatic int phase_row_length(input int phase);
+    for (int header = 0; header < header_total; header++)
+      if (driver.count_of(header) > 0 && driver.start_half[header] / 2 == config_word[7 + 2 * phase])
+        return driver.count_of(header);
+    return 0;
+  endfunction
+
+  task automatic run_workload();
+    real lowest;
+    real throughput;
     wait_for_case();
     check_registers(1);
     if (phase_total == 0)
       fail("workload", "the case has no throughput phases");
     lowest = 100.0;
     for (int phase = 0; phase < phase_total; phase++) begin
-      first    = config_word[7 + 2 * phase];
-      last     = config_word[8 + 2 * phase];
-      nonzeros = 0;
-      for (int beat = first; beat <= last; beat++)
-        nonzeros += longint'(driver.beat_used[beat]);
-      cycles     = driver.beat_edge[last] - driver.beat_edge[first] + 1;
-      throughput = 100.0 * real'(nonzeros) / (4.0 * real'(cycles));
+      throughput = measure_phase(phase);
       if (throughput < lowest)
         lowest = throughput;
-      $display("PHASE %0d stride %0d rows back %0d to %0d beats %0d to %0d nonzeros %0d cycles %0d throughput %.2f %%",
-               phase, config_word[7 + 2 * phase_total + phase], phase_low[phase], phase_high[phase],
-               first, last, nonzeros, cycles, throughput);
     end
     $display("FIGURE throughput_pct %.2f", lowest);
+  endtask
+
+  // One figure per phase, named by stride and row length, so that no phase
+  // stands in for the workload figure
+  task automatic run_strides();
+    real throughput;
+    wait_for_case();
+    check_registers(1);
+    if (phase_total == 0)
+      fail("strides", "the case has no throughput phases");
+    for (int phase = 0; phase < phase_total; phase++) begin
+      throughput = measure_phase(phase);
+      $display("FIGURE stride_%0d_%0d_pct %.2f", config_word[7 + 2 * phase_total + phase],
+               phase_row_length(phase), throughput);
+    end
   endtask
 
   // ==========================================================================
@@ -1109,7 +1140,7 @@ module trsv_tile_tb;
     fabric.configure(1, 3, 100, seed);
     ring.configure(0, seed);
     case (test_name)
-      "workload", "latency": ;
+      "workload", "latency", "strides": ;
       "basic", "collide": begin
         driver.configure(30, 8, seed);
         sink.configure(70, 0, seed);
@@ -1161,6 +1192,7 @@ module trsv_tile_tb;
       plan_latency();
     case (test_name)
       "workload": required = '{"S3", "S4"};
+      "strides":  required = '{"T4"};
       "replay":   required = '{"R2", "R4", "long_row"};
       "restart":  required = '{"R8", "S1", "S2"};
       "short":    required = '{"S1"};
@@ -1184,6 +1216,7 @@ module trsv_tile_tb;
 
     case (test_name)
       "workload": run_workload();
+      "strides":  run_strides();
       "latency":  run_latency();
       "errors":   run_errors();
       "ring":     run_ring();
