@@ -145,10 +145,14 @@ cycle
 several lanes read one bank, different     one grant a cycle, oldest entry
 words                                      first; the others retry
 replay and lane reads on one bank          replay first
-result written to a cache word that a      the reader takes the value from
-near entry waits for                       the result bus in the same cycle
-                                           as the write; it never reads the
-                                           word before its done bit is set
+result for a near entry that waits for     the entry takes the value from
+it                                         the result bus, one cycle before
+                                           the cache write, and never reads
+                                           the word before its done bit is
+                                           set
+cache read of the word that the result     the read is not offered in that
+on the bus will write                      cycle and waits for the next, so
+                                           no read meets the write
 result bus and a done-bit query in one     the query sees the row as not
 cycle                                      done and the entry takes the
                                            value from the bus

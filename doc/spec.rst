@@ -188,9 +188,11 @@ row order. The oldest row in flight is the oldest row not yet retired.
 
 The producer of a near operand c is done when c is below the oldest row in
 flight, or when ROB slot c mod 64 holds row c and its done bit is set. The
-done bit of a slot is cleared when a row is allocated to it and set when
-that row's value is written to the cache. A row that retired is therefore
-never mistaken for the younger row that took its slot.
+done bit of a slot is cleared when a row is allocated to it and set at the
+end of the cycle in which that row's value is on the result bus. The cache
+write follows one cycle later (section 7.8), before any read that the done
+bit admits reaches the bank. A row that retired is therefore never mistaken
+for the younger row that took its slot.
 
 4.3 Parking, storing and replay
 -------------------------------
@@ -387,6 +389,11 @@ compared. A near entry whose producer is not done then compares its column
 with the result bus every cycle and takes the value from there. A miss entry takes the value from the miss table, at once if it
 is present and otherwise when the response arrives.
 
+A candidate whose column shares its cache word with the row on the result
+bus (equal c[10:1]) is not offered to the arbiter in that cycle, because its
+read would reach the bank at the edge where that row is written. It stays a
+candidate and is offered again in the next cycle.
+
 7.4 Bank arbiter
 ----------------
 
@@ -396,7 +403,33 @@ Column c is kept in cache bank h(c), word c[10:4], half c[0], with
 
 where a * and a^2 * are products in GF(8) with a^3 = a + 1. The map is one
 to one on c mod 2048, and spreads power-of-two strides and strides such as
-14 and 18 over the banks.
+14 and 18 over the banks. The select is three levels of two-input
+exclusive OR.
+
+No map of this kind spreads every stride. A row whose operands at stride s
+load one bank with L words runs at no more than N / (4 L) of peak for rows
+of N nonzeros, so rows of 16 keep 85% only while L is at most 4. Random
+bases, as in the workload run, stay near peak at every stride measured
+there. A run of rows that all load one bank at their worst base falls
+below 85% at most strides, and those strides are known misses of the
+throughput requirement. The worst loads and the figures of the strides
+run of the testbench are given below.
+
+======  ============  ====  ======  ========
+Stride  Rows of       L     Bound   Measured
+======  ============  ====  ======  ========
+10      16            8     50.0%   52.17%
+12      16            8     50.0%   52.91%
+20      16            8     50.0%   52.86%
+45      16            9     44.4%   50.23%
+119     16            10    40.0%   42.86%
+121     16            9     44.4%   46.42%
+125     16            10    40.0%   42.40%
+20      32            15    53.3%   53.33%
+======  ============  ====  ======  ========
+
+Measured figures can lie above the bound, because neighbouring rows at the
+few worst bases share words and their reads merge in the arbiter.
 
 Each lane offers its two oldest unfetched entries that need the cache. Each
 bank grants one word a cycle, and reads of one word by several requesters
@@ -446,9 +479,13 @@ accumulate stage.
 The replay sequencer reads the state entry at the head, then the row's
 group entries, into a staging register. Pending slots are resolved by the
 done rule, the cache, the result bus and the miss table, as in the lanes.
-A resolved group is issued. The row's replay ends when its next entry
-belongs to another row, or the store is empty, and the row's stream part
-has ended. F then comes from the ROB.
+A replay cache read is offered to the arbiter from a register. When its
+column shares a cache word with the row on the result bus, the read is not
+offered in that cycle and stays in the register for one more, no other
+read is chosen meanwhile, and its data arrives one cycle later. A resolved
+group is issued. The row's replay ends when its next entry belongs to
+another row, or the store is empty, and the row's stream part has ended.
+F then comes from the ROB.
 
 7.7 Accumulate and finish
 -------------------------
@@ -470,9 +507,10 @@ two-entry queue.
 7.8 Result bus and retirement
 -----------------------------
 
-The result bus carries {row, x} for one completed row a cycle. It writes the
-cache (a half-word masked write), sets the row's done bit, and reaches the
-operand buffers, the replay staging register and the ROB. The ROB writes x
+The result bus carries {row, x} for one completed row a cycle. It sets the
+row's done bit and reaches the operand buffers, the replay staging register
+and the ROB. The cache takes the row into a write register and writes it
+in the next cycle, as a half-word masked write. The ROB writes x
 into its {F, x} macro and retires rows in order into the East output
 register.
 
@@ -499,10 +537,34 @@ sram_2p_128x64        fakeregfile_128x64          8       solved-value cache
 sram_1p_256x64        fakeram_256x64              4       parked-group store
 ====================  ==========================  ======  ====================
 
-A two-port macro reads the old word when a read and a write meet on one
-address in one cycle. A word is read only after its done bit or FIFO
-pointer shows that the value read was written. The one exception is a
-cache word whose other half is being written by the result bus: the lane
-takes only the half that is not written, so it relies on the macro keeping
-the unwritten bits of the old word on its read port. The kit's macro views
-state no behaviour for this case.
+A two-port macro is assumed only to return, on a read, the word last
+written to its address. The kit's views state no behaviour for a read of an
+address that is written at the same clock edge, so such a read gives an
+undefined word, and no result depends on it. The simulation models return
+an unknown word in four-state simulation and a random word in two-state
+simulation in that case. The single-port store banks take one access a
+cycle (section 7.6).
+
+How each two-port macro keeps a read and a write of one address apart is
+given in the table below.
+
+====================  ======================================================
+Macro                 Read and write of one address at one edge
+====================  ======================================================
+lane FIFOs            Cannot occur. A read needs a stored entry and a write
+                      needs a free one, so the two pointers differ whenever
+                      both ports are active.
+ROB {b, d}            Cannot occur. A slot is written when its row is
+                      allocated and read when the row reaches the finish
+                      stage, many cycles later, and two rows of one slot
+                      are never in flight together.
+ROB {F, x}            Cannot occur. x is read for East only once the row's
+                      done bit is set, one cycle after the write, or taken
+                      from the result bus. F is read for replay only once
+                      the count of written stream sums includes it.
+cache banks           Held off. The result is written one cycle after it is
+                      on the result bus, and a lane or replay read of the
+                      same word in that bus cycle waits one cycle (sections
+                      7.3 and 7.6).
+====================  ======================================================
+

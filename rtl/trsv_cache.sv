@@ -25,18 +25,31 @@ module trsv_cache
 );
 
   // ==========================================================================
-  // Result write
+  // Write stage
   // ==========================================================================
 
-  logic [2:0]  write_bank;
+  // The result is written one cycle after it is on the bus, so a read
+  // granted in the bus cycle reaches the macro at the edge of the write. The
+  // lanes and the replay sequencer hold back such reads of the same word,
+  // because the macro gives an undefined word when a read and a write meet
+  // on one address. The stage needs no reset, since result.valid is low
+  // from the second cycle of a reset.
+  logic [7:0]  write_enable;
   logic [6:0]  write_word;
-  logic [63:0] write_data;
+  logic        write_half;
+  logic [31:0] write_value;
   logic [63:0] write_mask;
 
-  assign write_bank = cache_bank(result.row_index);
-  assign write_word = cache_word(result.row_index);
-  assign write_data = {result.value, result.value};
-  assign write_mask = result.row_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      write_enable[b] <= result.valid & (cache_bank(result.row_index) == 3'(b));
+    end
+    write_word  <= cache_word(result.row_index);
+    write_half  <= result.row_index[0];
+    write_value <= result.value;
+  end
+
+  assign write_mask = write_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // ==========================================================================
   // Banks
@@ -48,9 +61,9 @@ module trsv_cache
       .read_enable   (cache_read_enable[b]),
       .read_address  (cache_read_word[b]),
       .read_data     (cache_read_data[b]),
-      .write_enable  (result.valid & (write_bank == 3'(b))),
+      .write_enable  (write_enable[b]),
       .write_address (write_word),
-      .write_data    (write_data),
+      .write_data    ({write_value, write_value}),
       .write_mask    (write_mask)
     );
   end
@@ -60,7 +73,9 @@ module trsv_cache
   // ==========================================================================
 
   // A slot is cleared when a row is allocated to it and set when that row's
-  // value is written. Both can happen in one cycle only for different slots.
+  // value leaves the result bus, one edge before the cache write. Every
+  // read that the bit starts reaches the macro at least one edge after the
+  // write. Set and clear meet in one cycle only for different slots.
   logic [63:0] done_clear;
   logic [63:0] done_set;
 

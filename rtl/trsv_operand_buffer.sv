@@ -96,7 +96,17 @@ module trsv_operand_buffer
   // ==========================================================================
 
   logic [DEPTH-1:0] fetch;
+  logic [DEPTH-1:0] write_hit;
   logic [2:0]       candidate_position [2];
+
+  // The cache writes the word of the result on the bus at the edge where a
+  // read granted now reaches the macro, so a candidate of that word is held
+  // back for a cycle. Columns that differ only in bit 0 share a word.
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      write_hit[p] = result.valid & (ref_index[p][10:1] == result.row_index[10:1]);
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < DEPTH; p++) begin
@@ -127,8 +137,9 @@ module trsv_operand_buffer
     end
 
     for (int j = 0; j < 2; j++) begin
-      candidate_bank[j] = bank[candidate_position[j]];
-      candidate_word[j] = cache_word(ref_index[candidate_position[j]]);
+      candidate_bank[j]  = bank[candidate_position[j]];
+      candidate_word[j]  = cache_word(ref_index[candidate_position[j]]);
+      candidate_valid[j] = candidate_valid[j] & !write_hit[candidate_position[j]];
     end
   end
 

@@ -211,8 +211,11 @@ module trsv_replay
   end
 
   // The cache read leaves from a register, so the bank arbiter sees it
-  // early in the cycle. Its data returns three cycles after the choice.
+  // early in the cycle. Its data returns three cycles after the choice, or
+  // four when the read is held.
   logic       read_choice;
+  logic       read_launch;
+  logic       read_hold;
   logic [1:0] return_slot [3];
   logic [2:0] return_valid;
 
@@ -221,21 +224,29 @@ module trsv_replay
   assign miss_take         = (|miss_wait) & miss_lookup_present;
   assign miss_take_index   = slot_ref[miss_slot][3:0];
 
+  // The cache writes the word of the result on the bus at the edge where a
+  // read granted now reaches the macro. A read of that word stays in its
+  // register for a cycle, and no new read is launched meanwhile.
+  assign read_hold         = return_valid[0] & result_valid
+                           & (replay_read_column[10:1] == result_row_index[10:1]);
+  assign read_launch       = read_choice & !read_hold;
+  assign replay_read_valid = return_valid[0] & !read_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_read_valid <= 1'b0;
-      return_valid      <= 3'b000;
+      return_valid <= 3'b000;
     end else begin
-      replay_read_valid <= read_choice;
-      return_valid      <= {return_valid[1:0], read_choice};
+      return_valid <= {return_valid[1], replay_read_valid, read_hold | read_choice};
     end
   end
 
   always_ff @(posedge clk) begin
-    replay_read_column <= slot_ref[read_slot];
-    return_slot[0]     <= read_slot;
-    return_slot[1]     <= return_slot[0];
-    return_slot[2]     <= return_slot[1];
+    if (!read_hold) begin
+      replay_read_column <= slot_ref[read_slot];
+      return_slot[0]     <= read_slot;
+    end
+    return_slot[1] <= return_slot[0];
+    return_slot[2] <= return_slot[1];
   end
 
   // ==========================================================================
@@ -308,7 +319,7 @@ module trsv_replay
           if (bus_hit[k]) begin
             slot_pending[k] <= 1'b0;
           end
-          if (read_choice && read_slot == 2'(k)) begin
+          if (read_launch && read_slot == 2'(k)) begin
             slot_pending[k] <= 1'b0;
             slot_reading[k] <= 1'b1;
           end

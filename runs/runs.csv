@@ -25,3 +25,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-23,bump-grid,final,55.5,0.0,12.0,14,0,17436.8,2026-12-23-rtl-freeze.rst
 2026-12-23,fitted-scales,final,38.8,0.0,10.2,25,0,17369.1,2026-12-23-rtl-freeze.rst
 2026-12-23,rtl-freeze-signoff,final,50.2,0.0,6.8,25,0,17369.1,2026-12-23-rtl-freeze.rst
+2026-12-23,read-write-hold,place,55.9,0.0,-9.0,0.0985,,17153.3,2026-12-23-macro-read-write.rst
