@@ -149,12 +149,12 @@ module trsv_operand_buffer
 
   // Data arrives two cycles after the grant: one cycle in the bank address
   // register and one in the macro. The position follows the pops meanwhile.
-  logic        return_valid    [2][2];
-  logic [2:0]  return_position [2][2];
-  logic [2:0]  return_slot     [2][2];
-  logic [2:0]  return_bank     [2][2];
-  logic        return_half     [2][2];
-  logic [31:0] return_data     [2];
+  logic [1:0]      return_valid    [2];
+  logic [1:0][2:0] return_position [2];
+  logic [1:0][2:0] return_slot     [2];
+  logic [1:0][2:0] return_bank     [2];
+  logic [1:0]      return_half     [2];
+  logic [31:0]     return_data     [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,16 +376,22 @@ module trsv_operand_buffer
   // Head
   // ==========================================================================
 
+  // Slots 6 and 7 never hold the head. Their codes read slots 4 and 5, so
+  // that every state of head_slot selects a stored slot.
+  logic [2:0] head_read_slot;
+
+  assign head_read_slot = head_slot[2] ? {2'b10, head_slot[0]} : {1'b0, head_slot[1:0]};
+
   assign head_valid = (count != 3'd0)
                     & ((state[0] == READY) | (state[0] == WAIT_RESULT)
                        | (state[0] == WAIT_MISS));
 
   assign head.entry.spare     = 6'd0;
-  assign head.entry.meta      = slot_meta[head_slot];
-  assign head.entry.cls       = slot_class[head_slot];
+  assign head.entry.meta      = slot_meta[head_read_slot];
+  assign head.entry.cls       = slot_class[head_read_slot];
   assign head.entry.ref_index = ref_index[0];
-  assign head.entry.value     = slot_value[head_slot];
+  assign head.entry.value     = slot_value[head_read_slot];
   assign head.resolved        = state[0] == READY;
-  assign head.operand         = slot_operand[head_slot];
+  assign head.operand         = slot_operand[head_read_slot];
 
 endmodule
