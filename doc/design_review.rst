@@ -13,7 +13,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. Each finding below comes with the case
 that fails, its severity, the change made to the plan or the reason for
 none, and the test or run that covers it. Findings R1 to R10 come from the
-first review and S1 to S4 from a second reading of the plan. Test names are
+first review and S1 to S4 from a second reading of the plan. Findings T1 to
+T6 come from a review of the frozen RTL, its run records and layout, and
+each change they caused to the RTL names its item in its commit. Test names are
 runs of the tile testbench (``+test=NAME``) and the cases of the same name
 in tests/cases, unless a model or flow run is named.
 
@@ -88,18 +90,40 @@ S4    Columns 0, 18, 36 ... 270: twelve words     moderate  Bank map c[3:1] xor 
       OR map, 33% of peak.                                  over every base for strides 14
                                                             and 18 is 5 words in one bank per
                                                             16 columns.
+T1    Row r (odd) writes x(r) into half 1 of      serious   The cache writes from a register    collide (seeds 1-3),
+      word W while a later row reads x(r-1) from            one cycle after the result bus. A   every bench run with
+      half 0: correct only because the macro                lane candidate or replay read of a  undefined-word macro
+      model kept the unwritten half on its read             column with the same c[10:1] as     models, make bench-sim
+      port. With models that give an undefined              the row on the bus is held one
+      word, 10 of 12 runs failed.                           cycle (section 7.9).
+T2    The operand buffer indexed six-entry        moderate  Codes 6 and 7 of the head pointer   synthesis log (no
+      arrays with a 3-bit head pointer: x in                read slots 4 and 5, so no state     SV-276), make equiv and
+      simulation, and the equivalence job took x            selects past an array. The          equiv-final
+      as don't care.                                        equivalence job has no golden_x.
+T3    Sign-off's register comparison paired 856   serious   The operand buffer's return_*       sign-off rtl
+      registers wrongly: its RTL reader names a             register arrays are declared as
+      two-dimensional unpacked array as one flat            one-dimensional arrays of packed
+      vector.                                               words, which the reader names as
+                                                            synthesis does.
 T4    Rows of 16 at strides 10, 12 or 20 from     moderate  No change. No candidate map keeps   strides
       some bases put 8 words into one bank                  every stride that now reaches 85%
       under the GF(8) map (about 50% of peak).              and raises the worst case (section
                                                             3). The worst strides are measured
                                                             and listed as misses.
+T5    Mutants 3, 32 and 101 of the bank arbiter   moderate  Unit bench of the arbiter from      make unit, make unit-
+      survived on a performance argument only.              section 7.4 (priority, merged       mutants
+                                                            grants, tie-break, reset).
+T6    Reset runs started from zeros or unknowns   moderate  Runs of resets and ring from a      make bench-sim;
+      only, never from a random start state.                random start state of the tile,     tb/README.rst maps each
+                                                            three seeds each.                   reset rule
 ====  ==========================================  ========  ==================================  ========================
 
 3 Bank map at strides outside the workload
 ==========================================
 
 The GF(8) map spreads the strides of the workload run, but the
-requirement covers every row of 16 or more far operands. Its worst load
+requirement covers every row of 16 or more solved operands inside the
+window. Its worst load
 was computed for every stride from 1 to 128 and every base c mod 2048 by
 the bank map script of the reference model folder. At 16 nonzeros a row,
 112 of the 128 strides can put more than 4 words into one bank (the most
@@ -144,14 +168,14 @@ the current map keeps there. The maps were ranked by the number of points
 depth of the select. The best of each kind is compared below with the
 current map.
 
-===========================================  ======  ======  =====================
-Map                                          Below   Lowest  Points lost
-===========================================  ======  ======  =====================
-c[3:1] xor a*c[6:4] xor a^2*c[9:7] (current) 135     40.0%   none
-(c[3:1] + 5*c[6:4] + 3*c[9:7]) mod 8         35      30.8%   72/16, 11/32, 36/32
-(c[3:1] + 5*c[6:4] + 7*c[9:7]) mod 8         45      50.0%   72/16, 26/32, 36/32
-c[3:1] xor ((3*c[6:4] + 5*c[9:7]) mod 8)     87      26.7%   8 points
-===========================================  ======  ======  =====================
+============================================  ======  ======  =====================
+Map                                           Below   Lowest  Points lost
+============================================  ======  ======  =====================
+c[3:1] xor a*c[6:4] xor a^2*c[9:7] (current)  135     40.0%   none
+(c[3:1] + 5*c[6:4] + 3*c[9:7]) mod 8          35      30.8%   72/16, 11/32, 36/32
+(c[3:1] + 5*c[6:4] + 7*c[9:7]) mod 8          45      50.0%   72/16, 26/32, 36/32
+c[3:1] xor ((3*c[6:4] + 5*c[9:7]) mod 8)      87      26.7%   8 points
+============================================  ======  ======  =====================
 
 Every additive map with odd multipliers puts stride 72 into one bank,
 because its step (4, 4, 0) in the three fields adds 4 * (1 + u1), a
