@@ -213,8 +213,7 @@ EQUIV_LIBS = $(LIB_FILES_SS) $(MACRO_LIBS)
 equiv: $(PLACE_DIR)/3_place.odb
 	$(call run_equiv,$(SYNTH_DIR)/sources.f,$(PLACE_DIR)/3_place.v,$(BUILD_DIR)/equiv,$(SYNTH_DIR)/stages)
 
-# The final netlist against the RTL, in place of sign-off's register
-# comparison, which pairs the registers of two-dimensional arrays wrongly
+# The final netlist against the RTL, beside sign-off's register comparison
 equiv-final: $(FINAL_DIR)/6_final.odb
 	$(call run_equiv,$(SYNTH_DIR)/sources.f,$(FINAL_DIR)/6_final.v,$(BUILD_DIR)/equiv_final,$(SYNTH_DIR)/stages)
 
