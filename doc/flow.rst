@@ -641,8 +641,8 @@ set_false_path -hold from the resets   the release is resynchronized
 -------------
 
 ``make signoff`` removes the build folders, builds the design from the
-technology setup to the GDS, writes the macro views and the bump feed
-points of section 4.6, and runs the full sign-off of
+technology setup to the GDS, writes the macro views, the bump feed
+points of section 4.6 and the hand-off views (section 9.4), and runs the full sign-off of
 ``signoff/trsv_tile.toml`` on 4 cores with ``--record``. It then runs the
 project's own scripts, listed below. Every step runs even when an earlier
 one fails, and the target fails if any of them did. A full sign-off takes
@@ -654,12 +654,13 @@ clock checks alone.
 Target                 Check
 =====================  =====================================================
 ``equiv-final``        the routed netlist proved equal to the RTL, scan_en
-                       held at 0; it stands in for sign-off's register
-                       comparison (signoff/pending)
+                       held at 0, beside sign-off's register comparison
 ``check-clock-tree``   insertion delay and skew at SS (section 7.4)
 ``check-correlation``  wire estimate and stage slack against extraction
                        (section 12.2)
 ``check-vt-share``     SLVT share of the final cells, at most 35%
+``check-views``        port timing of the hand-off views against the routed
+                       tile at SS and FF (Hapuku-TRSV integration notes)
 ``scan-shift``         a pattern through each of the eight chains
 ``reset-sim``          no unknown control output after reset
 =====================  =====================================================
