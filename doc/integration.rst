@@ -14,12 +14,12 @@ hardened block with 18 SRAM macros. Chip integration places each copy from
 its abstract, times it from its timing views and feeds it from a bump array
 over its own M9 straps. The views stand in ``views/`` (section 11).
 
-Every figure below comes from the routed tile of the frozen RTL, which is
-the layout of the run record Whole sign-off from a clean tree, with its
-sign-off figures in runs/signoff.csv. Port slacks, clock arrivals at FF and
-the view comparison were measured on that layout by ``make check-views``
-(section 11.3). The release run rebuilds the tile after the cache collision
-fix and the array recoding, and the figures are then taken again from it.
+Every figure of the layout below comes from the routed tile of release
+1.0, which is the layout of the run record Release 1.0. Sign-off figures
+are those of that run. Port slacks, clock arrivals and the view
+comparison were measured on the same layout by ``make check-views``
+(section 11.3), the insertion delay by ``make check-clock-tree`` and the
+scan chains by ``make scan-shift``.
 
 2 Outline and pins
 ==================
@@ -46,27 +46,29 @@ VSS where the bump pattern of section 3.1 expects VDD.
 2.2 Signal pins
 ---------------
 
-The pins of each side are given below, with their spans along the edge
-from the die origin. Within a side the pins of different ports are
-interleaved in the order the pin placer chose, so the neighbour takes each
-position from the abstract.
+The pins of each side are given below, with the span of their centres
+along the edge from the die origin (run record Release 1.0). Within a side
+the pins of different ports are interleaved in the order the pin placer
+chose, so the neighbour takes each position from the abstract.
 
 ======  ==========================================  ======  ================
 Side    Ports                                       Layer   Span
 ======  ==========================================  ======  ================
-West    ``hdr_*``, ``nz_*`` (388 pins)              M6      y 29.14 to
-                                                            118.61 um
-East    ``sol_*`` (66 pins)                         M6      y 43.34 to
-                                                            106.06 um
-North   ``miss_*`` (100 pins)                       M5, M7  x 79.64 to
-                                                            110.17 um
-South   ``ring_*``, ``core_clk``, ``ring_clk``,     M5, M7  x 5.34 to
-        resets, ``scan_*``, ``test_mode``                   201.56 um
+West    ``hdr_*``, ``nz_*`` (388 pins)              M6      y 29.65 to
+                                                            118.10 um
+East    ``sol_*`` (66 pins)                         M6      y 45.90 to
+                                                            110.29 um
+North   ``miss_*`` (100 pins)                       M5, M7  x 78.03 to
+                                                            130.33 um
+South   ``ring_*``, ``core_clk``, ``ring_clk``,     M5, M7  x 7.93 to
+        resets, ``scan_*``, ``test_mode``                   202.70 um
         (40 pins)
 ======  ==========================================  ======  ================
 
-The scan pins lie next to the ends of their chains, spread along the south
-edge, and the ring, clock and reset pins lie together near its middle.
+``core_clk`` sits at the middle of the south edge. The ring pins,
+``ring_clk``, both resets, ``scan_en`` and ``test_mode`` lie together
+between x = 147.80 and 157.26 um. The scan pins lie next to the ends of
+their chains, spread along the whole edge.
 
 2.3 Supply pins and routing over the tile
 -----------------------------------------
@@ -120,48 +122,64 @@ shared as the next table gives.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.86%         1.57%         sign-off ir, run record
-                         (11.7 mV)     (9.87 mV)
+tile, measured           1.82%         1.56%         sign-off ir, run record
+                         (11.4 mV)     (9.82 mV)     Release 1.0
 tile share               2%            2%            covers the measured drop
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 53.8 mW for the tile, which is 85 mA a rail at 0.63 V, or
-7.1 mA through each of the 12 bumps. The chip's 6.3 mV then allow about
-0.9 ohm in series from the supply to each pad, bumps and package included,
-if the chip's grid drops nothing else. The macros count at the
-specification's 3, 2 and 1 mW.
+Sign-off took 53.6 mW for the tile on the workload run at SS (run record
+Release 1.0), which is 85 mA a rail at 0.63 V, or 7.1 mA through each of
+the 12 bumps. The chip's 6.3 mV then allow about 0.9 ohm in series from
+the supply to each pad, bumps and package included, if the chip's grid
+drops nothing else. The macros count at the specification's 3, 2 and
+1 mW.
 
 4 Clocks
 ========
 
 ``core_clk`` enters on M5 at x = 111.228 um, the middle of the south edge,
-and ``ring_clk`` on M7 at x = 127.6 um. The arrivals below are late
+and ``ring_clk`` on M7 at x = 153.936 um. The arrivals below are late
 arrivals at every register clock pin and, for ``core_clk``, at the 32 macro
 clock pins, with the port driven by a BUFx2 and the SDC's derates. Skew is
-the spread over all sinks.
+the spread over all sinks. They were measured by ``make check-views`` on
+the layout of release 1.0.
 
 ==========  =======  ========  ========  ========  ========  ==============
 Clock       Corner   Earliest  Mean      Latest    Skew      Sinks
 ==========  =======  ========  ========  ========  ========  ==============
-core_clk    SS       211.2 ps  220.7 ps  246.1 ps  34.9 ps   10,948
-core_clk    FF       128.4 ps  134.9 ps  153.2 ps  24.8 ps   10,948
-ring_clk    SS       120.7 ps  122.3 ps  123.9 ps  3.3 ps    143
-ring_clk    FF       73.7 ps   74.8 ps   76.3 ps   2.6 ps    143
+core_clk    SS       229.0 ps  236.8 ps  266.0 ps  36.9 ps   10,977
+core_clk    FF       132.1 ps  138.1 ps  154.3 ps  22.2 ps   10,977
+ring_clk    SS       110.3 ps  111.1 ps  112.2 ps  1.9 ps    143
+ring_clk    FF       66.7 ps   67.5 ps   68.7 ps   2.0 ps    143
 ==========  =======  ========  ========  ========  ========  ==============
 
 The latest ``core_clk`` arrival at SS is the insertion delay that the
 specification limits to 350 ps, and ``make check-clock-tree`` gives the
-same 246.1 ps. The timing views carry the tree as min and max clock tree path
-arcs of ``core_clk`` and ``ring_clk``.
+same insertion delay and skew. The latest sink is the write clock pin of a
+lane FIFO macro. The ``core_clk`` sinks are 10,945 register clock pins and
+the 32 macro clock pins. The timing views carry the tree as min and max clock tree path arcs
+of ``core_clk`` and ``ring_clk``.
 
-The port budgets of section 5 count from the tile's mean register arrival.
-The chip must therefore balance ``core_clk`` so that the mean arrival in
-every tile, and at the partner registers on the other side of each port,
-agree. The sibling tiles are identical, so equal delays to their
+The port budgets of section 5 count from the clock pin of one register,
+which the SDC chooses at the tile's mean register arrival in each corner.
+Its arrivals on the layout of release 1.0 are given below.
+
+========  ======  =========================================  ========  ========
+Clock     Corner  Reference register                         Late      Early
+========  ======  =========================================  ========  ========
+core_clk  SS      ``u_finish.u_scale.product[0]``            232.3 ps  196.6 ps
+core_clk  FF      ``u_fetch.g_lane[0].u_buffer.count[1]``    137.4 ps  118.1 ps
+ring_clk  SS      ``u_cdc.read_data[10]``                    110.9 ps  92.7 ps
+ring_clk  FF      ``u_cdc.read_data[10]``                    67.4 ps   57.2 ps
+========  ======  =========================================  ========  ========
+
+The chip must therefore balance ``core_clk`` so that this arrival in every
+tile, and the arrival at the partner registers on the other side of each
+port, agree. The sibling tiles are identical, so equal delays to their
 ``core_clk`` pins are enough among them. The partners need their own
-arrival aligned to the tile's mean, about 221 ps after the tile's pin at SS
-and 135 ps at FF. The same holds for ``ring_clk`` along the ring.
+arrival aligned to the reference of the table at each corner. The same
+holds for ``ring_clk`` along the ring.
 
 5 Port budgets
 ==============
@@ -195,33 +213,39 @@ low. ``test_mode`` and ``scan_en`` are held at 0 and are not timed.
 ---------------------------
 
 The worst slack of the paths from the inputs and to the outputs of each
-group, at SS for setup and at FF for hold, is given below. It is what the
+group, at SS for setup and at FF for hold, is given below as ``make
+check-views`` measured it on the layout of release 1.0. It is what the
 chip may spend beyond the budgets: setup slack on wires and skew, hold
 slack on early clocks at the partners.
 
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     219.9 ps      282.2 ps       9.4 ps       97.6 ps
-East     135.8 ps      215.3 ps       18.1 ps      56.3 ps
-North    150.8 ps      138.2 ps       17.1 ps      57.5 ps
-South    5,096.0 ps    5,685.9 ps     30.2 ps      83.1 ps
-scan     462.5 ps      no path        18.4 ps      no path
+West     183.3 ps      156.4 ps       7.9 ps       97.6 ps
+East     119.6 ps      195.8 ps       19.2 ps      69.4 ps
+North    161.7 ps      168.1 ps       13.9 ps      68.1 ps
+South    5,156.3 ps    5,663.8 ps     31.0 ps      87.3 ps
+scan     498.1 ps      no path        6.6 ps       no path
 =======  ============  =============  ===========  ============
 
-The hold left at the West inputs is the least. Sign-off, which chooses its
-own clock reference, found +6.8 ps at ``hdr_data[27]`` on the same layout,
-and that lower figure is the one to budget with.
+The least hold is left at the scan and West inputs. Sign-off, which takes
+its own clock reference, found +5.4 ps from ``scan_in[0]`` to a scan input
+in ``u_ingress.u_beat_buffer`` and +5.6 ps from ``hdr_data[115]`` on the
+same layout (run record Release 1.0). Those lower figures are the ones to
+budget with. Paths between registers inside the tile keep at least
++10.0 ps of hold at FF, at a scan input in ``u_ingress.u_header_buffer``,
+and +17.8 ps at the data inputs of registers (sign-off timing of the
+functional mode at FF).
 
 5.3 Reset inputs
 ----------------
 
 ``core_rst_n`` and ``ring_rst_n`` have no port budget. Their assertion must
 reach every ``reset_sync`` flop within 1,250 ps of the pin, and the tile
-uses 192 ps of that at SS (a slack of 1,057.9 ps). The chip must bring each
-reset from its source to the tile's pin within the remaining 1,058 ps. The
-timing view shows 1,185.0 ps for the same bound and must not be used for it
-(section 11.2).
+uses 191 ps of that at SS (a slack of 1,059.4 ps, ``make check-views``).
+The chip must bring each reset from its source to the tile's pin within
+the remaining 1,059 ps. The timing view shows 1,231.8 ps for the same bound
+and must not be used for it (section 11.2).
 
 6 Resets
 ========
@@ -263,22 +287,23 @@ Each tile passes every byte on one ``ring_clk`` cycle after it arrives, so
 a response reaches the master about 32 cycles after its command left, plus
 the time of the access at the addressed tile. The master keeps one command
 outstanding and must time out and retry, because a frame that a tile
-cannot serve is dropped without a response. A write to a core register takes effect within 8 ``ring_clk``
-cycles of the command's last byte.
+cannot serve is dropped without a response. A write to a core register
+takes effect within 8 ``ring_clk`` cycles of the command's last byte.
 
 8 Scan
 ======
 
 Full scan has eight chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains of the routed tile are given below. The kit's
-scan flop has only an inverted output, so a chain of odd length delivers
-the complement of what entered it.
+``scan_out[k]``. The chains of the routed tile of release 1.0, as
+placement stitched them and ``make scan-shift`` shifted them through, are
+given below. The kit's scan flop has only an inverted output, so a chain
+of odd length delivers the complement of what entered it.
 
 =====  ==========  ======  ==========
 Chain  Clock       Flops   Polarity
 =====  ==========  ======  ==========
-0-5    core_clk    1,557   inverted
-6      core_clk    1,554   true
+0-5    core_clk    1,564   true
+6      core_clk    1,559   inverted
 7      ring_clk    141     inverted
 =====  ==========  ======  ==========
 
@@ -322,16 +347,31 @@ The tile relies on the following at chip level.
 The tile holds 14 two-port macros (fakeregfile_64x64 and
 fakeregfile_128x64) and four single-port macros (fakeram_256x64) of the
 ASAP7 kit. The memories that replace them at chip level must keep the pins
-and the timing of these views, and the tile makes one assumption of them.
+and the timing of these views. What the tile assumes of them is stated in
+Hapuku-TRSV tile specification, section 7.9 (Memories), and summarized
+below.
 
-A two-port macro must be allowed to return an undefined word when a read
-and a write meet on one address in one cycle. No result of the tile
-depends on the word read in that cycle. The simulation models of the
-macros return an unknown word there in four-state runs and a random word in
-two-state runs, so that a dependence would show. The frozen RTL of these
-views still read the unwritten half of a cache word in that cycle and fails
-its bench with these models, which the cache collision fix of section 12
-removes before the release run.
+=========================  ==================================================
+Macro                      Rule
+=========================  ==================================================
+every two-port macro       A read returns the word last written to its
+                           address. A read of an address that is written at
+                           the same clock edge may return an undefined word.
+lane FIFOs, ROB {b, d}     Never read an address in the cycle that it is
+and ROB {F, x}             written.
+cache banks                Write a result one cycle after the result bus,
+                           and hold a read of that word for one cycle, so
+                           no read meets the write.
+parked-group store         One access a cycle, with writes ahead of reads.
+=========================  ==================================================
+
+No result of the tile depends on a word read while its address is written.
+The simulation models of the macros return an unknown word there in
+four-state runs and a random word in two-state runs, so that a dependence
+would show. Every run of the sign-off bench passes with these models, on
+the RTL and in gate-level simulation of the synthesized and routed
+netlists, the collision run (``+test=collide``) included (run record
+Release 1.0).
 
 The kit ships only a typical timing view of each macro. The SDC derates
 the macros by 10% each way, and every figure at a macro pin is an estimate.
@@ -377,15 +417,15 @@ for the chip's own analysis on the netlist. The views carry no power.
 The writer leaves out path exceptions with ``-to`` or ``-through``. The
 exceptions between ``core_clk`` and ``ring_clk`` therefore drop out, which
 affects only crossings inside the tile. On the reset bound of section 5.3
-the view reads 127 ps more slack than the tile, so the tile's figure
+the view reads 172 ps more slack than the tile, so the tile's figure
 governs there.
 
 The clock-to-output arcs of the views come out about 5% shorter than the
 tile's own paths unless the SDC's derates are applied to them, while the
-setup and hold arcs, which the derates do not touch, agree as written. The chip must therefore apply the
-derates of 5% on cells and wires to the tile's arcs, as the check of
-section 11.3 does. Figures at the macro pins rest on the typical-only macro
-views.
+setup and hold arcs, which the derates do not touch, agree as written.
+The chip must therefore apply the derates of 5% on cells and wires to the
+tile's arcs, as the check of section 11.3 does. Figures at the macro pins
+rest on the typical-only macro views.
 
 11.3 Check against the routed tile
 ----------------------------------
@@ -409,46 +449,49 @@ with no timed path must have none in either run. The check fails on any
 other difference, on a missing file and on a session that does not finish.
 It takes about 5 minutes on one thread.
 
-The run on the layout of section 1 gave the table below.
+The run on the layout of release 1.0 gave the table below.
 
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      219.9 ps    219.5 ps    -0.3 ps     pass
-West    out    SS      282.2 ps    283.8 ps    +1.6 ps     pass
-East    in     SS      135.8 ps    134.8 ps    -0.9 ps     pass
-East    out    SS      215.3 ps    214.9 ps    -0.4 ps     pass
-North   in     SS      150.8 ps    150.4 ps    -0.5 ps     pass
-North   out    SS      138.2 ps    139.7 ps    +1.4 ps     pass
-South   in     SS      5,096.0 ps  5,093.0 ps  -3.0 ps     pass
-South   out    SS      5,685.9 ps  5,685.8 ps  -0.1 ps     pass
-scan    in     SS      462.5 ps    462.5 ps    -0.0 ps     pass
-West    in     FF      9.4 ps      9.0 ps      -0.4 ps     pass
-West    out    FF      97.6 ps     97.6 ps     -0.1 ps     pass
-East    in     FF      18.1 ps     18.1 ps     -0.0 ps     pass
-East    out    FF      56.3 ps     56.4 ps     +0.1 ps     pass
-North   in     FF      17.1 ps     16.8 ps     -0.2 ps     pass
-North   out    FF      57.5 ps     57.7 ps     +0.2 ps     pass
-South   in     FF      30.2 ps     30.0 ps     -0.1 ps     pass
-South   out    FF      83.1 ps     83.3 ps     +0.2 ps     pass
-scan    in     FF      18.4 ps     18.3 ps     -0.2 ps     pass
+West    in     SS      183.3 ps    179.9 ps    -3.3 ps     pass
+West    out    SS      156.4 ps    156.4 ps    +0.0 ps     pass
+East    in     SS      119.6 ps    119.6 ps    +0.0 ps     pass
+East    out    SS      195.8 ps    195.1 ps    -0.7 ps     pass
+North   in     SS      161.7 ps    156.8 ps    -4.9 ps     pass
+North   out    SS      168.1 ps    168.1 ps    +0.0 ps     pass
+South   in     SS      5,156.3 ps  5,155.0 ps  -1.4 ps     pass
+South   out    SS      5,663.8 ps  5,663.7 ps  -0.1 ps     pass
+scan    in     SS      498.1 ps    498.0 ps    -0.1 ps     pass
+West    in     FF      7.9 ps      7.1 ps      -0.8 ps     pass
+West    out    FF      97.6 ps     97.8 ps     +0.2 ps     pass
+East    in     FF      19.2 ps     19.0 ps     -0.2 ps     pass
+East    out    FF      69.4 ps     69.7 ps     +0.3 ps     pass
+North   in     FF      13.9 ps     13.5 ps     -0.4 ps     pass
+North   out    FF      68.1 ps     68.4 ps     +0.3 ps     pass
+South   in     FF      31.0 ps     30.9 ps     -0.1 ps     pass
+South   out    FF      87.3 ps     87.4 ps     +0.1 ps     pass
+scan    in     FF      6.6 ps      6.2 ps      -0.4 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
-The reset inputs are listed but not judged (1,057.9 ps on the tile and
-1,185.0 ps in the view at SS).
+The reset inputs are listed but not judged (1,059.4 ps on the tile and
+1,231.8 ps in the view at SS). The North inputs come closest to the
+tolerance, at -4.9 ps.
 
-The check was seen to fail on the bad inputs of the next table. A missing
-view stops its session with an error, and the check fails too.
+The check was seen to fail on the bad inputs of the next table, on the
+same layout. A missing view stops its session with an error, and the check
+fails too.
 
 ==============================  ============================================
 Input                           Result
 ==============================  ============================================
 views of the wrong corner (FF   fail, 9 of 9 groups at each corner. The
-view read at SS and SS view     wrong view reads 52 to 382 ps more setup
+view read at SS and SS view     wrong view reads 29 to 371 ps more setup
 at FF)                          slack at SS, and at FF it shows hold
-                                misses of -25.7 ps (West), -28.0 ps (East)
-                                and -9.6 ps (North) at the inputs
+                                misses of -42.1 ps (West), -26.7 ps
+                                (East), -22.9 ps (North) and -27.2 ps
+                                (scan) at the inputs
 tolerance of 0 ps               fail, 9 of 9 groups at each corner, on the
 (``VIEW_TOLERANCE_PS=0``)       differences of the table above
 ==============================  ============================================
@@ -460,25 +503,26 @@ still read with the header line that names them.
 12 Open items
 =============
 
-The tile is not signed off. The open items and listed misses that
-integration should know of are given below.
+The open items and listed misses that integration should know of are
+given below, with the figures of the run record Release 1.0.
 
 =========================================  ==================================
 Item                                       State
 =========================================  ==================================
-sign-off register comparison with the      open, signoff/pending ('tool:'
-RTL                                        rows), with the equivalence proof
-                                           of the routed netlist in its
-                                           place
-cache word read while its other half is    collision fix in progress, as
-written                                    the frozen RTL fails 9 of 11
-                                           bench runs with the collision
-                                           models
-two-dimensional register arrays            recoding in progress, for the
-                                           register comparison
-placed cells                               76,688, 40% over the
-                                           specification's estimate
+throughput at the worst stride of a row    listed miss, 42.40% to 53.33%
+                                           of peak in the 8 stride phases
+                                           of ``make bench-sim`` (strides
+                                           run), against 85% (Hapuku-TRSV
+                                           design review, section 3)
+hold at the inputs at FF                   +5.4 ps at ``scan_in[0]``, the
+                                           least in the tile (section 5.2)
+placed cells                               76,371 in sign-off, 39% over
+                                           the upper end of the
+                                           specification's estimate (55,000
+                                           at four lanes)
 macro timing and power                     typical-only views, estimates
+macro layout                               empty cells in the GDS (section
+                                           10)
 chip bump plan                             not seen, and section 3 states
                                            what the tile assumes
 DRC                                        the deck ran on 74 of the die's
