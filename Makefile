@@ -76,13 +76,20 @@ $(UNIT_DIR)/mutants/%.caught: tests/unit/mutants/%.patch tests/unit/bank_arbiter
 
 # The resets and ring runs start the tile from random values, three seeds
 # each, and the collide and strides runs go through four states once. A run is named
-# TEST-SEED, and its seed also draws the start state.
+# TEST-SEED, and its seed also draws the start state. The ring_joint run is the
+# ring run with both resets swept across the crossing.
 BENCH_SIM_DIR     = build/bench_sim
-RANDOM_START_RUNS = resets-1 resets-2 resets-3 ring-1 ring-2 ring-3
+RANDOM_START_RUNS = resets-1 resets-2 resets-3 ring-1 ring-2 ring-3 ring_joint-1
 FOUR_STATE_RUNS   = collide-2 strides-1
 BENCH_SOURCES     = rtl/trsv_pkg.sv $(filter-out rtl/trsv_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.v) \
                     tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
                     tb/trsv_ring_master.sv tb/trsv_tile_tb.sv
+
+# Plusargs of a run, +test=TEST unless the test has its own entry
+BENCH_ARGS_ring_joint = +test=ring +joint_sweep
+bench_test = $(firstword $(subst -, ,$(1)))
+bench_seed = $(lastword $(subst -, ,$(1)))
+bench_args = $(or $(BENCH_ARGS_$(call bench_test,$(1))),+test=$(call bench_test,$(1))) +seed=$(call bench_seed,$(1))
 
 bench-sim: $(foreach run,$(RANDOM_START_RUNS),$(BENCH_SIM_DIR)/random/$(run).pass) \
            $(foreach run,$(FOUR_STATE_RUNS),$(BENCH_SIM_DIR)/unknown/$(run).pass)
@@ -93,13 +100,13 @@ $(BENCH_SIM_DIR)/sources.f: $(BENCH_SOURCES)
 
 $(BENCH_SIM_DIR)/random/%.pass: $(BENCH_SIM_DIR)/sources.f
 	mkdir -p $(@D)
-	$(call run_bench_sim,$<,+test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)),$(@D)/$*.log,$(lastword $(subst -, ,$*)))
+	$(call run_bench_sim,$<,$(call bench_args,$*),$(@D)/$*.log,$(call bench_seed,$*))
 	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
 	touch $@
 
 $(BENCH_SIM_DIR)/unknown/%.pass: $(BENCH_SIM_DIR)/sources.f
 	mkdir -p $(@D)
-	$(call run_bench_sim,$<,+test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)),$(@D)/$*.log,)
+	$(call run_bench_sim,$<,$(call bench_args,$*),$(@D)/$*.log,)
 	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
 	touch $@
 

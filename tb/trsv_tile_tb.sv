@@ -859,6 +859,105 @@ module trsv_tile_tb;
     ring.read_expect(REG_ID, ID_VALUE, "ID after bytes sent in reset");
   endtask
 
+  // ==========================================================================
+  // Both resets across the crossing
+  // ==========================================================================
+
+  localparam int RELEASE_TOGETHER   = 0;
+  localparam int RELEASE_CORE_FIRST = 1;
+  localparam int RELEASE_RING_FIRST = 2;
+
+  // Core cycles spent by one sweep step, with its access and five checks,
+  // taken at about 1.3 times the measured step
+  localparam longint JOINT_STEP_CYCLES = 2000;
+
+  bit joint_sweep = 0;
+
+  // Core cycles from byte 0 of the command to the last byte of the response
+  task automatic measure_full_access(output int span);
+    longint start;
+    int     frames;
+    ring.bytes_sent = 0;
+    frames = ring.frames_received;
+    fork
+      ring.read_expect(REG_CONTROL, 1, "CONTROL");
+      begin
+        wait (ring.bytes_sent >= 1);
+        start = cycle;
+        wait (ring.frames_received != frames);
+        span = int'(cycle - start);
+      end
+    join
+  endtask
+
+  // The later release comes one ring cycle after the other, so the reset
+  // released first keeps the minimum length. The task returns at the ring
+  // release, so that the next frame can start at the third ring_clk edge.
+  task automatic pulse_both_resets(input int order);
+    real core_ns;
+    real ring_ns;
+    core_ns = RESET_NS + ((order == RELEASE_RING_FIRST) ? RING_PERIOD_NS : 0.0);
+    ring_ns = RESET_NS + ((order == RELEASE_CORE_FIRST) ? RING_PERIOD_NS : 0.0);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    fork
+      begin
+        #(core_ns);
+        core_rst_n = 1;
+      end
+    join_none
+    #(ring_ns);
+    ring_rst_n = 1;
+  endtask
+
+  // A CONTROL read and a CONTROL write of 0 with both resets asserted at
+  // each core cycle of the access, rows running. Both resets return the
+  // tile to its power-on state, so the abandoned write must never reach
+  // CONTROL, and the case starts over.
+  task automatic joint_reset_sweep();
+    string       order_name [3] = '{"together", "core first", "ring first"};
+    int          span;
+    int          status;
+    logic [31:0] value;
+    bit          lost;
+    int          answered;
+    measure_full_access(span);
+    $display("RING joint reset sweep over %0d core cycles, releases together, core first and ring first", span + 1);
+    answered = 0;
+    cycle_limit += 3 * 2 * longint'(span + 1) * JOINT_STEP_CYCLES;
+    driver.enable = 1;
+    for (int order = RELEASE_TOGETHER; order <= RELEASE_RING_FIRST; order++)
+      for (int offset = 0; offset <= span; offset++)
+        for (int write = 0; write < 2; write++) begin
+          ring.write_expect(REG_SCRATCH, random_word(STREAM_BENCH) | 1, "SCRATCH");
+          ring.write_expect(REG_CONTROL, 0, "CONTROL");
+
+          ring.bytes_sent = 0;
+          fork
+            ring.access(write[0], REG_CONTROL, 0, status, value, lost);
+            begin
+              wait (ring.bytes_sent >= 1);
+              repeat (offset) @(negedge core_clk);
+              pulse_both_resets(order);
+            end
+          join
+          if (!lost)
+            answered++;
+          if (!lost && (status != 0 || value !== 0))
+            fail("ring", $sformatf("CONTROL %s with both resets %0d cycles after byte 0, released %s: status %0d value %h",
+                                   ring.access_name(write[0]), offset, order_name[order], status, value));
+
+          // Power-on state
+          ring.read_after_core_reset(REG_CONTROL, 1, "CONTROL after both resets", status);
+          ring.read_expect(REG_SCRATCH, 0, "SCRATCH after both resets");
+          ring.read_expect(REG_RING_STATUS, 0, "RING_STATUS after both resets");
+          ring.read_expect(REG_STATUS, 0, "STATUS after both resets");
+          ring.read_expect(REG_CONTROL, 1, "CONTROL after both resets");
+          wait (core_rst_n);
+        end
+    $display("RING joint reset sweep answered %0d of %0d accesses before the resets", answered, 6 * (span + 1));
+  endtask
+
   // Every ring reset release is followed by byte 0 at the third ring_clk
   // edge, and in the resets run every core reset by a header transfer as
   // soon as hdr_ready rises.
@@ -961,6 +1060,14 @@ module trsv_tile_tb;
     ring_reset_with_bytes();
     check_registers(1);
     check_prompt_accesses(0);
+
+    // Both resets across the crossing, only on request
+    if (joint_sweep) begin
+      joint_reset_sweep();
+      wait_for_case();
+      check_registers(1);
+      check_prompt_accesses(0);
+    end
   endtask
 
   // ==========================================================================
@@ -1120,6 +1227,9 @@ module trsv_tile_tb;
     if (test_name == "ring" || test_name == "resets")
       case_name = "reset";
     void'($value$plusargs("case=%s", case_name));
+    joint_sweep = $test$plusargs("joint_sweep");
+    if (joint_sweep && test_name != "ring")
+      fail("bench", $sformatf("+joint_sweep runs with test=ring only, not test=%s", test_name));
     random_start(STREAM_BENCH, seed);
     core_reset_cycles = int'($ceil(RESET_NS / period_ns));
 
