@@ -16,8 +16,9 @@ NEAR_LIMIT = 63
 FAR_LIMIT = 2048
 FAR_SPAN = FAR_LIMIT - NEAR_LIMIT - 1
 TARGET = 0.85
+WORKLOAD_STRIDES = (14, 16, 18, 32, 64, 128)
 STRIDES = range(1, 129)
-COUNTS = (16, 32)
+COUNTS = (16, 32, 64)
 
 
 # =============================================================================
@@ -78,21 +79,27 @@ def xor_levels(*multipliers):
     return product + 2
 
 
-def xor_map(first, second):
+def xor_map(first, second, top=0):
     def function(column):
         low, middle, high = fields(column)
-        return low ^ gf8_times(first, middle) ^ gf8_times(second, high)
+        return low ^ gf8_times(first, middle) ^ gf8_times(second, high) ^ (top * (column >> 10 & 1))
     name = "xor %s,%s" % (GF8_NAMES[first], GF8_NAMES[second])
     rule = "c[3:1] ^ %s*c[6:4] ^ %s*c[9:7]" % (GF8_NAMES[first], GF8_NAMES[second])
+    if top:
+        name += ",%d" % top
+        rule += " ^ %d*c[10]" % top
     return BankMap(name, rule, xor_levels(first, second), function)
 
 
-def add_map(first, second):
+def add_map(first, second, top=0):
     def function(column):
         low, middle, high = fields(column)
-        return (low + first * middle + second * high) % 8
+        return (low + first * middle + second * high + top * (column >> 10 & 1)) % 8
     name = "add %d,%d" % (first, second)
     rule = "(c[3:1] + %d*c[6:4] + %d*c[9:7]) mod 8" % (first, second)
+    if top:
+        name += ",%d" % top
+        rule = "(c[3:1] + %d*c[6:4] + %d*c[9:7] + %d*c[10]) mod 8" % (first, second, top)
     levels = 4 + (first != 1 or second != 1)
     return BankMap(name, rule, levels, function)
 
@@ -115,19 +122,47 @@ def xor_of_add_map(first, second):
     return BankMap(name, rule, 4 + (first != 1 or second != 1), function)
 
 
-def current_map():
+# Offsets that add a multiple of each bit of c[10:4] to c[3:1] mod 8. The
+# weights are those of the best maps that a hill climb over all 8^7 weight
+# sets found (--search), listed so that the ranking repeats without it.
+class WeightMap(BankMap):
+    def __init__(self, weights):
+        def function(column):
+            offset = sum(weight for bit, weight in enumerate(weights) if (column >> (4 + bit)) & 1)
+            return ((column >> 1) + offset) % 8
+        terms = ["%d*c[%d]" % (weight, 4 + bit) for bit, weight in enumerate(weights) if weight]
+        name = "add-bits %s" % ",".join(str(weight) for weight in weights)
+        rule = "(c[3:1] + %s) mod 8" % " + ".join(terms)
+        BankMap.__init__(self, name, rule, 3 + max(0, len(terms) - 3), function)
+        self.weights = list(weights)
+
+
+SEARCHED = [(0, 0, 1, 2, 4, 0, 0), (0, 1, 1, 2, 4, 0, 0), (0, 5, 5, 7, 6, 4, 0),
+            (0, 0, 1, 6, 4, 0, 0), (5, 2, 4, 7, 6, 4, 0)]
+
+
+def released_map():
     return xor_map(2, 4)
 
 
-# The four families, each over its units: the seven nonzero elements of
-# GF(8) for exclusive OR, the odd residues mod 8 for addition.
+# h(c) = (c[3:1] + c[8:6]) mod 8, a 3-bit add
+def current_map():
+    return WeightMap((0, 0, 1, 2, 4, 0, 0))
+
+
+# The families, each with c[10] as a further term where it has one: GF(8)
+# multipliers for exclusive OR, all residues mod 8 for addition, and the
+# searched weight sets of single bits.
 def candidates():
     units_gf8 = range(1, 8)
     units_mod8 = (1, 3, 5, 7)
-    maps = [xor_map(first, second) for first in units_gf8 for second in units_gf8]
-    maps += [add_map(first, second) for first in units_mod8 for second in units_mod8]
+    maps = [xor_map(first, second, top) for first in units_gf8 for second in units_gf8
+            for top in range(8)]
+    maps += [add_map(first, second, top) for first in range(8) for second in range(8)
+             for top in range(8)]
     maps += [add_of_xor_map(first, second) for first in units_gf8 for second in units_gf8]
     maps += [xor_of_add_map(first, second) for first in units_mod8 for second in units_mod8]
+    maps += [WeightMap(weights) for weights in SEARCHED]
     return maps
 
 
@@ -176,13 +211,44 @@ def bound(count, load):
     return min(1.0, count / (LANES * load))
 
 
+# Busiest bank of every base at once. Columns of one row share a word only
+# at stride 1, where the words are counted instead.
+def base_loads(bank_map, stride, count):
+    import numpy
+    table = numpy.array(bank_map.table)
+    bases = numpy.arange(CACHE_ROWS)[:, None]
+    offsets = numpy.arange(CACHE_ROWS)[:, None] * BANKS
+    columns = (bases + numpy.arange(count)[None, :] * stride) % CACHE_ROWS
+    if stride == 1:
+        words = table * (CACHE_ROWS // 2) + numpy.arange(CACHE_ROWS) // 2
+        keys = numpy.sort(words[columns], axis=1)
+        first = numpy.ones(keys.shape, dtype=bool)
+        first[:, 1:] = keys[:, 1:] != keys[:, :-1]
+        banks = (offsets + keys // (CACHE_ROWS // 2))[first]
+    else:
+        banks = (offsets + table[columns]).ravel()
+    counts = numpy.bincount(banks, minlength=CACHE_ROWS * BANKS)
+    return counts.reshape(CACHE_ROWS, BANKS).max(axis=1)
+
+
 def profile(bank_map):
     result = {}
     for count in COUNTS:
         for stride in STRIDES:
             if fits_window(stride, count):
-                result[(count, stride)] = worst_load(bank_map, stride, count)[0]
+                result[(count, stride)] = int(base_loads(bank_map, stride, count).max())
     return result
+
+
+# Rows of a workload phase take random bases, so a phase needs on average
+# max(count / 4, load) cycles a row over the bases.
+def random_base_bound(bank_map, stride, count):
+    loads = base_loads(bank_map, stride, count)
+    return count / (LANES * float((loads.clip(min=count / LANES)).mean()))
+
+
+def barred(bank_map):
+    return any(random_base_bound(bank_map, stride, 16) < TARGET for stride in WORKLOAD_STRIDES)
 
 
 def summary(loads):
@@ -232,7 +298,8 @@ def print_profile(bank_map):
     print("map %s: %s, %d levels, bijection %s"
           % (bank_map.name, bank_map.rule, bank_map.levels,
              "yes" if bank_map.is_bijection() else "NO"))
-    print("%6s %8s %8s %8s %8s" % ("stride", "load16", "bound16", "load32", "bound32"))
+    print(("%6s" + " %8s" * (2 * len(COUNTS))) % (("stride",) + sum((("load%d" % count, "bound%d" % count)
+                                                                   for count in COUNTS), ())))
     loads = profile(bank_map)
     for stride in STRIDES:
         cells = []
@@ -242,7 +309,7 @@ def print_profile(bank_map):
                 cells += ["%d" % load, "%.1f%%" % (100 * bound(count, load))]
             else:
                 cells += ["-", "-"]
-        print("%6d %8s %8s %8s %8s" % tuple([stride] + cells))
+        print(("%6d" + " %8s" * (2 * len(COUNTS))) % tuple([stride] + cells))
     below, lowest = summary(loads)
     print("below %d%%: %s" % (100 * TARGET, format_points(below)))
     print("lowest bound %.1f%%" % (100 * lowest))
@@ -254,41 +321,70 @@ def format_points(points):
     return " ".join("%d@%d" % (stride, count) for count, stride in points)
 
 
-# Rank by the points under the target, then the lowest bound, then the gate
-# levels. A map is adopted only if it beats the current one on the lowest
-# bound and puts no point under the target that the current map holds.
+# Rank by the points under the target, then the lowest bound, then the
+# gate levels of the select. Every stride and row length weighs the same. A
+# map that puts a stride of the workload run below the target at random
+# bases is barred, because that run's lowest phase must stay at 85% or more.
 def compare(top):
     current = current_map()
-    current_loads = profile(current)
-    current_below, current_lowest = summary(current_loads)
+    released = released_map()
     ranked = []
+    barred_maps = []
     for bank_map in candidates():
         assert bank_map.is_bijection(), bank_map.name
-        loads = profile(bank_map)
-        below, lowest = summary(loads)
-        lost = sorted(set(below) - set(current_below))
-        ranked.append((len(below), -lowest, bank_map.levels, bank_map.name,
-                       bank_map, below, lowest, lost))
+        below, lowest = summary(profile(bank_map))
+        if barred(bank_map):
+            barred_maps.append(bank_map.name)
+            continue
+        ranked.append((len(below), -lowest, bank_map.levels, bank_map.name, bank_map, below, lowest))
     ranked.sort(key=lambda entry: entry[:4])
 
-    print("%-16s %6s %7s %6s %5s  %s" % ("map", "below", "lowest", "levels", "lost", "rule"))
+    print("%d maps, %d points, %d maps barred by a workload stride below %d%%"
+          % (len(ranked) + len(barred_maps), len(profile(current)), len(barred_maps), 100 * TARGET))
+    print("%-22s %6s %7s %6s  %s" % ("map", "below", "lowest", "levels", "rule"))
     shown = ranked[:top]
-    if all(entry[4].name != current.name for entry in shown):
-        shown += [entry for entry in ranked if entry[4].name == current.name]
-    for _, _, levels, name, bank_map, below, lowest, lost in shown:
-        print("%-16s %6d %6.1f%% %6d %5d  %s" % (name, len(below), 100 * lowest, levels,
-                                                 len(lost), bank_map.rule))
+    for reference in (current, released):
+        if all(entry[4].name != reference.name for entry in shown):
+            shown += [entry for entry in ranked if entry[4].name == reference.name]
+    for _, _, levels, name, bank_map, below, lowest in shown:
+        print("%-22s %6d %6.1f%% %6d  %s" % (name, len(below), 100 * lowest, levels, bank_map.rule))
 
-    eligible = [entry for entry in ranked
-                if entry[6] > current_lowest and not entry[7]]
+    released_below = summary(profile(released))[0]
+    current_below = summary(profile(current))[0]
     print()
-    print("current %s: %d points below %d%%, lowest %.1f%%"
-          % (current.name, len(current_below), 100 * TARGET, 100 * current_lowest))
-    if eligible:
-        best = eligible[0]
-        print("adopt %s: %d points below, lowest %.1f%%" % (best[3], len(best[5]), 100 * best[6]))
-    else:
-        print("adopt none: no candidate raises the lowest bound without losing a point")
+    print("released %s: %d points below %d%%" % (released.name, len(released_below), 100 * TARGET))
+    print("current %s: %d points below %d%%: %s" % (current.name, len(current_below), 100 * TARGET,
+                                                   format_points(current_below)))
+    print("lost against released: %s" % format_points(sorted(set(current_below) - set(released_below))))
+    print("best ranked: %s" % ranked[0][3])
+    return 0
+
+
+def ranking_key(bank_map):
+    if barred(bank_map):
+        return (len(STRIDES) * len(COUNTS), 0.0)
+    below, lowest = summary(profile(bank_map))
+    return (len(below), -lowest)
+
+
+# Hill climb over the weights of c[10:4], from random starts of a fixed seed
+def search(seed, starts):
+    import random
+    generator = random.Random(seed)
+    best = None
+    for _ in range(starts):
+        weights = [generator.randrange(8) for _ in range(7)]
+        score = ranking_key(WeightMap(weights))
+        for _ in range(200):
+            trial = list(weights)
+            trial[generator.randrange(7)] = generator.randrange(8)
+            trial_score = ranking_key(WeightMap(trial))
+            if trial_score <= score:
+                weights, score = trial, trial_score
+        if best is None or score < best[0]:
+            best = (score, weights)
+            print("weights %s: %d points below, lowest %.1f%%"
+                  % (",".join(map(str, weights)), score[0], -100 * score[1]), flush=True)
     return 0
 
 
@@ -298,10 +394,13 @@ def main():
     parser.add_argument("--top", type=int, default=12, help="maps listed in the ranking")
     parser.add_argument("--case", help="case prefix whose phases are bounded, e.g. tests/cases/workload")
     parser.add_argument("--bases", type=int, nargs="*", help="strides whose worst bases are listed")
+    parser.add_argument("--search", type=int, metavar="SEED", help="hill climb over bit weights")
     arguments = parser.parse_args()
 
+    if arguments.search is not None:
+        return search(arguments.search, 20)
     if arguments.map or arguments.case or arguments.bases is not None:
-        by_name = {bank_map.name: bank_map for bank_map in candidates()}
+        by_name = {bank_map.name: bank_map for bank_map in candidates() + [released_map()]}
         bank_map = by_name[arguments.map] if arguments.map else current_map()
         if arguments.case:
             print("%5s %6s %9s %6s %10s %8s" % ("phase", "stride", "nonzeros", "beats",

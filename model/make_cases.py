@@ -949,9 +949,13 @@ def case_collide():
 # 12 strides
 # =============================================================================
 
-# Worst strides of the bank map in use, as (stride, nonzeros a row)
+# Worst strides of the released GF(8) map, then every point that the map in
+# use bounds below 85%, as (stride, nonzeros a row)
 STRIDE_PHASES = [(10, 16), (12, 16), (20, 16), (45, 16), (119, 16), (121, 16),
-                 (125, 16), (20, 32)]
+                 (125, 16), (20, 32),
+                 (26, 16), (31, 16), (39, 16), (47, 16), (57, 16), (62, 16), (70, 16),
+                 (75, 16), (78, 16), (88, 16), (93, 16), (101, 16), (109, 16), (124, 16),
+                 (31, 32), (62, 32), (31, 64)]
 
 
 def case_strides():

@@ -83,15 +83,9 @@ package trsv_pkg;
   // Cache bank map
   // ==========================================================================
 
-  // Multiply by a in GF(8), a^3 = a + 1
-  function automatic logic [2:0] gf8_times_a(input logic [2:0] v);
-    gf8_times_a = {v[1], v[0] ^ v[2], v[2]};
-  endfunction
-
+  // Bank c[3:1] + c[8:6] mod 8, one to one within each word c[10:4]
   function automatic logic [2:0] cache_bank(input logic [10:0] column);
-    cache_bank = column[3:1]
-               ^ gf8_times_a(column[6:4])
-               ^ gf8_times_a(gf8_times_a(column[9:7]));
+    cache_bank = column[3:1] + column[8:6];
   endfunction
 
   function automatic logic [6:0] cache_word(input logic [10:0] column);

@@ -79,14 +79,9 @@ module bank_arbiter_tb;
   int          merges   = 0;
   int          replays  = 0;
 
-  // Bank map of the specification: c[3:1] xor a*c[6:4] xor a^2*c[9:7] in
-  // GF(8) with a^3 = a + 1
-  function automatic logic [2:0] times_a(input logic [2:0] value);
-    return {value[1], value[0] ^ value[2], value[2]};
-  endfunction
-
+  // Bank map of the specification: c[3:1] + c[8:6] mod 8
   function automatic logic [2:0] column_bank(input logic [10:0] column);
-    return column[3:1] ^ times_a(column[6:4]) ^ times_a(times_a(column[9:7]));
+    return column[3:1] + column[8:6];
   endfunction
 
   function automatic logic [5:0] age_code(input int distance);
