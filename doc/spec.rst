@@ -394,6 +394,28 @@ bus (equal c[10:1]) is not offered to the arbiter in that cycle, because its
 read would reach the bank at the edge where that row is written. It stays a
 candidate and is offered again in the next cycle.
 
+Each lane keeps the last eight cache words that it has read, each with its
+word tag c[10:1], in flip-flops. The kept words serve the next rows at a
+stride, which read the same words or the other value of a word (c + 1
+shares the word of an even c). The rules are these:
+
+- A far entry, or a near entry whose producer is done, whose word is kept
+  or is being returned to the lane in that cycle, is resolved as it enters
+  the operand buffer and reads no bank.
+- A returning word also resolves every entry of the lane that waits for a
+  read of the same word and is not granted one in that cycle.
+- A returning word that is not kept already takes the next of the eight
+  places in turn. Two returns of one word in a cycle take one place.
+- Every value on the result bus is written into a kept word with its
+  c[10:1], as into the cache. A returning word was read before the result
+  of the cycle before its return and the result of its own cycle were
+  written, so those two results are merged into it as it is kept.
+
+A kept word therefore always equals the cache bank's word, and an entry
+resolved from it gets the value that a bank read in that cycle would give.
+A core reset empties the kept words. No read of the cache is saved for the
+replay sequencer.
+
 7.4 Bank arbiter
 ----------------
 

@@ -59,6 +59,29 @@ module trsv_fetch
   logic [6:0]  candidate_word  [4][2];
   logic [1:0]  candidate_grant [4];
 
+  // Result of the previous cycle, which a returning cache word lacks
+  logic        last_valid;
+  logic [10:0] last_row_index;
+  logic [31:0] last_value;
+  result_t     result_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= result.valid;
+    end
+    last_row_index <= result.row_index;
+    last_value     <= result.value;
+  end
+
+  always_comb begin
+    result_last.valid     = last_valid;
+    result_last.row_tag   = 7'd0;
+    result_last.row_index = last_row_index;
+    result_last.value     = last_value;
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     trsv_lane_fifo u_fifo (
       .clk         (clk),
@@ -80,6 +103,7 @@ module trsv_fetch
       .oldest_tag          (oldest_tag),
       .done_bits           (done_bits),
       .result              (result),
+      .result_last         (result_last),
       .candidate_valid     (candidate_valid[k]),
       .candidate_age       (candidate_age[k]),
       .candidate_bank      (candidate_bank[k]),

@@ -20,6 +20,7 @@ module trsv_operand_buffer
   input  logic [63:0] done_bits,
   /* verilator lint_off UNUSEDSIGNAL */
   input  result_t     result,
+  input  result_t     result_last,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Cache reads. Bit L of candidate_age is set when the candidate is at
@@ -48,6 +49,7 @@ module trsv_operand_buffer
 );
 
   localparam int DEPTH = 6;
+  localparam int KEPT  = 8;
 
   typedef enum logic [2:0] {
     READY       = 3'd0,
@@ -154,6 +156,8 @@ module trsv_operand_buffer
   logic [1:0][2:0] return_slot     [2];
   logic [1:0][2:0] return_bank     [2];
   logic [1:0]      return_half     [2];
+  logic [1:0][9:0] return_tag      [2];
+  logic [63:0]     return_word     [2];
   logic [31:0]     return_data     [2];
 
   always_ff @(posedge clk) begin
@@ -176,18 +180,115 @@ module trsv_operand_buffer
       return_slot[0][j]     <= slot_of[candidate_position[j]];
       return_bank[0][j]     <= candidate_bank[j];
       return_half[0][j]     <= ref_index[candidate_position[j]][0];
+      return_tag[0][j]      <= ref_index[candidate_position[j]][10:1];
       return_position[1][j] <= return_position[0][j] - {2'd0, pop};
       return_slot[1][j]     <= return_slot[0][j];
       return_bank[1][j]     <= return_bank[0][j];
       return_half[1][j]     <= return_half[0][j];
+      return_tag[1][j]      <= return_tag[0][j];
     end
   end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      logic [63:0] word;
-      word           = cache_read_data[return_bank[1][j]];
-      return_data[j] = return_half[1][j] ? word[63:32] : word[31:0];
+      return_word[j] = cache_read_data[return_bank[1][j]];
+      return_data[j] = return_half[1][j] ? return_word[j][63:32] : return_word[j][31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Kept words
+  // ==========================================================================
+
+  // The lane keeps the last eight cache words that it read, so that a later
+  // entry of a kept word (the next row at a stride, or the other half of the
+  // word) needs no bank read. Every result is written into a kept word of its
+  // slot, as into the cache, so a kept word always equals the bank's. A
+  // returning word was read before the results of the last two cycles were
+  // written, and those are merged into it as it is kept.
+  logic             kept_valid [KEPT];
+  logic [9:0]       kept_tag   [KEPT];
+  logic [63:0]      kept_word  [KEPT];
+  logic [2:0]       kept_next;
+  logic [1:0]       return_kept;
+  logic [1:0]       fill;
+  logic [2:0]       fill_place [2];
+  logic [63:0]      fill_word  [2];
+
+  function automatic logic [63:0] written(input logic [63:0] word,
+                                          input logic [9:0]  tag,
+                                          input result_t     write);
+    written = word;
+    if (write.valid & (write.row_index[10:1] == tag)) begin
+      if (write.row_index[0]) begin
+        written[63:32] = write.value;
+      end else begin
+        written[31:0] = write.value;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] half_of(input logic [63:0] word, input logic half);
+    half_of = half ? word[63:32] : word[31:0];
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      return_kept[j] = 1'b0;
+      for (int k = 0; k < KEPT; k++) begin
+        return_kept[j] = return_kept[j] | (kept_valid[k] & (kept_tag[k] == return_tag[1][j]));
+      end
+      fill[j]      = return_valid[1][j] & !return_kept[j];
+      fill_word[j] = written(written(return_word[j], return_tag[1][j], result_last),
+                             return_tag[1][j], result);
+    end
+    fill[1]       = fill[1] & !(fill[0] & (return_tag[1][0] == return_tag[1][1]));
+    fill_place[0] = kept_next;
+    fill_place[1] = kept_next + {2'd0, fill[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_next <= 3'd0;
+      for (int k = 0; k < KEPT; k++) begin
+        kept_valid[k] <= 1'b0;
+      end
+    end else begin
+      kept_next <= kept_next + {2'd0, fill[0]} + {2'd0, fill[1]};
+      for (int k = 0; k < KEPT; k++) begin
+        if ((fill[0] & (fill_place[0] == 3'(k))) | (fill[1] & (fill_place[1] == 3'(k)))) begin
+          kept_valid[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < KEPT; k++) begin
+      if (fill[0] & (fill_place[0] == 3'(k))) begin
+        kept_tag[k]  <= return_tag[1][0];
+        kept_word[k] <= fill_word[0];
+      end else if (fill[1] & (fill_place[1] == 3'(k))) begin
+        kept_tag[k]  <= return_tag[1][1];
+        kept_word[k] <= fill_word[1];
+      end else begin
+        kept_word[k] <= written(kept_word[k], kept_tag[k], result);
+      end
+    end
+  end
+
+  // A waiting entry of a returning word takes its half as the word goes by,
+  // unless it is granted a read of its own in that cycle.
+  logic [DEPTH-1:0] reuse_hit [2];
+  logic [DEPTH-1:0] reuse;
+
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      for (int j = 0; j < 2; j++) begin
+        reuse_hit[j][p] = return_valid[1][j] & (state[p] == FETCH)
+                        & (ref_index[p][10:1] == return_tag[1][j]);
+      end
+      reuse[p] = reuse_hit[0][p] | reuse_hit[1][p];
     end
   end
 
@@ -230,10 +331,30 @@ module trsv_operand_buffer
   // A near entry checks the done rule once, on its way in, and watches the
   // result bus in that cycle too. Its producer can become done later only
   // through the result bus, which the waiting entry watches.
-  entry_state_t in_state;
-  logic         in_result;
-  logic [2:0]   in_position;
-  logic [2:0]   in_slot;
+  entry_state_t    in_state;
+  logic            in_result;
+  logic [2:0]      in_position;
+  logic [2:0]      in_slot;
+  logic [KEPT-1:0] in_kept_hit;
+  logic [1:0]      in_return_hit;
+  logic            in_reuse;
+  logic            in_reused;
+  logic [31:0]     in_reuse_value;
+
+  always_comb begin
+    in_reuse_value = 32'd0;
+    for (int k = 0; k < KEPT; k++) begin
+      in_kept_hit[k] = kept_valid[k] & (kept_tag[k] == in_entry.ref_index[10:1]);
+      in_reuse_value = in_reuse_value
+                     | ({32{in_kept_hit[k]}} & half_of(kept_word[k], in_entry.ref_index[0]));
+    end
+    for (int j = 0; j < 2; j++) begin
+      in_return_hit[j] = return_valid[1][j] & (return_tag[1][j] == in_entry.ref_index[10:1]);
+      in_reuse_value   = in_reuse_value
+                       | ({32{in_return_hit[j]}} & half_of(return_word[j], in_entry.ref_index[0]));
+    end
+    in_reuse = (in_kept_hit != '0) | (in_return_hit != 2'd0);
+  end
 
   assign in_result   = (in_entry.cls == CLASS_NEAR) & result.valid
                      & (result.row_index == in_entry.ref_index);
@@ -243,13 +364,13 @@ module trsv_operand_buffer
   always_comb begin
     case (in_entry.cls)
       CLASS_FAR: begin
-        in_state = FETCH;
+        in_state = in_reuse ? READY : FETCH;
       end
       CLASS_NEAR: begin
         if (in_result) begin
           in_state = READY;
         end else if (producer_done(in_entry.ref_index[6:0], oldest_tag, done_bits)) begin
-          in_state = FETCH;
+          in_state = in_reuse ? READY : FETCH;
         end else begin
           in_state = WAIT_RESULT;
         end
@@ -263,6 +384,9 @@ module trsv_operand_buffer
     endcase
   end
 
+  assign in_reused = in_reuse & (in_state == READY) & !in_result
+                   & ((in_entry.cls == CLASS_FAR) | (in_entry.cls == CLASS_NEAR));
+
   // ==========================================================================
   // Control update
   // ==========================================================================
@@ -274,7 +398,7 @@ module trsv_operand_buffer
     for (int p = 0; p < DEPTH; p++) begin
       result_hit[p]    = (state[p] == WAIT_RESULT) & result.valid
                        & (result.row_index == ref_index[p]);
-      updated_state[p] = state[p];
+      updated_state[p] = reuse[p] ? READY : state[p];
       for (int j = 0; j < 2; j++) begin
         if (candidate_grant[j] & (candidate_position[j] == 3'(p))) begin
           updated_state[p] = WAIT_READ;
@@ -339,6 +463,8 @@ module trsv_operand_buffer
   logic [DEPTH-1:0] take_return [2];
   logic [DEPTH-1:0] take_result;
   logic [DEPTH-1:0] take_miss;
+  logic [DEPTH-1:0] take_reuse;
+  logic [31:0]      reuse_value [DEPTH];
   logic [DEPTH-1:0] load;
 
   always_comb begin
@@ -353,6 +479,20 @@ module trsv_operand_buffer
       end
       take_result[s] = load[s] ? in_result : take_result[s];
       take_miss[s]   = miss_capture & (slot_of[miss_position] == 3'(s));
+      take_reuse[s]  = 1'b0;
+      reuse_value[s] = 32'd0;
+      for (int p = 0; p < DEPTH; p++) begin
+        for (int j = 0; j < 2; j++) begin
+          if (reuse_hit[j][p] & (slot_of[p] == 3'(s))) begin
+            take_reuse[s]  = 1'b1;
+            reuse_value[s] = reuse_value[s] | half_of(return_word[j], ref_index[p][0]);
+          end
+        end
+      end
+      if (load[s]) begin
+        take_reuse[s]  = in_reused;
+        reuse_value[s] = in_reuse_value;
+      end
     end
   end
 
@@ -363,11 +503,13 @@ module trsv_operand_buffer
         slot_class[s] <= in_entry.cls;
         slot_value[s] <= in_entry.value;
       end
-      if (load[s] | take_return[0][s] | take_return[1][s] | take_result[s] | take_miss[s]) begin
+      if (load[s] | take_return[0][s] | take_return[1][s] | take_result[s] | take_miss[s]
+          | take_reuse[s]) begin
         slot_operand[s] <= ({32{take_return[0][s]}} & return_data[0])
                          | ({32{take_return[1][s]}} & return_data[1])
                          | ({32{take_result[s]}}    & result.value)
-                         | ({32{take_miss[s]}}      & miss_value);
+                         | ({32{take_miss[s]}}      & miss_value)
+                         | ({32{take_reuse[s]}}     & reuse_value[s]);
       end
     end
   end
