@@ -49,7 +49,8 @@ module trsv_operand_buffer
 );
 
   localparam int DEPTH = 6;
-  localparam int KEPT  = 8;
+  localparam int KEPT      = 8;
+  localparam int KEPT_BITS = $clog2(KEPT);
 
   typedef enum logic [2:0] {
     READY       = 3'd0,
@@ -74,6 +75,7 @@ module trsv_operand_buffer
   slot_class_t  slot_class   [DEPTH];
   logic [31:0]  slot_value   [DEPTH];
   logic [31:0]  slot_operand [DEPTH];
+  logic         slot_half    [DEPTH];
 
   logic [2:0] head_slot;
   logic [2:0] count;
@@ -155,10 +157,8 @@ module trsv_operand_buffer
   logic [1:0][2:0] return_position [2];
   logic [1:0][2:0] return_slot     [2];
   logic [1:0][2:0] return_bank     [2];
-  logic [1:0]      return_half     [2];
   logic [1:0][9:0] return_tag      [2];
   logic [63:0]     return_word     [2];
-  logic [31:0]     return_data     [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,12 +179,10 @@ module trsv_operand_buffer
       return_position[0][j] <= candidate_position[j] - {2'd0, pop};
       return_slot[0][j]     <= slot_of[candidate_position[j]];
       return_bank[0][j]     <= candidate_bank[j];
-      return_half[0][j]     <= ref_index[candidate_position[j]][0];
       return_tag[0][j]      <= ref_index[candidate_position[j]][10:1];
       return_position[1][j] <= return_position[0][j] - {2'd0, pop};
       return_slot[1][j]     <= return_slot[0][j];
       return_bank[1][j]     <= return_bank[0][j];
-      return_half[1][j]     <= return_half[0][j];
       return_tag[1][j]      <= return_tag[0][j];
     end
   end
@@ -192,7 +190,6 @@ module trsv_operand_buffer
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       return_word[j] = cache_read_data[return_bank[1][j]];
-      return_data[j] = return_half[1][j] ? return_word[j][63:32] : return_word[j][31:0];
     end
   end
 
@@ -200,7 +197,7 @@ module trsv_operand_buffer
   // Kept words
   // ==========================================================================
 
-  // The lane keeps the last eight cache words that it read, so that a later
+  // The lane keeps the last cache words that it read, so that a later
   // entry of a kept word (the next row at a stride, or the other half of the
   // word) needs no bank read. Every result is written into a kept word of its
   // slot, as into the cache, so a kept word always equals the bank's. A
@@ -209,10 +206,10 @@ module trsv_operand_buffer
   logic             kept_valid [KEPT];
   logic [9:0]       kept_tag   [KEPT];
   logic [63:0]      kept_word  [KEPT];
-  logic [2:0]       kept_next;
-  logic [1:0]       return_kept;
-  logic [1:0]       fill;
-  logic [2:0]       fill_place [2];
+  logic [KEPT_BITS-1:0] kept_next;
+  logic [1:0]           return_kept;
+  logic [1:0]           fill;
+  logic [KEPT_BITS-1:0] fill_place [2];
   logic [63:0]      fill_word  [2];
 
   function automatic logic [63:0] written(input logic [63:0] word,
@@ -244,19 +241,20 @@ module trsv_operand_buffer
     end
     fill[1]       = fill[1] & !(fill[0] & (return_tag[1][0] == return_tag[1][1]));
     fill_place[0] = kept_next;
-    fill_place[1] = kept_next + {2'd0, fill[0]};
+    fill_place[1] = kept_next + KEPT_BITS'(fill[0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kept_next <= 3'd0;
+      kept_next <= '0;
       for (int k = 0; k < KEPT; k++) begin
         kept_valid[k] <= 1'b0;
       end
     end else begin
-      kept_next <= kept_next + {2'd0, fill[0]} + {2'd0, fill[1]};
+      kept_next <= kept_next + KEPT_BITS'(fill[0]) + KEPT_BITS'(fill[1]);
       for (int k = 0; k < KEPT; k++) begin
-        if ((fill[0] & (fill_place[0] == 3'(k))) | (fill[1] & (fill_place[1] == 3'(k)))) begin
+        if ((fill[0] & (fill_place[0] == KEPT_BITS'(k)))
+            | (fill[1] & (fill_place[1] == KEPT_BITS'(k)))) begin
           kept_valid[k] <= 1'b1;
         end
       end
@@ -265,10 +263,10 @@ module trsv_operand_buffer
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < KEPT; k++) begin
-      if (fill[0] & (fill_place[0] == 3'(k))) begin
+      if (fill[0] & (fill_place[0] == KEPT_BITS'(k))) begin
         kept_tag[k]  <= return_tag[1][0];
         kept_word[k] <= fill_word[0];
-      end else if (fill[1] & (fill_place[1] == 3'(k))) begin
+      end else if (fill[1] & (fill_place[1] == KEPT_BITS'(k))) begin
         kept_tag[k]  <= return_tag[1][1];
         kept_word[k] <= fill_word[1];
       end else begin
@@ -460,18 +458,27 @@ module trsv_operand_buffer
   // zero, or the result bus value when it resolves on the way in. A slot
   // freed by a pop can be loaded in the same cycle, and the load then wins
   // over a capture for the entry that leaves.
-  logic [DEPTH-1:0] take_return [2];
+  // Each slot takes its operand from one of four sources: a returning cache
+  // word, the result bus, the miss table or a kept word on the way in. A
+  // returning word reaches both the entry that read it and the waiting
+  // entries of the same word, each taking its own half. A loaded entry takes
+  // zero, or the result bus value or a kept value when it resolves on the way
+  // in. A slot freed by a pop can be loaded in the same cycle, and the load
+  // then wins over a capture for the entry that leaves.
+  logic [DEPTH-1:0] take_word [2];
   logic [DEPTH-1:0] take_result;
   logic [DEPTH-1:0] take_miss;
-  logic [DEPTH-1:0] take_reuse;
-  logic [31:0]      reuse_value [DEPTH];
   logic [DEPTH-1:0] load;
+  logic [31:0]      word_value [DEPTH];
 
   always_comb begin
     for (int s = 0; s < DEPTH; s++) begin
       load[s] = in_take & (in_slot == 3'(s));
       for (int j = 0; j < 2; j++) begin
-        take_return[j][s] = return_valid[1][j] & (return_slot[1][j] == 3'(s));
+        take_word[j][s] = return_valid[1][j] & (return_slot[1][j] == 3'(s));
+        for (int p = 0; p < DEPTH; p++) begin
+          take_word[j][s] = take_word[j][s] | (reuse_hit[j][p] & (slot_of[p] == 3'(s)));
+        end
       end
       take_result[s] = 1'b0;
       for (int p = 0; p < DEPTH; p++) begin
@@ -479,20 +486,7 @@ module trsv_operand_buffer
       end
       take_result[s] = load[s] ? in_result : take_result[s];
       take_miss[s]   = miss_capture & (slot_of[miss_position] == 3'(s));
-      take_reuse[s]  = 1'b0;
-      reuse_value[s] = 32'd0;
-      for (int p = 0; p < DEPTH; p++) begin
-        for (int j = 0; j < 2; j++) begin
-          if (reuse_hit[j][p] & (slot_of[p] == 3'(s))) begin
-            take_reuse[s]  = 1'b1;
-            reuse_value[s] = reuse_value[s] | half_of(return_word[j], ref_index[p][0]);
-          end
-        end
-      end
-      if (load[s]) begin
-        take_reuse[s]  = in_reused;
-        reuse_value[s] = in_reuse_value;
-      end
+      word_value[s]  = half_of(take_word[1][s] ? return_word[1] : return_word[0], slot_half[s]);
     end
   end
 
@@ -502,14 +496,13 @@ module trsv_operand_buffer
         slot_meta[s]  <= in_entry.meta;
         slot_class[s] <= in_entry.cls;
         slot_value[s] <= in_entry.value;
+        slot_half[s]  <= in_entry.ref_index[0];
       end
-      if (load[s] | take_return[0][s] | take_return[1][s] | take_result[s] | take_miss[s]
-          | take_reuse[s]) begin
-        slot_operand[s] <= ({32{take_return[0][s]}} & return_data[0])
-                         | ({32{take_return[1][s]}} & return_data[1])
-                         | ({32{take_result[s]}}    & result.value)
-                         | ({32{take_miss[s]}}      & miss_value)
-                         | ({32{take_reuse[s]}}     & reuse_value[s]);
+      if (load[s] | take_word[0][s] | take_word[1][s] | take_result[s] | take_miss[s]) begin
+        slot_operand[s] <= ({32{load[s] & in_reused}}             & in_reuse_value)
+                         | ({32{take_word[0][s] | take_word[1][s]}} & word_value[s])
+                         | ({32{take_result[s]}}                  & result.value)
+                         | ({32{take_miss[s]}}                    & miss_value);
       end
     end
   end
