@@ -21,7 +21,7 @@ FINAL_DIR     = $(BUILD_DIR)/final
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 .PHONY: tech synth floorplan place picture ci-flow flow-checks equiv equiv-final early check-floorplan views bumps handoff \
-	handoff-views cts grt route final gds picture-routed picture-units check-clock-tree signoff signoff-timing
+	handoff-views cts grt route final gds picture-routed picture-units picture-layers check-clock-tree signoff signoff-timing
 
 # ============================================================================
 # Technology setup
@@ -146,6 +146,13 @@ picture-routed: $(FINAL_DIR)/6_final.odb
 	LAYOUT_DEF=$(FINAL_DIR)/6_final.def PICTURE=doc/layout_routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 		|| (tail -20 $(FINAL_DIR)/picture.log; false)
+
+# Signal wires of M1 to M7, all layers and then one panel a layer, with
+# the wire length of each layer at the end of the log
+picture-layers: $(FINAL_DIR)/6_final.odb flow/picture_layers.py
+	klayout -zz -rd def_file=$(FINAL_DIR)/6_final.def -rd tech_dir=$(TECH_DIR) -rd picture=doc/layout_layers.png \
+		-r flow/picture_layers.py > $(FINAL_DIR)/picture_layers.log 2>&1 || (tail -20 $(FINAL_DIR)/picture_layers.log; false)
+	tail -8 $(FINAL_DIR)/picture_layers.log
 
 # The picture is drawn by OpenROAD from the placed DEF.
 picture: $(PLACE_DIR)/3_place.odb
