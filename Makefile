@@ -37,10 +37,12 @@ cases-check:
 
 UNIT_DIR = build/unit
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
-UNIT_TOP_ring_tb         = ring_tb
-UNIT_TOP_bank_arbiter_tb = bank_arbiter_tb
+UNIT_TOP_ring_tb           = ring_tb
+UNIT_TOP_bank_arbiter_tb   = bank_arbiter_tb
+UNIT_TOP_operand_buffer_tb = operand_buffer_tb
 
-unit: $(UNIT_DIR)/fp32.pass $(UNIT_DIR)/trsv_tree.pass $(UNIT_DIR)/ring_tb.pass $(UNIT_DIR)/bank_arbiter_tb.pass
+unit: $(UNIT_DIR)/fp32.pass $(UNIT_DIR)/trsv_tree.pass $(UNIT_DIR)/ring_tb.pass $(UNIT_DIR)/bank_arbiter_tb.pass \
+      $(UNIT_DIR)/operand_buffer_tb.pass
 
 $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.sv) $(wildcard sim/*.v)
 	rm -rf $(UNIT_DIR)/$* && mkdir -p $(UNIT_DIR)/$*
@@ -50,19 +52,21 @@ $(UNIT_DIR)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) $(wildcard rtl/*.
 	grep -q "UNIT PASS" $(UNIT_DIR)/$*/run.log || (tail -20 $(UNIT_DIR)/$*/run.log; false)
 	touch $@
 
-# Each deliberate fault in tests/unit/mutants is applied to a copy of the RTL,
-# and the bank arbiter bench must fail on it. A copy that does not patch or
-# build fails the target.
+# Each deliberate fault in tests/unit/mutants is applied to a copy of the RTL.
+# A fault named BENCH_N.patch must make the bench BENCH_tb fail. A copy that
+# does not patch or build fails the target.
 UNIT_MUTANTS = $(basename $(notdir $(wildcard tests/unit/mutants/*.patch)))
+mutant_bench = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))_tb
 
 unit-mutants: $(foreach mutant,$(UNIT_MUTANTS),$(UNIT_DIR)/mutants/$(mutant).caught)
 
-$(UNIT_DIR)/mutants/%.caught: tests/unit/mutants/%.patch tests/unit/bank_arbiter_tb.f tests/unit/bank_arbiter_tb.sv $(wildcard rtl/*.sv)
+$(UNIT_DIR)/mutants/%.caught: tests/unit/mutants/%.patch $(wildcard tests/unit/*.f) $(wildcard tests/unit/*.sv) $(wildcard rtl/*.sv)
 	rm -rf $(UNIT_DIR)/mutants/$* && mkdir -p $(UNIT_DIR)/mutants/$*
 	cp -r rtl $(UNIT_DIR)/mutants/$*/rtl
 	patch -s -p1 -d $(UNIT_DIR)/mutants/$* < $<
-	sed 's|^rtl/|$(UNIT_DIR)/mutants/$*/rtl/|' tests/unit/bank_arbiter_tb.f > $(UNIT_DIR)/mutants/$*/sources.f
-	verilator $(VERILATOR_FLAGS) --top-module bank_arbiter_tb -f $(UNIT_DIR)/mutants/$*/sources.f \
+	sed 's|^rtl/|$(UNIT_DIR)/mutants/$*/rtl/|' tests/unit/$(call mutant_bench,$*).f > $(UNIT_DIR)/mutants/$*/sources.f
+	verilator $(VERILATOR_FLAGS) --top-module $(or $(UNIT_TOP_$(call mutant_bench,$*)),tb) \
+		-f $(UNIT_DIR)/mutants/$*/sources.f \
 		--Mdir $(UNIT_DIR)/mutants/$*/obj -o sim > $(UNIT_DIR)/mutants/$*/build.log 2>&1 \
 		|| (tail -20 $(UNIT_DIR)/mutants/$*/build.log; false)
 	! $(UNIT_DIR)/mutants/$*/obj/sim > $(UNIT_DIR)/mutants/$*/run.log 2>&1
