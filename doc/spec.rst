@@ -401,9 +401,12 @@ shares the word of an even c). The rules are these:
 
 - A far entry, or a near entry whose producer is done, whose word is kept
   or is being returned to the lane in that cycle, is resolved as it enters
-  the operand buffer and reads no bank.
-- A returning word also resolves every entry of the lane that waits for a
-  read of the same word and is not granted one in that cycle.
+  the operand buffer and reads no bank. A returning word serves it with
+  the two results of the last rule merged in, because its producer can
+  have been on the result bus one cycle before.
+- A returning word also resolves every entry of the lane of the same word
+  that has not been granted a read, unless it is granted one in that cycle.
+  An entry whose read is under way takes its own return.
 - A returning word that is not kept already takes the next of the eight
   places in turn. Two returns of one word in a cycle take one place.
 - Every value on the result bus is written into a kept word with its
@@ -421,37 +424,58 @@ replay sequencer.
 
 Column c is kept in cache bank h(c), word c[10:4], half c[0], with
 
-   h(c) = c[3:1] xor (a * c[6:4]) xor (a^2 * c[9:7])
+   h(c) = (c[3:1] + c[8:6]) mod 8
 
-where a * and a^2 * are products in GF(8) with a^3 = a + 1. The map is one
-to one on c mod 2048, and spreads power-of-two strides and strides such as
-14 and 18 over the banks. The select is three levels of two-input
-exclusive OR.
+The map is one to one on c mod 2048, because c[3:1] takes every bank once
+within each word c[10:4]. The select is a 3-bit add, about three gate
+levels, and is computed as an entry enters its operand buffer, as the
+result bus is registered for the cache write, and from the replay read
+register. Two values share a word (c and c + 1 for even c), so the next row
+at a stride reads the other value of the words of the row before, which
+the lanes keep (section 7.3).
 
-No map of this kind spreads every stride. A row whose operands at stride s
-load one bank with L words runs at no more than N / (4 L) of peak for rows
-of N nonzeros, so rows of 16 keep 85% only while L is at most 4. Random
-bases, as in the workload run, stay near peak at every stride measured
-there. A run of rows that all load one bank at their worst base falls
-below 85% at most strides, and those strides are known misses of the
-throughput requirement. The worst loads and the figures of the strides
-run of the testbench are given below.
+No map of eight banks of one read a cycle spreads every stride. A row of N
+nonzeros at stride s whose worst base puts L words into one bank runs at no
+more than N / (4 L) of peak, so rows of 16 keep 85% only while L is at most
+4, rows of 32 while L is at most 9 and rows of 64 while L is at most 18.
+Of the 223 points of strides 1 to 128 at 16 nonzeros, 1 to 64 at 32 and 1
+to 31 at 64, the map bounds the 18 below under 85%. The strides run of the
+testbench takes every row of such a phase at a worst base of its busiest
+bank, and its figures are given beside the bounds.
 
-======  ============  ====  ======  ========
-Stride  Rows of       L     Bound   Measured
-======  ============  ====  ======  ========
-10      16            8     50.0%   52.17%
-12      16            8     50.0%   52.91%
-20      16            8     50.0%   52.86%
-45      16            9     44.4%   50.23%
-119     16            10    40.0%   42.86%
-121     16            9     44.4%   46.42%
-125     16            10    40.0%   42.40%
-20      32            15    53.3%   53.33%
-======  ============  ====  ======  ========
+======  =======  ====  ======  ========
+Stride  Rows of  L     Bound   Measured
+======  =======  ====  ======  ========
+26      16       5     80.0%   81.63%
+31      16       16    25.0%   28.52%
+39      16       5     80.0%   80.81%
+47      16       5     80.0%   78.28%
+57      16       5     80.0%   81.47%
+62      16       16    25.0%   28.66%
+70      16       6     66.7%   70.09%
+75      16       6     66.7%   71.30%
+78      16       5     80.0%   75.90%
+88      16       6     66.7%   70.92%
+93      16       14    28.6%   38.33%
+101     16       7     57.1%   72.46%
+109     16       6     66.7%   68.77%
+119     16       6     66.7%   93.02%
+124     16       16    25.0%   96.77%
+31      32       32    25.0%   33.78%
+62      32       32    25.0%   95.88%
+31      64       48    33.3%   33.58%
+======  =======  ====  ======  ========
 
-Measured figures can lie above the bound, because neighbouring rows at the
-few worst bases share words and their reads merge in the arbiter.
+Every point in the table is limited by its busiest bank, which reads one
+word a cycle. A measured figure lies above the bound where rows of the
+phase read words that the rows before them read, which the kept words of
+section 7.3 then serve without a bank read (strides 119 and 124 at 16, 62
+at 32). A word holds two values, so rows that each read the other value
+of the words of the row before need half the reads, and such a run is
+bounded by 2 N / (4 L). The 15 points measured below 85% are known misses
+of the throughput requirement. The worst, stride 31 at 16 nonzeros, puts
+all 16 columns of a row into one bank at a quarter of the bases and at
+least 8 at every base.
 
 Each lane offers its two oldest unfetched entries that need the cache. Each
 bank grants one word a cycle, and reads of one word by several requesters

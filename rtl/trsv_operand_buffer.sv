@@ -276,7 +276,11 @@ module trsv_operand_buffer
   end
 
   // A waiting entry of a returning word takes its half as the word goes by,
-  // unless it is granted a read of its own in that cycle.
+  // unless it is granted a read of its own in that cycle. Its own half is
+  // in the word as read, since its producer was done before the read was
+  // granted. An entry that arrives in the cycle of the return may have a
+  // producer on the result bus one cycle before, so it takes the merged
+  // word instead.
   logic [DEPTH-1:0] reuse_hit [2];
   logic [DEPTH-1:0] reuse;
 
@@ -349,7 +353,7 @@ module trsv_operand_buffer
     for (int j = 0; j < 2; j++) begin
       in_return_hit[j] = return_valid[1][j] & (return_tag[1][j] == in_entry.ref_index[10:1]);
       in_reuse_value   = in_reuse_value
-                       | ({32{in_return_hit[j]}} & half_of(return_word[j], in_entry.ref_index[0]));
+                       | ({32{in_return_hit[j]}} & half_of(fill_word[j], in_entry.ref_index[0]));
     end
     in_reuse = (in_kept_hit != '0) | (in_return_hit != 2'd0);
   end
