@@ -115,13 +115,20 @@ scales in use are given below. M1 carries no routed signal wire and keeps
 =====  ==========  ===========
 Layer  Resistance  Capacitance
 =====  ==========  ===========
-M2     0.635       1.220
-M3     0.852       1.102
-M4     0.883       1.042
-M5     0.982       0.945
-M6     0.999       1.002
-M7     0.996       1.086
+M2     0.636       1.293
+M3     0.852       1.092
+M4     0.883       1.131
+M5     0.983       0.971
+M6     1.000       1.038
+M7     0.994       1.051
 =====  ==========  ===========
+
+The scales were fitted on the first routed tile and fitted again on the
+routed tile of release 1.1, whose capacitance estimate had fallen 2.60%
+below extraction (resistance +0.01%) with the kept words in place. The fit
+multiplied the capacitance of M2 by 1.060 and of M4 by 1.085, the layers
+that the new operand buffer logic fills most. The release 1.1 run record
+gives the totals after the fit.
 
 The fitted resistances of M2 to M5 come within 2% of the extraction rules'
 own values for those layers.
@@ -439,7 +446,16 @@ overflow, so a route that does ends the stage before detailed routing. The conge
 of each route is kept in ``grt/``.
 
 On the global routes setup is repaired with 5 ps of margin and hold with
-the 10 ps of section 7.1, and the changed nets are routed again. A hold
+the 10 ps of section 7.1, and the changed nets are routed again. Design
+repair passes by nets that case analysis holds constant, which are the
+``scan_en`` and ``test_mode`` trees and the clock gates' test enables made
+from them. Placement buffers the port trees once (``-case_ports``). At
+release 1.1, with 2,800 more scan flops on the scan enable tree, those
+nets reached 0.37 ns at 49 SE pins after routing, against the 0.32 ns
+limit, and repairing the port trees again on the global routes still left
+the 16 test enables of the miss table's clock gates at 0.36 ns. The global
+route stage therefore lifts the case analysis on both ports, repairs the
+design, and reads the SDC again. A hold
 margin of 10 ps on estimated wires gave 11.3 ps at the fast corner after
 extraction.
 

@@ -28,7 +28,15 @@ report_corners grt_before_repair $out_dir
 # ============================================================================
 
 global_route -start_incremental
+
+# Design repair passes by nets that case analysis holds constant: the
+# scan_en and test_mode trees and the clock gates' test enables made from
+# them. Their routed slew at the scan and clock gate pins passed the limit
+# at release 1.1, so they are repaired here with the case analysis lifted,
+# and the SDC is read again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
