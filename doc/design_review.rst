@@ -15,7 +15,8 @@ that fails, its severity, the change made to the plan or the reason for
 none, and the test or run that covers it. Findings R1 to R10 come from the
 first review and S1 to S4 from a second reading of the plan. Findings T1 to
 T6 come from a review of the frozen RTL, its run records and layout, and
-each change they caused to the RTL names its item in its commit. Test names are
+U1 to U3 from a review of release 1.0. Each change they caused to the RTL
+names its item in its commit. Test names are
 runs of the tile testbench (``+test=NAME``) and the cases of the same name
 in tests/cases, unless a model or flow run is named.
 
@@ -116,72 +117,136 @@ T5    Mutants 3, 32 and 101 of the bank arbiter   moderate  Unit bench of the ar
 T6    Reset runs started from zeros or unknowns   moderate  Runs of resets and ring from a      make bench-sim;
       only, never from a random start state.                random start state of the tile,     tb/README.rst maps each
                                                             three seeds each.                   reset rule
+U1    The map study rejected (c[3:1] + 5*c[6:4]   serious   Maps ranked by the points below     strides (every point
+      + 7*c[9:7]) mod 8, which bounds 45 of 192             85%, then the lowest bound, then    that the adopted map
+      stride points below 85% against 135,                  the measured worst points, over     bounds below 85%, and
+      because it loses 72/16, 26/32 and 36/32.              wider families. Adopted (c[3:1] +   the seven strides of
+                                                            c[8:6]) mod 8: 18 of 223 points     1.0), make bench-sim;
+                                                            below 85% against 138 (section 3).  model/bank_map.py
+U2    Neighbouring rows at a stride read the      moderate  Each lane keeps its last eight      strides; make unit
+      same words, and the strides figures lie               cache words, coherent with the      (operand buffer bench);
+      above the bound only where reads merge                cache, and resolves entries of      collide and workload in
+      in the arbiter (stride 125: 42.40%                    kept or returning words without a   the sign-off bench
+      measured, 40.0% bound).                               bank read (specification, section
+                                                            7.3).
+U3    The routed picture drew a few hundred       minor     make picture-layers draws M1 to     doc/layout_layers.png
+      wires of 77,000 cells, so routing density             M7, together and one panel a
+      and channel use could not be judged.                  layer, at 0.16 um a pixel.
 ====  ==========================================  ========  ==================================  ========================
 
 3 Bank map at strides outside the workload
 ==========================================
 
-The GF(8) map spreads the strides of the workload run, but the
-requirement covers every row of 16 or more solved operands inside the
-window. Its worst load
-was computed for every stride from 1 to 128 and every base c mod 2048 by
-the bank map script of the reference model folder. At 16 nonzeros a row,
-112 of the 128 strides can put more than 4 words into one bank (the most
-that keeps 85% of peak), and strides 119 and 125 reach 10 words. At 32
-nonzeros a row, 23 of the 64 strides that fit the window exceed 9 words. The measured cases are listed
-below, with the largest load L, the bound 16 / (4 L) (32 / (4 L) for rows
-of 32), and the figure of the strides run of the testbench on the current
-RTL.
+The requirement covers every row of 16 or more solved operands inside the
+window, so the bank map was ranked by it. The bank map script of the
+reference model folder computes, for each map and each point (strides 1 to
+128 at 16 nonzeros, 1 to 64 at 32 and 1 to 31 at 64, where a row fits the
+window), the largest number of words L that one row puts into one bank
+over every base c mod 2048, and the bound N / (4 L). Maps are ranked by the
+number of points whose bound is below 85%, then by the lowest bound, then
+by the measured worst points of the strides run. No point weighs more than
+another. A map that puts a stride of the workload run (14, 16, 18, 32, 64
+and 128 at 16) below 85% at random bases is barred, because that run's
+lowest phase must stay at 85% or more.
 
-======  =============  ========  =========  ========
-Stride  Nonzeros/row   L         Bound      Measured
-======  =============  ========  =========  ========
-10      16             8         50.0%      52.17%
-12      16             8         50.0%      52.91%
-20      16             8         50.0%      52.86%
-45      16             9         44.4%      50.23%
-119     16             10        40.0%      42.86%
-121     16             9         44.4%      46.42%
-125     16             10        40.0%      42.40%
-20      32             15        53.3%      53.33%
-======  =============  ========  =========  ========
+Every map keeps word c[10:4] and offsets c[3:1] by a function of the word
+index, so it is one to one within each word. The families were widened
+against release 1.0 as follows:
 
-The measured figures lie above the bound because few bases reach the
-worst load, so neighbouring rows of a phase share words, and their reads
-merge when they meet in the arbiter. In every phase the busiest bank was
-read in every cycle.
+- c[10] as a further term of the exclusive OR and additive families;
+- all residues mod 8 as multipliers of c[6:4] and c[9:7], not only units;
+- a weight mod 8 for each single bit of c[10:4], found by a hill climb
+  over the 8^7 weight sets (``--search``) and listed in the script;
+- which two values share a word, with c[0], c[1] or c[10] as the half bit.
+  With the adopted map, c[0] and c[10] bound 18 points below 85% and c[1]
+  bounds 28. The half stays c[0], because the next row at a stride then
+  reads the other value of a word that the lanes keep.
 
-Four families of maps were compared, each keeping word c[10:4] and
-offsetting c[3:1] by a function of the word index, which keeps every map
-one to one within a word:
+Of 974 maps, 489 are barred by a workload stride, among them the three
+with fewer points below 85% than the adopted map ((c[3:1] + 2*c[6:4]) mod
+8, 6*c[6:4] and 7*c[6:4], which leave some of strides 18 to 128 at 25%
+to 50% at random bases). The best of the rest and
+the release 1.0 map compare as follows.
 
-- c[3:1] xor m1*c[6:4] xor m2*c[9:7], m1 and m2 nonzero in GF(8) (49 maps);
-- (c[3:1] + u1*c[6:4] + u2*c[9:7]) mod 8, u1 and u2 odd (16 maps);
-- (c[3:1] + (m1*c[6:4] xor m2*c[9:7])) mod 8 (49 maps);
-- c[3:1] xor ((u1*c[6:4] + u2*c[9:7]) mod 8) (16 maps).
+==========================================  ======  ======  ======  =====================
+Map                                         Below   Lowest  Levels  Note
+==========================================  ======  ======  ======  =====================
+(c[3:1] + c[8:6]) mod 8, adopted            18      25.0%   3       worst measured 28.52%
+(c[3:1] + c[5] + c[8:6]) mod 8              18      25.0%   4       worst measured 27.93%
+(c[3:1] + 5*c[5] + 5*c[6] + 7*c[7]          32      40.0%   5
++ 6*c[8] + 4*c[9]) mod 8
+(c[3:1] + c[6] + 6*c[7] + 4*c[8]) mod 8     43      50.0%   3
+(c[3:1] + 5*c[6:4] + 7*c[9:7]) mod 8        45      50.0%   5       finding U1
+c[3:1] xor a*c[6:4] xor a^2*c[9:7], 1.0     138     40.0%   3       released map
+==========================================  ======  ======  ======  =====================
 
-Only units were taken as multipliers, so that a stride that steps one
-field alone still reaches all eight banks. A map was to be adopted only if
-it raises the lowest bound and leaves at or above 85% every stride that
-the current map keeps there. The maps were ranked by the number of points
-(stride and row length) below 85%, then by the lowest bound, then by the
-depth of the select. The best of each kind is compared below with the
-current map.
+The two best maps tie on
+both bounds, and the strides run of each, with the case generated for that
+map and kept words in both, put the simpler one ahead on its worst point.
+The adopted map loses three points that the GF(8) map held at 85% or more
+(31 and 62 at 32 nonzeros, 31 at 64). Its lowest bound falls from 40.0% to
+25.0% (strides 31, 62 and 124 at 16, 31 and 62 at 32), where a whole row
+can fall into one bank. The stride 16 phase of the workload run falls from
+100% to 87.21%, because the four words of a beat then share a bank. The
+remaining points are listed with their bounds and figures in the
+specification, section 7.4.
 
-============================================  ======  ======  =====================
-Map                                           Below   Lowest  Points lost
-============================================  ======  ======  =====================
-c[3:1] xor a*c[6:4] xor a^2*c[9:7] (current)  135     40.0%   none
-(c[3:1] + 5*c[6:4] + 3*c[9:7]) mod 8          35      30.8%   72/16, 11/32, 36/32
-(c[3:1] + 5*c[6:4] + 7*c[9:7]) mod 8          45      50.0%   72/16, 26/32, 36/32
-c[3:1] xor ((3*c[6:4] + 5*c[9:7]) mod 8)      87      26.7%   8 points
-============================================  ======  ======  =====================
+The strides run was measured in the four-state simulator before and after
+each change. On the release 1.0 case, whose rows take the worst bases of
+the GF(8) map, the kept words alone raise the seven strides of 1.0 as
+follows.
 
-Every additive map with odd multipliers puts stride 72 into one bank,
-because its step (4, 4, 0) in the three fields adds 4 * (1 + u1), a
-multiple of 8. The additive map with 5 and 7 has a third of the points
-below 85% and a better lowest bound, but it drops stride 72 at rows of 16
-from 100% to 57.1%. No candidate meets the rule, so the GF(8) map stays,
-with its three levels of two-input exclusive OR. Every stride whose load
-exceeds 4 words is a known miss of the throughput requirement, listed in
-the specification, section 7.4.
+======  =======  ======  =========  ==============
+Stride  Rows of  Bound   1.0        GF(8) and kept
+======  =======  ======  =========  ==============
+10      16       50.0%   52.17%     83.04%
+12      16       50.0%   52.91%     100.00%
+20      16       50.0%   52.86%     70.88%
+45      16       44.4%   50.23%     89.82%
+119     16       40.0%   42.86%     99.17%
+121     16       44.4%   46.42%     98.93%
+125     16       40.0%   42.40%     98.44%
+20      32       53.3%   53.33%     88.04%
+======  =======  ======  =========  ==============
+
+The case of release 1.1 takes the worst bases of the adopted map, at its
+18 points below 85% and at the eight points of 1.0. The release 1.0 RTL,
+the adopted map alone and release 1.1 (adopted map and kept words) gave
+these figures on it, with the bound of the adopted map. The 1.0 column is
+high because these bases are not the worst of the GF(8) map.
+
+======  =======  ======  =========  ==========  =========
+Stride  Rows of  Bound   1.0        Map alone   1.1
+======  =======  ======  =========  ==========  =========
+10      16       100.0%  91.95%     100.00%     100.00%
+12      16       100.0%  87.46%     100.00%     100.00%
+20      16       100.0%  86.02%     100.00%     100.00%
+45      16       100.0%  93.53%     100.00%     100.00%
+119     16        66.7%  92.66%     66.67%      93.02%
+121     16       100.0%  95.54%     100.00%     100.00%
+125     16       100.0%  86.39%     84.75%      97.48%
+20      32       100.0%  84.36%     100.00%     100.00%
+26      16        80.0%  98.85%     80.00%      81.63%
+31      16        25.0%  100.00%    25.03%      28.52%
+39      16        80.0%  95.09%     80.00%      80.81%
+47      16        80.0%  98.60%     77.17%      78.28%
+57      16        80.0%  98.52%     80.05%      81.47%
+62      16        25.0%  99.50%     25.03%      28.66%
+70      16        66.7%  95.09%     66.70%      70.09%
+75      16        66.7%  99.17%     66.67%      71.30%
+78      16        80.0%  98.36%     75.85%      75.90%
+88      16        66.7%  100.00%    66.67%      70.92%
+93      16        28.6%  99.17%     28.59%      38.33%
+101     16        57.1%  98.52%     58.54%      72.46%
+109     16        66.7%  98.68%     66.74%      68.77%
+124     16        25.0%  100.00%    25.62%      96.77%
+31      32        25.0%  100.00%    25.00%      33.78%
+62      32        25.0%  99.26%     25.99%      95.88%
+31      64        33.3%  99.88%     33.48%      33.58%
+======  =======  ======  =========  ==========  =========
+
+Kept words serve a phase where its rows read words that the rows before
+read. The case draws each row's base from the worst bases and prefers one
+that shares no word with the two rows before, as in release 1.0, so the
+points with many worst bases (31 and 62 at 16, 31 at 32 and 64) gain
+little, and those with few (124 at 16, 62 at 32) reach 96%.
