@@ -79,7 +79,17 @@ set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f %%" \
     $core_width $core_height $aspect $utilization]
-if {abs($utilization - 52.0) > 1.0} {
+# The outline is fixed at RTL freeze, from 52% of the frozen RTL. Later RTL
+# changes fill the same core, so a frozen core is held to its size and the
+# utilization is only reported.
+set frozen_width  [setting $config CORE_WIDTH]
+set frozen_height [setting $config CORE_HEIGHT]
+if {$frozen_width ne "" && $frozen_height ne ""} {
+    if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+        fault [format "outline: core %.2f x %.2f um, frozen at %.2f x %.2f um" \
+            $core_width $core_height $frozen_width $frozen_height]
+    }
+} elseif {abs($utilization - 52.0) > 1.0} {
     fault [format "utilization: %.1f %% at the floorplan, target 52 %%" $utilization]
 }
 if {abs($aspect - 1.5) > 0.05} {
