@@ -515,19 +515,19 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage of the ``make signoff`` run of release 1.0 (run
-record Release 1.0) are given in the next table. Placement is timed with ideal clocks, the later
-stages with the tree. Stages up to the global route are timed on estimated
-wires, the final stage on extracted ones. Figures at the macro pins rest on
-the typical-only macro views and are estimates.
+The figures of each stage of the ``make signoff`` run of release 1.1 (run
+record Release 1.1) are given in the next table. Placement is timed with
+ideal clocks, the later stages with the tree. Stages up to the global route
+are timed on estimated wires, the final stage on extracted ones. Figures at
+the macro pins rest on the typical-only macro views and are estimates.
 
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +61.5 ps    0           -3.5 ps    not timed  not timed
-clock tree   +17.0 ps    0           +31.5 ps   +308.7 ps  +10.1 ps
-global       +20.5 ps    0           +31.3 ps   +319.3 ps  +11.4 ps
-final        +36.3 ps    0           +32.3 ps   +327.9 ps  +9.4 ps    0
+placement    +64.8 ps    0           -8.6 ps    not timed  not timed
+clock tree   +52.5 ps    0           +31.5 ps   +300.1 ps  +10.0 ps
+global       +16.3 ps    0           +30.5 ps   +293.7 ps  +10.2 ps
+final        +35.0 ps    0           +29.3 ps   +302.5 ps  +8.6 ps    0
 ===========  ==========  ==========  =========  =========  =========  ======
 
 The clock tree of the final database against its targets is given below,
@@ -536,20 +536,21 @@ at SS (``make check-clock-tree``).
 ==================  ==========  ======
 Figure              Final       Limit
 ==================  ==========  ======
-insertion delay     266.0 ps    350 ps
-skew (all sinks)    36.9 ps     80 ps
+insertion delay     260.2 ps    350 ps
+skew (all sinks)    44.8 ps     80 ps
 ==================  ==========  ======
 
-Sign-off read +46.1 ps of setup slack at SS and +5.4 ps of hold slack at FF
-on the same database, against the flow's +36.3 ps and +9.4 ps. Its worst
-hold path at FF runs from the input ``scan_in[0]`` to a scan input of the
-beat buffer.
-Register-to-register paths keep +10.0 ps of hold at FF.
+Sign-off read +47.4 ps of setup slack at SS and +6.2 ps of hold slack at FF
+on the same database, against the flow's +35.0 ps and +8.6 ps. Its worst
+hold path at FF runs from the input ``nz_data[144]`` to the beat buffer.
+Register-to-register paths keep +9.1 ps of hold at FF.
 
-The final design has 76,371 logic cells, 15.9% of them LVT, 79.8% RVT and
-4.3% SLVT, and 17,325 um2 of cell and macro area. Global routing left
-25 gcell edges over the reduced capacity and none short of tracks, and
-detailed routing ended with no violation.
+The final design has 96,528 logic cells, 20.6% of them LVT, 75.8% RVT and
+3.7% SLVT, and 20,259 um2 of cell and macro area. The kept cache words of
+release 1.1 account for about 17,000 of the cells, in the outline frozen
+for release 1.0, which they fill to 60.1% at the floorplan. Global routing
+left 51 gcell edges over the reduced capacity and none short of tracks,
+and detailed routing ended with no violation.
 
 9.4 Hand-off views
 ------------------

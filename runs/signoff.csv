@@ -1,16 +1,16 @@
 name,figure,value
-trsv_tile,bench_latency_cycles,22
-trsv_tile,bench_throughput_pct,90.68
-trsv_tile,cell_area_um2,10724.1
+trsv_tile,bench_latency_cycles,21
+trsv_tile,bench_throughput_pct,87.21
+trsv_tile,cell_area_um2,13658.4
 trsv_tile,core_area_um2,32043.3
 trsv_tile,die_area_um2,33639
 trsv_tile,excepted_endpoints,198
 trsv_tile,exceptions,15
-trsv_tile,hold_slack_ns,0.005432
+trsv_tile,hold_slack_ns,0.006184
 trsv_tile,max_delays_ns,1.25
 trsv_tile,period_ns,1.25
-trsv_tile,power_mw,53.6254
-trsv_tile,setup_slack_ns,0.046112
-trsv_tile,synth_cells,69849
-trsv_tile,timed_endpoints,48514
-trsv_tile,wire_length_um,609816
+trsv_tile,power_mw,58.669
+trsv_tile,setup_slack_ns,0.047354
+trsv_tile,synth_cells,87126
+trsv_tile,timed_endpoints,59010
+trsv_tile,wire_length_um,775254
