@@ -15,11 +15,11 @@ its abstract, times it from its timing views and feeds it from a bump array
 over its own M9 straps. The views stand in ``views/`` (section 11).
 
 Every figure of the layout below comes from the routed tile of release
-1.0, which is the layout of the run record Release 1.0. Sign-off figures
-are those of that run. Port slacks, clock arrivals and the view
-comparison were measured on the same layout by ``make check-views``
-(section 11.3), the insertion delay by ``make check-clock-tree`` and the
-scan chains by ``make scan-shift``.
+1.1, which is the layout of the run record Release 1.1, unless it is
+marked as a figure of release 1.0. Sign-off figures are those of that run.
+Port slacks, clock arrivals and the view comparison were measured on the
+same layout by ``make check-views`` (section 11.3), the insertion delay by
+``make check-clock-tree`` and the scan chains by ``make scan-shift``.
 
 2 Outline and pins
 ==================
@@ -47,28 +47,34 @@ VSS where the bump pattern of section 3.1 expects VDD.
 ---------------
 
 The pins of each side are given below, with the span of their centres
-along the edge from the die origin (run record Release 1.0). Within a side
+along the edge from the die origin (run record Release 1.1). Within a side
 the pins of different ports are interleaved in the order the pin placer
 chose, so the neighbour takes each position from the abstract.
 
 ======  ==========================================  ======  ================
 Side    Ports                                       Layer   Span
 ======  ==========================================  ======  ================
-West    ``hdr_*``, ``nz_*`` (388 pins)              M6      y 29.65 to
-                                                            118.10 um
-East    ``sol_*`` (66 pins)                         M6      y 45.90 to
+West    ``hdr_*``, ``nz_*`` (388 pins)              M6      y 23.12 to
+                                                            118.74 um
+East    ``sol_*`` (66 pins)                         M6      y 44.88 to
                                                             110.29 um
-North   ``miss_*`` (100 pins)                       M5, M7  x 78.03 to
-                                                            130.33 um
-South   ``ring_*``, ``core_clk``, ``ring_clk``,     M5, M7  x 7.93 to
-        resets, ``scan_*``, ``test_mode``                   202.70 um
+North   ``miss_*`` (100 pins)                       M5, M7  x 57.66 to
+                                                            165.20 um
+South   ``ring_*``, ``core_clk``, ``ring_clk``,     M5, M7  x 5.72 to
+        resets, ``scan_*``, ``test_mode``                   212.51 um
         (40 pins)
 ======  ==========================================  ======  ================
 
 ``core_clk`` sits at the middle of the south edge. The ring pins,
 ``ring_clk``, both resets, ``scan_en`` and ``test_mode`` lie together
-between x = 147.80 and 157.26 um. The scan pins lie next to the ends of
+between x = 172.37 and 184.14 um. The scan pins lie next to the ends of
 their chains, spread along the whole edge.
+
+The pins are placed by the flow from the netlist on their fixed sides, and
+no pin freeze was done. The pins of release 1.1 therefore differ from those
+of release 1.0 (587 of the 596 pins differ, ``core_rst_n`` for example from
+M7 at x = 148.94 um to M5 at x = 178.14 um), so the chip must take the
+abstract of release 1.1.
 
 2.3 Supply pins and routing over the tile
 -----------------------------------------
@@ -122,15 +128,15 @@ shared as the next table gives.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.82%         1.56%         sign-off ir, run record
-                         (11.4 mV)     (9.82 mV)     Release 1.0
+tile, measured           1.84%         1.58%         sign-off ir, run record
+                         (11.6 mV)     (9.97 mV)     Release 1.1
 tile share               2%            2%            covers the measured drop
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 53.6 mW for the tile on the workload run at SS (run record
-Release 1.0), which is 85 mA a rail at 0.63 V, or 7.1 mA through each of
-the 12 bumps. The chip's 6.3 mV then allow about 0.9 ohm in series from
+Sign-off took 58.7 mW for the tile on the workload run at SS (run record
+Release 1.1), which is 93 mA a rail at 0.63 V, or 7.8 mA through each of
+the 12 bumps. The chip's 6.3 mV then allow about 0.8 ohm in series from
 the supply to each pad, bumps and package included, if the chip's grid
 drops nothing else. The macros count at the specification's 3, 2 and
 1 mW.
@@ -139,39 +145,41 @@ drops nothing else. The macros count at the specification's 3, 2 and
 ========
 
 ``core_clk`` enters on M5 at x = 111.228 um, the middle of the south edge,
-and ``ring_clk`` on M7 at x = 153.936 um. The arrivals below are late
+and ``ring_clk`` on M5 at x = 180.540 um. The arrivals below are late
 arrivals at every register clock pin and, for ``core_clk``, at the 32 macro
 clock pins, with the port driven by a BUFx2 and the SDC's derates. Skew is
 the spread over all sinks. They were measured by ``make check-views`` on
-the layout of release 1.0.
+the layout of release 1.1.
 
 ==========  =======  ========  ========  ========  ========  ==============
 Clock       Corner   Earliest  Mean      Latest    Skew      Sinks
 ==========  =======  ========  ========  ========  ========  ==============
-core_clk    SS       229.0 ps  236.8 ps  266.0 ps  36.9 ps   10,977
-core_clk    FF       132.1 ps  138.1 ps  154.3 ps  22.2 ps   10,977
-ring_clk    SS       110.3 ps  111.1 ps  112.2 ps  1.9 ps    143
-ring_clk    FF       66.7 ps   67.5 ps   68.7 ps   2.0 ps    143
+core_clk    SS       215.3 ps  227.0 ps  260.2 ps  44.8 ps   13,619
+core_clk    FF       129.3 ps  138.1 ps  157.4 ps  28.1 ps   13,619
+ring_clk    SS       116.0 ps  120.9 ps  122.6 ps  6.6 ps    143
+ring_clk    FF       72.4 ps   76.1 ps   77.9 ps   5.4 ps    143
 ==========  =======  ========  ========  ========  ========  ==============
 
 The latest ``core_clk`` arrival at SS is the insertion delay that the
 specification limits to 350 ps, and ``make check-clock-tree`` gives the
 same insertion delay and skew. The latest sink is the write clock pin of a
-lane FIFO macro. The ``core_clk`` sinks are 10,945 register clock pins and
-the 32 macro clock pins. The timing views carry the tree as min and max clock tree path arcs
-of ``core_clk`` and ``ring_clk``.
+lane FIFO macro. ``make check-clock-tree`` counts 13,601 ``core_clk``
+sinks, which are 13,569 register clock pins and the 32 macro clock pins.
+The 18 further sinks in the count of ``make check-views`` have not been
+traced. The timing views carry the tree as min and max clock tree path
+arcs of ``core_clk`` and ``ring_clk``.
 
 The port budgets of section 5 count from the clock pin of one register,
 which the SDC chooses at the tile's mean register arrival in each corner.
-Its arrivals on the layout of release 1.0 are given below.
+Its arrivals on the layout of release 1.1 are given below.
 
 ========  ======  =========================================  ========  ========
 Clock     Corner  Reference register                         Late      Early
 ========  ======  =========================================  ========  ========
-core_clk  SS      ``u_finish.u_scale.product[0]``            232.3 ps  196.6 ps
-core_clk  FF      ``u_fetch.g_lane[0].u_buffer.count[1]``    137.4 ps  118.1 ps
-ring_clk  SS      ``u_cdc.read_data[10]``                    110.9 ps  92.7 ps
-ring_clk  FF      ``u_cdc.read_data[10]``                    67.4 ps   57.2 ps
+core_clk  SS      ``u_accum.combine_parked_bypass[1]``       235.8 ps  198.1 ps
+core_clk  FF      ``u_accum.combine_parked_sum[0][11]``      140.6 ps  119.9 ps
+ring_clk  SS      ``u_cdc.read_data[0]``                     120.5 ps  100.4 ps
+ring_clk  FF      ``u_cdc.read_data[0]``                     75.5 ps   64.1 ps
 ========  ======  =========================================  ========  ========
 
 The chip must therefore balance ``core_clk`` so that this arrival in every
@@ -214,37 +222,41 @@ low. ``test_mode`` and ``scan_en`` are held at 0 and are not timed.
 
 The worst slack of the paths from the inputs and to the outputs of each
 group, at SS for setup and at FF for hold, is given below as ``make
-check-views`` measured it on the layout of release 1.0. It is what the
+check-views`` measured it on the layout of release 1.1. It is what the
 chip may spend beyond the budgets: setup slack on wires and skew, hold
 slack on early clocks at the partners.
 
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     183.3 ps      156.4 ps       7.9 ps       97.6 ps
-East     119.6 ps      195.8 ps       19.2 ps      69.4 ps
-North    161.7 ps      168.1 ps       13.9 ps      68.1 ps
-South    5,156.3 ps    5,663.8 ps     31.0 ps      87.3 ps
-scan     498.1 ps      no path        6.6 ps       no path
+West     153.5 ps      216.8 ps       10.0 ps      85.6 ps
+East     117.2 ps      395.6 ps       26.1 ps      54.4 ps
+North    99.4 ps       116.9 ps       13.4 ps      56.8 ps
+South    5,042.9 ps    5,681.9 ps     41.4 ps      92.8 ps
+scan     474.0 ps      no path        13.2 ps      no path
 =======  ============  =============  ===========  ============
 
-The least hold is left at the scan and West inputs. Sign-off, which takes
-its own clock reference, found +5.4 ps from ``scan_in[0]`` to a scan input
-in ``u_ingress.u_beat_buffer`` and +5.6 ps from ``hdr_data[115]`` on the
-same layout (run record Release 1.0). Those lower figures are the ones to
-budget with. Paths between registers inside the tile keep at least
-+10.0 ps of hold at FF, at a scan input in ``u_ingress.u_header_buffer``,
-and +17.8 ps at the data inputs of registers (sign-off timing of the
-functional mode at FF).
+The least hold is left at the West inputs. Sign-off, which takes its own
+clock reference, found +6.2 ps from ``nz_data[144]`` to
+``u_ingress.u_beat_buffer.spare_data[144]`` on the same layout (run record
+Release 1.1). That lower figure is the one to budget with. Paths between
+registers inside the tile keep at least +9.1 ps of hold at FF, from
+``u_rob.u_issue.lane_operand[2]`` to a scan input of
+``u_accum.data_pipe[0][22]`` (timing of the functional mode at FF on the
+final database). The data inputs of registers kept +17.8 ps on the layout
+of release 1.0, and this figure was not measured again.
+
+At SS the timing views read less setup slack than the tile at the West,
+East and South inputs, by up to 21.7 ps (section 11.3).
 
 5.3 Reset inputs
 ----------------
 
 ``core_rst_n`` and ``ring_rst_n`` have no port budget. Their assertion must
 reach every ``reset_sync`` flop within 1,250 ps of the pin, and the tile
-uses 191 ps of that at SS (a slack of 1,059.4 ps, ``make check-views``).
+uses 154 ps of that at SS (a slack of 1,096.7 ps, ``make check-views``).
 The chip must bring each reset from its source to the tile's pin within
-the remaining 1,059 ps. The timing view shows 1,231.8 ps for the same bound
+the remaining 1,096 ps. The timing view shows 1,296.9 ps for the same bound
 and must not be used for it (section 11.2).
 
 6 Resets
@@ -294,7 +306,7 @@ takes effect within 8 ``ring_clk`` cycles of the command's last byte.
 ======
 
 Full scan has eight chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains of the routed tile of release 1.0, as
+``scan_out[k]``. The chains of the routed tile of release 1.1, as
 placement stitched them and ``make scan-shift`` shifted them through, are
 given below. The kit's scan flop has only an inverted output, so a chain
 of odd length delivers the complement of what entered it.
@@ -302,8 +314,8 @@ of odd length delivers the complement of what entered it.
 =====  ==========  ======  ==========
 Chain  Clock       Flops   Polarity
 =====  ==========  ======  ==========
-0-5    core_clk    1,564   true
-6      core_clk    1,559   inverted
+0-5    core_clk    1,939   inverted
+6      core_clk    1,933   inverted
 7      ring_clk    141     inverted
 =====  ==========  ======  ==========
 
@@ -371,7 +383,7 @@ four-state runs and a random word in two-state runs, so that a dependence
 would show. Every run of the sign-off bench passes with these models, on
 the RTL and in gate-level simulation of the synthesized and routed
 netlists, the collision run (``+test=collide``) included (run record
-Release 1.0).
+Release 1.1).
 
 The kit ships only a typical timing view of each macro. The SDC derates
 the macros by 10% each way, and every figure at a macro pin is an estimate.
@@ -417,7 +429,7 @@ for the chip's own analysis on the netlist. The views carry no power.
 The writer leaves out path exceptions with ``-to`` or ``-through``. The
 exceptions between ``core_clk`` and ``ring_clk`` therefore drop out, which
 affects only crossings inside the tile. On the reset bound of section 5.3
-the view reads 172 ps more slack than the tile, so the tile's figure
+the view reads 200 ps more slack than the tile, so the tile's figure
 governs there.
 
 The clock-to-output arcs of the views come out about 5% shorter than the
@@ -449,39 +461,44 @@ with no timed path must have none in either run. The check fails on any
 other difference, on a missing file and on a session that does not finish.
 It takes about 5 minutes on one thread.
 
-The run on the layout of release 1.0 gave the table below.
+The run on the layout of release 1.1 gave the table below.
 
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      183.3 ps    179.9 ps    -3.3 ps     pass
-West    out    SS      156.4 ps    156.4 ps    +0.0 ps     pass
-East    in     SS      119.6 ps    119.6 ps    +0.0 ps     pass
-East    out    SS      195.8 ps    195.1 ps    -0.7 ps     pass
-North   in     SS      161.7 ps    156.8 ps    -4.9 ps     pass
-North   out    SS      168.1 ps    168.1 ps    +0.0 ps     pass
-South   in     SS      5,156.3 ps  5,155.0 ps  -1.4 ps     pass
-South   out    SS      5,663.8 ps  5,663.7 ps  -0.1 ps     pass
-scan    in     SS      498.1 ps    498.0 ps    -0.1 ps     pass
-West    in     FF      7.9 ps      7.1 ps      -0.8 ps     pass
-West    out    FF      97.6 ps     97.8 ps     +0.2 ps     pass
-East    in     FF      19.2 ps     19.0 ps     -0.2 ps     pass
-East    out    FF      69.4 ps     69.7 ps     +0.3 ps     pass
-North   in     FF      13.9 ps     13.5 ps     -0.4 ps     pass
-North   out    FF      68.1 ps     68.4 ps     +0.3 ps     pass
-South   in     FF      31.0 ps     30.9 ps     -0.1 ps     pass
-South   out    FF      87.3 ps     87.4 ps     +0.1 ps     pass
-scan    in     FF      6.6 ps      6.2 ps      -0.4 ps     pass
+West    in     SS      153.5 ps    146.1 ps    -7.4 ps     fail
+West    out    SS      216.8 ps    217.5 ps    +0.7 ps     pass
+East    in     SS      117.2 ps    104.8 ps    -12.5 ps    fail
+East    out    SS      395.6 ps    395.3 ps    -0.4 ps     pass
+North   in     SS      99.4 ps     99.0 ps     -0.3 ps     pass
+North   out    SS      116.9 ps    118.0 ps    +1.1 ps     pass
+South   in     SS      5,042.9 ps  5,021.3 ps  -21.7 ps    fail
+South   out    SS      5,681.9 ps  5,681.7 ps  -0.2 ps     pass
+scan    in     SS      474.0 ps    473.8 ps    -0.1 ps     pass
+West    in     FF      10.0 ps     9.6 ps      -0.4 ps     pass
+West    out    FF      85.6 ps     85.7 ps     +0.1 ps     pass
+East    in     FF      26.1 ps     26.0 ps     -0.1 ps     pass
+East    out    FF      54.4 ps     54.6 ps     +0.1 ps     pass
+North   in     FF      13.4 ps     13.2 ps     -0.2 ps     pass
+North   out    FF      56.8 ps     56.9 ps     +0.2 ps     pass
+South   in     FF      41.4 ps     41.9 ps     +0.5 ps     pass
+South   out    FF      92.8 ps     92.9 ps     +0.1 ps     pass
+scan    in     FF      13.2 ps     13.5 ps     +0.3 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
-The reset inputs are listed but not judged (1,059.4 ps on the tile and
-1,231.8 ps in the view at SS). The North inputs come closest to the
-tolerance, at -4.9 ps.
+The reset inputs are listed but not judged (1,096.7 ps on the tile and
+1,296.9 ps in the view at SS).
+
+The check fails at SS on this layout, because the West, East and South
+inputs lie outside the tolerance. At each of them the view reads less setup
+slack than the tile, by up to 21.7 ps, so the view is the more pessimistic
+of the two there. The cause has not been isolated. Hold at FF and setup at
+the outputs agree within 5 ps in every group, and the FF run passes.
 
 The check was seen to fail on the bad inputs of the next table, on the
-same layout. A missing view stops its session with an error, and the check
-fails too.
+layout of release 1.0. A missing view stops its session with an error,
+and the check fails too.
 
 ==============================  ============================================
 Input                           Result
@@ -493,30 +510,33 @@ at FF)                          slack at SS, and at FF it shows hold
                                 (East), -22.9 ps (North) and -27.2 ps
                                 (scan) at the inputs
 tolerance of 0 ps               fail, 9 of 9 groups at each corner, on the
-(``VIEW_TOLERANCE_PS=0``)       differences of the table above
+(``VIEW_TOLERANCE_PS=0``)       differences of that layout
 ==============================  ============================================
 
-The committed copies in ``views/`` give the same table as the build's
-(``make check-views VIEW_DIR=views``), so the abstract and the timing views
-still read with the header line that names them.
+Sign-off found the committed copies in ``views/`` equal to the views that
+the build wrote from this layout, so the table holds for them as well.
 
 12 Open items
 =============
 
 The open items and listed misses that integration should know of are
-given below, with the figures of the run record Release 1.0.
+given below, with the figures of the run record Release 1.1.
 
 =========================================  ==================================
 Item                                       State
 =========================================  ==================================
-throughput at the worst stride of a row    listed miss, 42.40% to 53.33%
-                                           of peak in the 8 stride phases
-                                           of ``make bench-sim`` (strides
-                                           run), against 85% (Hapuku-TRSV
-                                           design review, section 3)
-hold at the inputs at FF                   +5.4 ps at ``scan_in[0]``, the
+throughput at the worst strides            listed misses, given in
+                                           Hapuku-TRSV tile specification,
+                                           section 7.4 (Bank arbiter)
+hold at the inputs at FF                   +6.2 ps at ``nz_data[144]``, the
                                            least in the tile (section 5.2)
-placed cells                               76,371 in sign-off, 39% over
+setup of the timing views at SS            the views read up to 21.7 ps
+                                           less slack than the tile at the
+                                           West, East and South inputs, and
+                                           the cause is not isolated. Hold
+                                           at FF and output setup agree
+                                           within 5 ps (section 11.3)
+placed cells                               96,528 in the flow, 76% over
                                            the upper end of the
                                            specification's estimate (55,000
                                            at four lanes)
