@@ -37,7 +37,7 @@ Command                                     Time      Result
 ``signoff run ... --release``               47 min    SIGNOFF PASS, 29 passed
 ``make handoff`` (inside ``make signoff``)  1 min     views equal to views/,
                                                       rebuilt 5 of 5
-``make ci`` (clean clone of 43ada66)        17 min    ci: 6 passed, 0 failed
+``make ci`` (clean clone of 7d9de8e)        18 min    ci: 6 passed, 0 failed
 ==========================================  ========  ===========================
 
 The release run on the same build admitted nothing open in its own rows
