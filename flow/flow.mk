@@ -22,7 +22,7 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 .PHONY: tech synth floorplan place picture ci-flow flow-checks equiv equiv-final early check-floorplan views bumps handoff \
 	handoff-views cts grt route final gds check-clock-gating check-clock-gating-placed cell-classes picture-routed picture-units \
-	picture-layers check-clock-tree check-hold signoff signoff-timing pin-plan check-pins check-pins-placed
+	picture-layers check-clock-tree check-hold signoff signoff-timing pin-plan check-pins check-pins-placed power-groups
 
 # ============================================================================
 # Technology setup
@@ -262,6 +262,22 @@ cell-classes: $(FINAL_DIR)/6_final.odb
 	python3 scripts/cell_classes.py $(FINAL_DIR)/6_final.v --label final >> $(FINAL_DIR)/cell_classes.txt
 	cat $(FINAL_DIR)/cell_classes.txt
 
+# Sign-off power at the workload by cell class and group, from the table
+# that the last sign-off run wrote. A table without one register's row
+# must stop the script.
+POWER_TABLE ?= $(BUILD_DIR)/signoff/$(DESIGN_NAME)/power/instances.tsv
+POWER_LIMITS = signoff/$(DESIGN_NAME).limits.toml
+power-groups: $(FINAL_DIR)/6_final.odb
+	test -s $(POWER_TABLE)
+	python3 scripts/power_groups.py $(POWER_TABLE) $(FINAL_DIR)/6_final.v --limits $(POWER_LIMITS) \
+		> $(FINAL_DIR)/power_groups.txt
+	awk -F'\t' '!dropped && $$2 ~ /^SDF/ {dropped = 1; next} {print}' $(POWER_TABLE) > $(FINAL_DIR)/power_groups.bad.tsv
+	! python3 scripts/power_groups.py $(FINAL_DIR)/power_groups.bad.tsv $(FINAL_DIR)/6_final.v \
+		--limits $(POWER_LIMITS) > $(FINAL_DIR)/power_groups.bad.txt 2>&1
+	grep -q 'not in' $(FINAL_DIR)/power_groups.bad.txt
+	rm -f $(FINAL_DIR)/power_groups.bad.tsv
+	cat $(FINAL_DIR)/power_groups.txt
+
 # ============================================================================
 # Pin plan
 # ============================================================================
@@ -319,7 +335,7 @@ signoff-timing: gds
 # scripts, the simulations on the final netlist. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_SCRIPTS = equiv-final check-clock-tree check-hold check-clock-gating cell-classes check-correlation check-vt-share \
-	check-views check-pins scan-shift reset-sim
+	check-views check-pins scan-shift reset-sim power-groups
 FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_final.v \
 	DFT_CHAINS=$(PLACE_DIR)/scan_chains.txt
 
