@@ -585,11 +585,12 @@ skew (all sinks)    41.8 ps     80 ps
 
 The latest sink is the write clock pin of lane FIFO 0, and every macro
 clock buffer is a BUFx8 (``cts/macro_clocks.txt``). Register-to-register
-paths keep +8.5 ps of hold at FF (``make check-hold``). The sign-off run of
-release 1.2 had not ended when these figures were taken. On release 1.1
-sign-off read 12.4 ps more setup slack at SS and 2.4 ps less hold at FF
-than the flow's final stage, with its worst hold path from the input
-``nz_data[144]`` to the beat buffer (run record Release 1.1).
+paths keep +8.5 ps of hold at FF (``make check-hold``). Sign-off of the
+release read +49.5 ps of setup at SS and +8.0 ps of hold at FF, 7.9 ps
+more and 0.5 ps less than the flow's final stage, with its worst hold
+path between two registers of a lane's kept words (run record Release
+1.2). On release 1.1 it read 12.4 ps more setup and 2.4 ps less hold than
+the flow, with its worst hold path from the input ``nz_data[144]``.
 
 Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
@@ -606,9 +607,11 @@ polarity inverters                     6,999
 
 The final design has 88,654 logic cells, 18.6% of them LVT, 76.9% RVT and
 4.5% SLVT, and 19,689 um2 of cell and macro area, as the final stage
-counts them in the database. ``make check-vt-share``, which counts the
-cells of the final netlist, gives 88,419 cells and 3.9% SLVT. Synthesis
-gave 76,714 cells against 87,126 for release 1.1, and the scan netlist
+counts them in the database, where the 476 tie cells (348 of the logic,
+128 of the spare groups) are left out. ``make check-vt-share``, which
+counts the cells of the final netlist with the ties, gives 89,130 cells
+and 4.5% SLVT, as sign-off's placed_cells does. Synthesis
+gave 76,696 cells against 87,126 for release 1.1, and the scan netlist
 fills the frozen outline to 57.5% at the floorplan (60.1% at release
 1.1). Global routing left 61 gcell edges over the reduced capacity and
 none short of tracks, and detailed routing ended with no violation.

@@ -20,10 +20,8 @@ marked as a figure of an earlier release. Port slacks, clock arrivals and
 the view comparison were measured on that layout by ``make check-views``
 (section 11.3), the insertion delay by ``make check-clock-tree``, hold
 between registers by ``make check-hold`` and the scan chains by ``make
-scan-shift``. The sign-off run of release 1.2 had not ended when these
-figures were taken, so the sign-off figures below (IR drop, power, DRC
-and the worst hold path) are still those of release 1.1 and name their
-run.
+scan-shift``. The sign-off figures (IR drop, power, DRC and the worst
+hold path) come from the sign-off run of the same release.
 
 2 Outline and pins
 ==================
@@ -201,15 +199,15 @@ shared as the next table gives.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.84%         1.58%         sign-off ir, run record
-                         (11.6 mV)     (9.97 mV)     Release 1.1
+tile, measured           1.81%         1.57%         sign-off ir, run record
+                         (11.4 mV)     (9.88 mV)     Release 1.2
 tile share               2%            2%            covers the measured drop
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 58.7 mW for the tile on the workload run at SS (run record
-Release 1.1), which is 93 mA a rail at 0.63 V, or 7.8 mA through each of
-the 12 bumps. The chip's 6.3 mV then allow about 0.8 ohm in series from
+Sign-off took 54.9 mW for the tile on the workload run at SS (run record
+Release 1.2), which is 87 mA a rail at 0.63 V, or 7.3 mA through each of
+the 12 bumps. The chip's 6.3 mV then allow about 0.86 ohm in series from
 the supply to each pad, bumps and package included, if the chip's grid
 drops nothing else. The macros count at the specification's 3, 2 and
 1 mW.
@@ -317,16 +315,16 @@ scan     434.5 ps      no path        10.6 ps      no path
 =======  ============  =============  ===========  ============
 
 The least hold is left at the scan inputs, and among the data inputs at
-the West inputs. Sign-off takes its own clock reference. On release 1.1
-it read +6.2 ps from ``nz_data[144]`` to
-``u_ingress.u_beat_buffer.spare_data[144]``, 3.8 ps less than this check
-gave for the West inputs (run record Release 1.1). Its figure for release
-1.2 is not yet available. Once it is, the lower of sign-off's figure and
-the table's is the one to budget with. Paths between registers inside the
-tile keep at least +8.5 ps of hold at FF, from
-``u_fetch.g_lane[3].u_buffer.kept_word[5][32]`` to the scan input of
-``u_fetch.g_lane[3].u_buffer.kept_word[4][6]`` (``make check-hold``, which
-fails below 6 ps). The data inputs of registers kept +17.8 ps on the
+the West inputs. Sign-off takes its own clock reference. On release 1.2
+its worst hold at FF is +8.0 ps, on a path between two registers, so no
+input path reads less there (run record Release 1.2). On release 1.1 it
+read +6.2 ps from ``nz_data[144]``, 3.8 ps less than this check gave for
+the West inputs then; the lower of sign-off's figure and the table's is
+the one to budget with. Paths between registers inside the tile keep at
+least +8.5 ps of hold at FF in ``make check-hold`` (which fails below
+6 ps), from ``u_fetch.g_lane[3].u_buffer.kept_word[5][32]`` to the scan
+input of ``u_fetch.g_lane[3].u_buffer.kept_word[4][6]``; sign-off reads
++8.0 ps on the same path. The data inputs of registers kept +17.8 ps on the
 layout of release 1.0, and this figure was not measured again.
 
 The timing views give these figures within 1.4 ps (section 11.3).
@@ -465,7 +463,7 @@ four-state runs and a random word in two-state runs, so that a dependence
 would show. Every run of the sign-off bench passes with these models, on
 the RTL and in gate-level simulation of the synthesized and routed
 netlists, the collision run (``+test=collide``) included (run record
-Release 1.1).
+Release 1.2).
 
 The kit ships only a typical timing view of each macro. The SDC derates
 the macros by 10% each way, and every figure at a macro pin is an estimate.
@@ -598,8 +596,9 @@ tolerance of 0 ps               fail, 9 of 9 groups at each corner, on the
 ==============================  ============================================
 
 The copies in ``views/`` are the views that ``make handoff`` wrote from
-this layout for the table. Sign-off has not yet compared a rebuild with
-them.
+this layout for the table. Sign-off's rebuilt item found the views of
+the release build, made on another machine, equal to them (5 of 5, run
+record Release 1.2).
 
 12 Spare cells
 ==============
@@ -690,17 +689,16 @@ spare outputs drive no net, so the structure check finds no constant
 output among them. It rejects an allow-list entry that matches no finding,
 so the spares are not listed. Both comparisons cover the same 13,712
 registers as before, because the spare flops reach no output. The clocks
-check counts the 128 spare flops among its 13,858 clock pins. These
-checks ran on that layout, before the clock gates of release 1.2, and
-their figures on the layout of release 1.2 await its sign-off run.
+check counts the 128 spare flops among its 13,858 clock pins. The same
+checks passed again on the layout of release 1.2, with the clock gates,
+and give the same counts (run record Release 1.2).
 
 13 Open items
 =============
 
 The open items and listed misses that integration should know of are
-given below, with the figures of the layout of release 1.2. The figures
-of sign-off are those of the run record Release 1.1, because the sign-off
-run of release 1.2 had not ended.
+given below, with the figures of the layout and the sign-off run of
+release 1.2.
 
 =========================================  ==================================
 Item                                       State
@@ -710,26 +708,24 @@ throughput at the worst strides            listed misses, given in
                                            section 7.4 (Bank arbiter)
 hold at the inputs at FF                   +10.6 ps at the scan inputs
                                            and +18.2 ps at the West inputs
-                                           (``make check-views``). Sign-off
-                                           read +6.2 ps at ``nz_data[144]``
-                                           on release 1.1 (section 5.2)
+                                           (``make check-views``); sign-off
+                                           reads no input path below its
+                                           worst, +8.0 ps (section 5.2)
 hold between registers at FF               +8.5 ps (``make check-hold``),
-                                           2.5 ps above its limit
-placed cells                               88,654 in the flow, 61% over
-                                           the upper end of the
+                                           2.5 ps above its limit; +8.0 ps
+                                           in sign-off on the same path
+placed cells                               89,130 in sign-off, 88,654 in
+                                           the flow without tie cells, 62%
+                                           over the upper end of the
                                            specification's estimate (55,000
                                            at four lanes)
-sign-off of release 1.2                    not ended. IR drop and power
-                                           (section 3.2), DRC and the
-                                           sign-off hold path are those of
-                                           release 1.1
 macro timing and power                     typical-only views, estimates
 macro layout                               empty cells in the GDS (section
                                            10)
 chip bump plan                             not seen, and section 3 states
                                            what the tile assumes
 DRC                                        the deck ran on 74 of the die's
-                                           368 windows (release 1.1)
+                                           368 windows
 current density                            not judged
 capture mode                               not simulated, not timed
 =========================================  ==================================
