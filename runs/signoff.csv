@@ -1,16 +1,16 @@
 name,figure,value
 trsv_tile,bench_latency_cycles,21
 trsv_tile,bench_throughput_pct,87.21
-trsv_tile,cell_area_um2,13658.4
+trsv_tile,cell_area_um2,13088.4
 trsv_tile,core_area_um2,32043.3
 trsv_tile,die_area_um2,33639
 trsv_tile,excepted_endpoints,198
 trsv_tile,exceptions,15
-trsv_tile,hold_slack_ns,0.006184
+trsv_tile,hold_slack_ns,0.007982
 trsv_tile,max_delays_ns,1.25
 trsv_tile,period_ns,1.25
-trsv_tile,power_mw,58.669
-trsv_tile,setup_slack_ns,0.047354
-trsv_tile,synth_cells,87126
-trsv_tile,timed_endpoints,59010
-trsv_tile,wire_length_um,775254
+trsv_tile,power_mw,54.8885
+trsv_tile,setup_slack_ns,0.04946
+trsv_tile,synth_cells,76696
+trsv_tile,timed_endpoints,59850
+trsv_tile,wire_length_um,736388
