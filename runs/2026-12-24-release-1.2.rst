@@ -56,6 +56,9 @@ Command                                     Time      Result
 clean clone of 0fe14de)
 ==========================================  ========  ===========================
 
+CI ran again on a clean clone of the commit that added this record, with
+the same result in 20 minutes.
+
 The views in views/ (commit 06ad57e) were written by an earlier build of
 the same flow on another machine; the release build reproduced all five
 of them, so two builds gave the same abstract pins (W5). The release run
