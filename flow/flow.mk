@@ -227,6 +227,8 @@ equiv-final: $(FINAL_DIR)/6_final.odb
 	$(call run_equiv,$(SYNTH_DIR)/sources.f,$(FINAL_DIR)/6_final.v,$(BUILD_DIR)/equiv_final,$(SYNTH_DIR)/stages)
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+# Sign-off writes its reports under build/signoff/NAME, NAME the file's
+SIGNOFF_NAME    = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def
@@ -265,7 +267,7 @@ cell-classes: $(FINAL_DIR)/6_final.odb
 # Sign-off power at the workload by cell class and group, from the table
 # that the last sign-off run wrote. A table without one register's row
 # must stop the script.
-POWER_TABLE ?= $(BUILD_DIR)/signoff/$(DESIGN_NAME)/power/instances.tsv
+POWER_TABLE ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 POWER_LIMITS = signoff/$(DESIGN_NAME).limits.toml
 power-groups: $(FINAL_DIR)/6_final.odb
 	test -s $(POWER_TABLE)
