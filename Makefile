@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/dft.mk
 include scripts/measure.mk
 -include model/murphi/model.mk
+include eco/eco.mk
 
 # ============================================================================
 # Test cases

@@ -249,8 +249,10 @@ Address  Name          Side    Reset  Access and content
 0x01     SCRATCH       ring    0      read and write
 0x02     RING_STATUS   ring    1      read only; bit 0: core in reset, as
                                       synchronized into the ring domain
-0x10     CONTROL       core    1      bit 0: counters run; write 1 to bit
-                                      1 to clear all counters (reads 0)
+0x10     CONTROL       core    0x1    bit 0: counters run; write 1 to bit
+                                      1 to clear all counters (reads 0);
+                                      bit 2: ``reuse_off`` (revision 1.3,
+                                      reads 0 before it), read and write
 0x11     STATUS        core    0      sticky, write 1 to clear; bit 0:
                                       column_error, bit 1: miss_echo, bit
                                       2: miss_stray
@@ -262,6 +264,25 @@ Address  Name          Side    Reset  Access and content
 0x23     STORED        core    0      groups written to the parked store
 0x24     MISSES        core    0      miss requests sent
 =======  ============  ======  =====  =====================================
+
+CONTROL bit 2, ``reuse_off``, is present from revision 1.3 of the tile, a
+metal-only change of release 1.2. A tile of an earlier revision ignores
+the bit and reads it as 0, so software can tell the revisions apart by
+writing it and reading it back. The bit is a debug and fallback control:
+while it is 1 and ``test_mode`` is low, no operand is served from a lane's
+kept words (section 7.3 of the specification), and every operand that the
+result bus, a returning cache word or the miss port does not serve is read
+from its cache bank, as in release 1.0. Results are the same bit for bit
+at either value. Only the throughput changes, on row sequences whose rows
+read the words of the rows before them. Each with-reuse phase of the
+strides case then measures within 0.5 points of its bank bound.
+
+The bit may be written at any time, also while rows are in flight. A row
+whose operands are being resolved as the write takes effect may take some
+operands from kept words and others from the banks, and its results are
+still exact. When the bit returns to 0 the kept words serve again at once
+and hold the values of their banks, because they follow the result bus
+while the bit is 1 (specification, section 7.3).
 
 6 Resets
 ========
@@ -292,7 +313,8 @@ both                the tile returns to its state after power-on reset.
 ==================  ======================================================
 
 A core register written through the ring takes effect within 8
-``ring_clk`` cycles of the command's last byte. Counters count an event one
+``ring_clk`` cycles of the command's last byte. This holds for CONTROL bit
+2 as for the other bits. Counters count an event one
 ``core_clk`` cycle after it, and a clear wins over an event in the same
 cycle. A set event wins over a write-1-to-clear of the same STATUS bit.
 
