@@ -1,8 +1,8 @@
 # ============================================================================
-# measure.mk : correlation, SLVT share, hand-off view timing
+# measure.mk : correlation, SLVT share, view timing, rtl points
 # ============================================================================
 
-.PHONY: check-correlation check-vt-share check-views
+.PHONY: check-correlation check-vt-share check-views rtl-points
 
 # Routed build to measure and the folder for the results
 MEASURE_BUILD ?= build/$(DESIGN_NAME)
@@ -72,3 +72,22 @@ check-views: $(MEASURE_BUILD)/final/6_final.def $(MEASURE_BUILD)/final/6_final.s
 		grep -q "^check_views:" $(VIEWS_CHECK_DIR)/view_$$corner.log || tail -5 $(VIEWS_CHECK_DIR)/view_$$corner.log; \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Compare points of sign-off's rtl item left to its random runs
+# ============================================================================
+
+# By unit and register or macro input group, from the points.txt of the rtl
+# folder of a sign-off run's out folder (RTL_POINTS_OUT). The same list
+# with one line that does not parse must stop the script.
+RTL_POINTS_OUT ?= build/signoff/$(SIGNOFF_NAME)
+RTL_POINTS_BAD  = $(MEASURE_DIR)/rtl_points_bad
+
+rtl-points:
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/rtl_points.py $(RTL_POINTS_OUT) > $(MEASURE_DIR)/rtl_points.txt
+	rm -rf $(RTL_POINTS_BAD) && mkdir -p $(RTL_POINTS_BAD)/rtl
+	{ cat $(RTL_POINTS_OUT)/rtl/points.txt; echo 'undecided registers'; } > $(RTL_POINTS_BAD)/rtl/points.txt
+	! python3 scripts/rtl_points.py $(RTL_POINTS_BAD) > $(RTL_POINTS_BAD)/run.log 2>&1
+	grep -q 'line not understood' $(RTL_POINTS_BAD)/run.log
+	cat $(MEASURE_DIR)/rtl_points.txt
