@@ -61,6 +61,12 @@ run_bench_sim = poppy sim -f $(1) --top trsv_tile_tb --timescale 1ns/1ps --threa
 	$(if $(4),--two-state=random:$(4) --two-state-module trsv_tile) $(2) \
 	> $(3) 2>&1 || (grep -m 5 'BENCH FAIL' $(3); false)
 
+# A testbench with a top of its own, four-state from unknown values. The
+# exit status is the simulator's, and the caller judges the log.
+# $(1) sources list, $(2) top module, $(3) plusargs, $(4) log
+run_top_sim = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads 4 \
+	$(3) > $(4) 2>&1
+
 # ============================================================================
 # Equivalence
 # ============================================================================
