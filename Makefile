@@ -89,6 +89,7 @@ FOUR_STATE_RUNS   = collide-2 strides-1
 BENCH_SOURCES     = rtl/trsv_pkg.sv $(filter-out rtl/trsv_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.v) \
                     tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
                     tb/trsv_ring_master.sv tb/trsv_tile_tb.sv
+BENCH_CASES       = $(wildcard tests/cases/*.hex)
 
 # Plusargs of a run, +test=TEST unless the test has its own entry
 BENCH_ARGS_ring_joint = +test=ring +joint_sweep
@@ -97,23 +98,31 @@ bench_seed = $(lastword $(subst -, ,$(1)))
 bench_args = $(or $(BENCH_ARGS_$(call bench_test,$(1))),+test=$(call bench_test,$(1))) +seed=$(call bench_seed,$(1))
 
 bench-sim: $(foreach run,$(RANDOM_START_RUNS),$(BENCH_SIM_DIR)/random/$(run).pass) \
-           $(foreach run,$(FOUR_STATE_RUNS),$(BENCH_SIM_DIR)/unknown/$(run).pass)
+           $(foreach run,$(FOUR_STATE_RUNS),$(BENCH_SIM_DIR)/unknown/$(run).pass) \
+           $(foreach run,$(filter strides-%,$(FOUR_STATE_RUNS)),$(BENCH_SIM_DIR)/unknown/$(run).figures)
 
 $(BENCH_SIM_DIR)/sources.f: $(BENCH_SOURCES)
 	mkdir -p $(@D)
 	printf '%s\n' $(BENCH_SOURCES) > $@
 
-$(BENCH_SIM_DIR)/random/%.pass: $(BENCH_SIM_DIR)/sources.f
+$(BENCH_SIM_DIR)/random/%.pass: $(BENCH_SIM_DIR)/sources.f $(BENCH_CASES)
 	mkdir -p $(@D)
 	$(call run_bench_sim,$<,$(call bench_args,$*),$(@D)/$*.log,$(call bench_seed,$*))
 	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
 	touch $@
 
-$(BENCH_SIM_DIR)/unknown/%.pass: $(BENCH_SIM_DIR)/sources.f
+$(BENCH_SIM_DIR)/unknown/%.pass: $(BENCH_SIM_DIR)/sources.f $(BENCH_CASES)
 	mkdir -p $(@D)
 	$(call run_bench_sim,$<,$(call bench_args,$*),$(@D)/$*.log,)
 	tail -1 $(@D)/$*.log | grep -q "BENCH PASS"
 	touch $@
+
+# The bench names both phases of a strides point alike. The figures file
+# names each phase once, the point's first phase with reuse and its second
+# with the kept words denied, as the case orders them.
+$(BENCH_SIM_DIR)/unknown/%.figures: $(BENCH_SIM_DIR)/unknown/%.pass scripts/strides_figures.py
+	python3 scripts/strides_figures.py $(@D)/$*.log --output $@
+	cat $@
 
 # ============================================================================
 # Testbench in Verilator
@@ -124,18 +133,23 @@ $(BENCH_SIM_DIR)/unknown/%.pass: $(BENCH_SIM_DIR)/sources.f
 BENCH_VERILATOR_DIR = build/bench_verilator
 VERILATOR_RUNS      = strides-1
 
-bench-verilator: $(foreach run,$(VERILATOR_RUNS),$(BENCH_VERILATOR_DIR)/$(run).pass)
+bench-verilator: $(foreach run,$(VERILATOR_RUNS),$(BENCH_VERILATOR_DIR)/$(run).pass) \
+                 $(foreach run,$(filter strides-%,$(VERILATOR_RUNS)),$(BENCH_VERILATOR_DIR)/$(run).figures)
 
 $(BENCH_VERILATOR_DIR)/obj/sim: $(BENCH_SIM_DIR)/sources.f
 	rm -rf $(BENCH_VERILATOR_DIR)/obj && mkdir -p $(BENCH_VERILATOR_DIR)/obj
 	verilator $(VERILATOR_FLAGS) --top-module trsv_tile_tb -f $< --Mdir $(@D) -o sim \
 		> $(BENCH_VERILATOR_DIR)/build.log 2>&1 || (tail -20 $(BENCH_VERILATOR_DIR)/build.log; false)
 
-$(BENCH_VERILATOR_DIR)/%.pass: $(BENCH_VERILATOR_DIR)/obj/sim $(wildcard tests/cases/*.hex)
+$(BENCH_VERILATOR_DIR)/%.pass: $(BENCH_VERILATOR_DIR)/obj/sim $(BENCH_CASES)
 	$< $(call bench_args,$*) > $(@D)/$*.log 2>&1 || (grep -m 5 'BENCH FAIL' $(@D)/$*.log; false)
 	! grep -q 'BENCH FAIL' $(@D)/$*.log
 	grep -qx 'BENCH PASS' $(@D)/$*.log
 	touch $@
+
+$(BENCH_VERILATOR_DIR)/%.figures: $(BENCH_VERILATOR_DIR)/%.pass scripts/strides_figures.py
+	python3 scripts/strides_figures.py $(@D)/$*.log --output $@
+	cat $@
 
 # ============================================================================
 # Sign-off groups run in CI
