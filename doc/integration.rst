@@ -244,21 +244,23 @@ from ``scan_en``, so all of them are open in shift mode. The timing views
 carry the tree as min and max clock tree path arcs of ``core_clk`` and
 ``ring_clk``.
 
-The port budgets of section 5 count from the clock pin of one register,
-which the SDC chooses at the tile's mean register arrival in each corner.
-Its arrivals on the layout of release 1.2 are given below. At FF the
-chosen register is a spare flop, which is clocked like every other
-register and keeps its clock pin on the tree when a metal-only change
-uses it.
+The port budgets of section 5 count from the clock pin of one functional
+register in each corner. Of the registers clocked on the rising edge of
+the clock, with the spare flops (``spare_*``), the clock gates and the
+macros left out, it is the one whose late arrival on the extracted layout
+lies nearest their mean, ties going to the first name. A spare flop is
+never taken, because a metal-only change may rewire it (section 12). The
+references of the layout of release 1.2 and their arrivals are given
+below.
 
-========  ======  ===========================================  ========  ========
-Clock     Corner  Reference register                           Late      Early
-========  ======  ===========================================  ========  ========
-core_clk  SS      ``u_fetch.g_lane[2].u_buffer.slot_half[3]``  269.0 ps  225.5 ps
-core_clk  FF      ``spare_g8_4_dff_0``                         154.1 ps  130.8 ps
-ring_clk  SS      ``u_cdc.read_data[0]``                       131.6 ps  108.0 ps
-ring_clk  FF      ``u_cdc.read_data[0]``                       68.8 ps   57.4 ps
-========  ======  ===========================================  ========  ========
+========  ======  ===============================================  ========  ========
+Clock     Corner  Reference register                               Late      Early
+========  ======  ===============================================  ========  ========
+core_clk  SS      ``u_fetch.g_lane[2].u_buffer.kept_word[4][50]``  260.9 ps  216.3 ps
+core_clk  FF      ``u_rob.u_store.entry_kind[0][280]``             154.8 ps  132.0 ps
+ring_clk  SS      ``u_cdc.req``                                    130.0 ps  110.6 ps
+ring_clk  FF      ``u_ring.command_byte[2]``                       69.4 ps   59.6 ps
+========  ======  ===============================================  ========  ========
 
 The chip must therefore balance ``core_clk`` so that this arrival in every
 tile, and the arrival at the partner registers on the other side of each
@@ -266,6 +268,12 @@ port, agree. The sibling tiles are identical, so equal delays to their
 ``core_clk`` pins are enough among them. The partners need their own
 arrival aligned to the reference of the table at each corner. The same
 holds for ``ring_clk`` along the ring.
+
+The SDC itself picks the register nearest the mean as it is read, spare
+flops included, and the hand-off constraints keep the pick of the SS
+session that wrote them (``u_fetch.g_lane[2].u_buffer.slot_half[3]``). The
+timing views carry no internal pin, so the arrivals of the table are the
+ones to align with.
 
 5 Port budgets
 ==============
@@ -307,11 +315,11 @@ slack on early clocks at the partners.
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     134.3 ps      234.5 ps       18.2 ps      78.9 ps
-East     171.5 ps      430.4 ps       19.1 ps      52.8 ps
-North    143.4 ps      199.2 ps       20.9 ps      68.8 ps
-South    5,073.1 ps    5,747.4 ps     62.4 ps      71.5 ps
-scan     434.5 ps      no path        10.6 ps      no path
+West     142.3 ps      226.5 ps       19.4 ps      77.7 ps
+East     179.5 ps      422.3 ps       20.3 ps      51.7 ps
+North    151.5 ps      191.1 ps       22.0 ps      67.6 ps
+South    5,074.7 ps    5,745.8 ps     64.6 ps      69.2 ps
+scan     442.6 ps      no path        12.8 ps      no path
 =======  ============  =============  ===========  ============
 
 The least hold is left at the scan inputs, and among the data inputs at
@@ -530,8 +538,12 @@ extracted parasitics and the functional SDC. The second reads the abstract
 and the timing view, builds a wrapper netlist that holds the tile as one
 cell of that view, and applies the same SDC at the wrapper's ports. The
 wrapper has no clock tree, so its port delays are moved by the arrival at
-the register from which the tile's budgets count, late for the maximum and
-early for the minimum. Ports are grouped by the edge that they sit on, with
+the register from which the tile's budgets count (section 4), late for the
+maximum and early for the minimum. The first session chooses that register
+and applies the SDC's port delays from it. A register can also be named
+(``VIEW_REFERENCE``, clock and clock pin), and the check fails when that
+register is a spare flop, a clock gate or a macro, or when no functional
+register is left to choose. Ports are grouped by the edge that they sit on, with
 the scan ports apart, and only ports with a budget are judged.
 
 The worst setup slack at SS and the worst hold slack at FF of each group
@@ -548,24 +560,24 @@ gave the table below.
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      134.3 ps    134.1 ps    -0.2 ps     pass
-West    out    SS      234.5 ps    234.6 ps    +0.1 ps     pass
-East    in     SS      171.5 ps    171.3 ps    -0.2 ps     pass
-East    out    SS      430.4 ps    429.9 ps    -0.4 ps     pass
-North   in     SS      143.4 ps    143.3 ps    -0.1 ps     pass
-North   out    SS      199.2 ps    199.3 ps    +0.2 ps     pass
-South   in     SS      5,073.1 ps  5,071.7 ps  -1.4 ps     pass
-South   out    SS      5,747.4 ps  5,746.4 ps  -1.0 ps     pass
-scan    in     SS      434.5 ps    434.3 ps    -0.3 ps     pass
-West    in     FF      18.2 ps     18.1 ps     -0.2 ps     pass
-West    out    FF      78.9 ps     78.8 ps     -0.1 ps     pass
-East    in     FF      19.1 ps     19.0 ps     -0.1 ps     pass
-East    out    FF      52.8 ps     53.0 ps     +0.1 ps     pass
-North   in     FF      20.9 ps     20.7 ps     -0.1 ps     pass
-North   out    FF      68.8 ps     69.0 ps     +0.1 ps     pass
-South   in     FF      62.4 ps     61.7 ps     -0.7 ps     pass
-South   out    FF      71.5 ps     72.1 ps     +0.6 ps     pass
-scan    in     FF      10.6 ps     9.8 ps      -0.8 ps     pass
+West    in     SS      142.3 ps    142.1 ps    -0.2 ps     pass
+West    out    SS      226.5 ps    226.6 ps    +0.1 ps     pass
+East    in     SS      179.5 ps    179.4 ps    -0.2 ps     pass
+East    out    SS      422.3 ps    421.9 ps    -0.4 ps     pass
+North   in     SS      151.5 ps    151.4 ps    -0.1 ps     pass
+North   out    SS      191.1 ps    191.3 ps    +0.2 ps     pass
+South   in     SS      5,074.7 ps  5,073.2 ps  -1.4 ps     pass
+South   out    SS      5,745.8 ps  5,744.9 ps  -1.0 ps     pass
+scan    in     SS      442.6 ps    442.3 ps    -0.3 ps     pass
+West    in     FF      19.4 ps     19.2 ps     -0.2 ps     pass
+West    out    FF      77.7 ps     77.6 ps     -0.1 ps     pass
+East    in     FF      20.3 ps     20.2 ps     -0.1 ps     pass
+East    out    FF      51.7 ps     51.8 ps     +0.1 ps     pass
+North   in     FF      22.0 ps     21.9 ps     -0.1 ps     pass
+North   out    FF      67.6 ps     67.8 ps     +0.1 ps     pass
+South   in     FF      64.6 ps     63.9 ps     -0.7 ps     pass
+South   out    FF      69.2 ps     69.8 ps     +0.6 ps     pass
+scan    in     FF      12.8 ps     12.0 ps     -0.8 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
@@ -706,8 +718,8 @@ Item                                       State
 throughput at the worst strides            listed misses, given in
                                            Hapuku-TRSV tile specification,
                                            section 7.4 (Bank arbiter)
-hold at the inputs at FF                   +10.6 ps at the scan inputs
-                                           and +18.2 ps at the West inputs
+hold at the inputs at FF                   +12.8 ps at the scan inputs
+                                           and +19.4 ps at the West inputs
                                            (``make check-views``); sign-off
                                            reads no input path below its
                                            worst, +8.0 ps (section 5.2)

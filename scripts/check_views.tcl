@@ -57,7 +57,10 @@ proc group_slacks {port_groups} {
 namespace eval ::check_views {
     variable budgeted {}
     variable constant {}
+    variable macro_masters {}
     variable reference
+    variable reference_pin
+    variable sdc_reference
     variable shift
 }
 
@@ -65,14 +68,86 @@ proc ::check_views::port_names {objects} {
     lmap object $objects {get_full_name $object}
 }
 
+# Reference register of the budgets
+proc ::check_views::excluded {pin} {
+    variable macro_masters
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match spare_* [get_full_name $cell]]} {
+        return "a spare cell"
+    }
+    if {$master in $::clock_gate_cells} {
+        return "a clock gate"
+    }
+    if {$master in $macro_masters} {
+        return "a macro"
+    }
+    return ""
+}
+
+# The SDC's own choice can fall on a spare flop, which a metal-only change
+# may rewire, so the tile session replaces it by this rule: of the
+# registers clocked on the rising edge, spare_* cells, clock gates and
+# macros left out, the one whose late clock arrival is nearest their mean,
+# ties by name. A pin named in REFERENCE_PINS (clock and pin pairs) takes
+# the place of the rule's choice and must pass the same filter.
+proc ::check_views::functional_reference {clock} {
+    variable reference
+    variable reference_pin
+    if {[info exists reference_pin($clock)]} {
+        return $reference_pin($clock)
+    }
+
+    set pins [dict create]
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[excluded $pin] eq ""} {
+            dict set pins [get_full_name $pin] $pin
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![dict size $pins]} {
+        puts "check_views: no functional register on $clock to count the budgets from"
+        exit 1
+    }
+
+    set named [dict create {*}[expr {[info exists ::env(REFERENCE_PINS)] ? $::env(REFERENCE_PINS) : ""}]]
+    if {[dict exists $named $clock]} {
+        set name [dict get $named $clock]
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            puts "check_views: reference $name of $clock is no pin of the tile"
+            exit 1
+        }
+        set reason [excluded $pin]
+        if {$reason ne ""} {
+            puts "check_views: reference $name of $clock is $reason, not a functional register"
+            exit 1
+        }
+        set name [get_full_name $pin]
+        if {![dict exists $pins $name]} {
+            puts "check_views: reference $name is no rising-edge register clock pin of $clock"
+            exit 1
+        }
+    } else {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set ranked [lmap {name late} $arrivals {list [expr {abs($late - $mean)}] $name}]
+        set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    }
+    set reference($clock) $name
+    set reference_pin($clock) [dict get $pins $name]
+    return $reference_pin($clock)
+}
+
 proc ::check_views::moved {sign arguments} {
     variable budgeted
-    variable reference
+    variable sdc_reference
     variable shift
     set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
     set at [lsearch -exact $arguments -reference_pin]
     if {$at >= 0} {
-        set reference($clock) [get_full_name [lindex $arguments $at+1]]
+        set sdc_reference($clock) [get_full_name [lindex $arguments $at+1]]
+        set arguments [lreplace $arguments $at+1 $at+1 [functional_reference $clock]]
     }
     lappend budgeted {*}[port_names [lindex $arguments end]]
     set value_at [expr {[llength $arguments] - 2}]
@@ -110,14 +185,25 @@ if {$side eq "tile"} {
         read_liberty $lib
     }
     read_def $::env(LAYOUT_DEF)
+    set block [ord::get_db_block]
 
-    set clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
+    # Parasitics come before the SDC, because the reference register is
+    # chosen on extracted arrivals while the SDC is read.
     source [file join $::env(TECH_DIR) rc.tcl]
     read_spef $::env(SPEF_FILE)
 
+    set macro_masters {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            lappend macro_masters [[$inst getMaster] getName]
+        }
+    }
+    set ::check_views::macro_masters [lsort -unique $macro_masters]
+
+    set clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+
     # Groups by the edge that each pin sits on, scan ports apart
-    set block [ord::get_db_block]
     set die [$block getDieArea]
     set port_groups [dict create]
     foreach bterm [$block getBTerms] {
@@ -144,14 +230,8 @@ if {$side eq "tile"} {
 
     # Clock arrivals at the register and macro clock pins, as the clock
     # tree check takes them, and at the pin that the port budgets count from
-    set macro_masters {}
-    foreach inst [$block getInsts] {
-        if {[$inst isBlock]} {
-            lappend macro_masters [[$inst getMaster] getName]
-        }
-    }
     set macro_clock_pins {}
-    foreach master [lsort -unique $macro_masters] {
+    foreach master $::check_views::macro_masters {
         foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$master"]] {
             if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
                 lappend macro_clock_pins $pin
@@ -197,6 +277,10 @@ if {$side eq "tile"} {
         set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
         set arrivals [lsort -real $arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {![info exists ::check_views::reference($clock)]} {
+            puts "check_views: the SDC gives $clock no reference register"
+            exit 1
+        }
         set reference [get_pins $::check_views::reference($clock)]
         dict set clock_figures $clock [list \
             sinks     [llength $arrivals] \
@@ -207,6 +291,7 @@ if {$side eq "tile"} {
             mean      $mean \
             latest    [lindex $arrivals end] \
             reference [get_full_name $reference] \
+            sdc_reference $::check_views::sdc_reference($clock) \
             late      [get_property $reference arrival_max_rise] \
             early     [get_property $reference arrival_min_rise]]
     }
@@ -226,8 +311,8 @@ if {$side eq "tile"} {
                 $clock $corner $sinks $earliest $mean $latest [expr {$latest - $earliest}]]
             puts [format "%-8s %s  sinks: %d flip-flop and %d macro clock pins, each once; %d clock gates not counted" \
                 $clock $corner $flops $macros $gates]
-            puts [format "%-8s %s  budgets count from %s, late %.1f, early %.1f ps" \
-                $clock $corner $reference $late $early]
+            puts [format "%-8s %s  budgets count from %s, late %.1f, early %.1f ps (SDC's choice %s)" \
+                $clock $corner $reference $late $early $sdc_reference]
         }
     }
     dict for {key slack} $slacks {

@@ -48,13 +48,17 @@ check-vt-share:
 
 # Each corner takes two sessions: the routed tile flat, then its timing
 # view in a wrapper with the same port budgets. The views must exist
-# (make handoff); a missing one fails the check.
+# (make handoff); a missing one fails the check. The budgets count from a
+# functional register that the script chooses by its stated rule, or from
+# the pins in VIEW_REFERENCE (clock and pin pairs, core_clk NAME/CLK), which
+# must be functional registers too.
 VIEWS_CHECK_DIR   = $(MEASURE_DIR)/views
 VIEW_DIR          ?= $(MEASURE_BUILD)/handoff
 VIEW_TOLERANCE_PS ?= 5
+VIEW_REFERENCE    ?=
 VIEWS_CHECK_RUN   = CHECK_DIR=$(VIEWS_CHECK_DIR) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 	LAYOUT_DEF=$(MEASURE_BUILD)/final/6_final.def SPEF_FILE=$(MEASURE_BUILD)/final/6_final.spef \
-	VIEW_LEF=$(VIEW_DIR)/trsv_tile.lef
+	VIEW_LEF=$(VIEW_DIR)/trsv_tile.lef REFERENCE_PINS='$(VIEW_REFERENCE)'
 
 check-views: $(MEASURE_BUILD)/final/6_final.def $(MEASURE_BUILD)/final/6_final.spef
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
