@@ -17,7 +17,7 @@ first review and S1 to S4 from a second reading of the plan. Findings T1 to
 T6 come from a review of the frozen RTL, its run records and layout, and
 U1 to U3 from a review of release 1.0. Findings V1 to V8 come from a
 review of release 1.1 and W1 to W5 from a review of the plan for release
-1.2. Each change they caused to the RTL names its item in its commit. Test names are
+1.2. Findings X3 to X6 come from a review of release 1.2. Each change they caused to the RTL names its item in its commit. Test names are
 runs of the tile testbench (``+test=NAME``) and the cases of the same name
 in tests/cases, unless a model or flow run is named.
 
@@ -182,6 +182,33 @@ W4    Spare flops with tied clocks are            serious   Spares come after st
 W5    The stitcher placed the scan pins again,    moderate  Scan pins in the plan; the          make check-pins on two
       and ring in and out sat together.                     stitcher starts and ends at them;   builds
                                                             ring_in west, ring_out east.
+X3    Sign-off's rtl item proved 13,407 of        minor     make rtl-points sums the item's     signoff run --only rtl
+      13,712 registers and 2,292 of 2,332 macro             points.txt by unit and group. All   on release 1.2, then
+      inputs, and the 345 points left to its                345 are undecided: 157 lane FIFO    make rtl-points
+      random runs were not read.                            output stage and pointer bits, 112
+                                                            multiplier and 28 scale product
+                                                            bits, 6 adder sum bits, 2 ingress
+                                                            bits and 40 lane FIFO macro write
+                                                            inputs.
+X4    make check-views counted the FF budgets     minor     The check takes the rising-edge     make check-views on
+      from spare_g8_4_dff_0, the register that              register, spares, clock gates and   release 1.2, both
+      the SDC picked nearest the mean arrival; a            macros left out, whose late         corners
+      metal-only change may rewire a spare.                 arrival lies nearest their mean,
+                                                            and fails on a named spare or when
+                                                            none is left (integration notes,
+                                                            section 4).
+X5    The strides run prints FIGURE               minor     scripts/strides_figures.py names    make bench-sim, make
+      stride_S_N_pct for both phases of a point,            each phase once                     bench-verilator
+      and a changed case did not rerun make                 (stride_S_N_reuse_pct,
+      bench-sim.                                            stride_S_N_denied_pct) by the
+                                                            case's phase order, and fails on a
+                                                            repeated phase or a line that does
+                                                            not parse. Every bench run depends
+                                                            on the case files.
+X6    make power-groups read its table under      minor     The target reads                    make signoff from a
+      build/trsv_tile/signoff, while sign-off               power/instances.tsv under           clean checkout, still to
+      writes build/signoff/NAME, so make signoff            build/signoff/NAME.                 run
+      failed.
 ====  ==========================================  ========  ==================================  ========================
 
 3 Bank map at strides outside the workload
