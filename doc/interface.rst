@@ -274,8 +274,11 @@ kept words (section 7.3 of the specification), and every operand that the
 result bus, a returning cache word or the miss port does not serve is read
 from its cache bank, as in release 1.0. Results are the same bit for bit
 at either value. Only the throughput changes, on row sequences whose rows
-read the words of the rows before them. Each with-reuse phase of the
-strides case then measures within 0.5 points of its bank bound.
+read the words of the rows before them. With the bit at 1, 16 of the 18
+with-reuse phases of the strides case measure within 0.5 points of their
+bank bound. At strides 101 and 124 with rows of 16, a returning word and
+merged reads still serve many entries, and those phases measure 61.13%
+against 57.14% and 40.17% against 25.60%.
 
 The bit may be written at any time, also while rows are in flight. A row
 whose operands are being resolved as the write takes effect may take some

@@ -13,8 +13,14 @@ ECO_TEST_BENCH = tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/
 ECO_TEST_CASES = $(foreach case,short collide strides,$(wildcard tests/cases/$(case).*.hex))
 ECO_MUTANTS    = $(basename $(notdir $(wildcard eco/mutants/*.patch)))
 
+# Strides phases that stay above their bound with reuse_off at 1, because
+# a returning word and merged reads still serve their rows. They are the
+# listed miss eco-test of signoff/pending, printed as misses, and a listed
+# phase that falls to its bound fails the run.
+ECO_LISTED_FALL = 19,21
+
 # A run is named TEST-SEED
-eco_test_args = +test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1)))
+eco_test_args = +test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))) +listed_fall=$(ECO_LISTED_FALL)
 
 # ============================================================================
 # Runs on the patched RTL
@@ -57,7 +63,7 @@ $(ECO_TEST_DIR)/mutants/%.caught: eco/mutants/%.patch $(ECO_TEST_DIR)/sources.f 
 	patch -s -p1 -d $(@D)/$* < $<
 	sed 's|^$(ECO_RTL_DIR)/|$(@D)/$*/rtl/|' $(ECO_TEST_DIR)/sources.f > $(@D)/$*/sources.f
 	for run in $(ECO_TEST_RUNS); do \
-		$(call run_top_sim,$(@D)/$*/sources.f,$(ECO_TEST_TOP),+test=$${run%-*} +seed=$${run##*-},$(@D)/$*/$$run.log); \
+		$(call run_top_sim,$(@D)/$*/sources.f,$(ECO_TEST_TOP),+test=$${run%-*} +seed=$${run##*-} +listed_fall=$(ECO_LISTED_FALL),$(@D)/$*/$$run.log); \
 		grep -q '^BENCH test' $(@D)/$*/$$run.log || { tail -20 $(@D)/$*/$$run.log >&2; exit 1; }; \
 		grep -o 'BENCH FAIL [a-z_ ]*:' $(ECO_TEST_DIR)/runs/$$run.log | sort -u > $(@D)/$*/$$run.patched; \
 		grep -o 'BENCH FAIL [a-z_ ]*:' $(@D)/$*/$$run.log | sort -u > $(@D)/$*/$$run.checks; \

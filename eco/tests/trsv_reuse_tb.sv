@@ -672,6 +672,29 @@ module trsv_reuse_tb;
                      phase_shared[pass][phase], phase_merged[pass][phase]);
   endfunction
 
+  // Phases whose fall is a listed miss, from +listed_fall=N,N
+  bit listed_fall [int];
+
+  function automatic void read_listed_fall();
+    string text;
+    int    value;
+    int    digits;
+    if (!$value$plusargs("listed_fall=%s", text))
+      return;
+    value  = 0;
+    digits = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index < text.len() && text[index] >= "0" && text[index] <= "9") begin
+        value = 10 * value + (text[index] - "0");
+        digits++;
+      end else if (digits > 0) begin
+        listed_fall[value] = 1;
+        value  = 0;
+        digits = 0;
+      end
+    end
+  endfunction
+
   task automatic judge_strides();
     int on_pass;
     int off_pass;
@@ -684,13 +707,22 @@ module trsv_reuse_tb;
                figure[on_pass][phase], kept_text(on_pass, phase),
                figure[off_pass][phase], kept_text(off_pass, phase));
 
-      // Down to the bound with the bit at 1 and test_mode low
+      // Down to the bound with the bit at 1 and test_mode low. A listed
+      // phase is reported as a miss, and fails once it no longer misses.
       for (int pass = 0; pass < PASSES; pass++)
-        if (phase_off[pass][phase] && !phase_test[pass][phase]
-            && figure[pass][phase] > phase_bound[phase] + BOUND_MARGIN)
-          fail("fall", $sformatf("pass %0d phase %0d (stride %0d, rows of %0d) measures %.2f %% with reuse_off 1, %.2f above its bound %.2f %%",
-                                 pass, phase, phase_stride(phase), phase_row_length(phase), figure[pass][phase],
-                                 figure[pass][phase] - phase_bound[phase], phase_bound[phase]));
+        if (phase_off[pass][phase] && !phase_test[pass][phase]) begin
+          if (figure[pass][phase] > phase_bound[phase] + BOUND_MARGIN && listed_fall.exists(phase))
+            $display("BENCH MISS fall: pass %0d phase %0d (stride %0d, rows of %0d) measures %.2f %% with reuse_off 1, %.2f above its bound %.2f %%, listed",
+                     pass, phase, phase_stride(phase), phase_row_length(phase), figure[pass][phase],
+                     figure[pass][phase] - phase_bound[phase], phase_bound[phase]);
+          else if (figure[pass][phase] > phase_bound[phase] + BOUND_MARGIN)
+            fail("fall", $sformatf("pass %0d phase %0d (stride %0d, rows of %0d) measures %.2f %% with reuse_off 1, %.2f above its bound %.2f %%",
+                                   pass, phase, phase_stride(phase), phase_row_length(phase), figure[pass][phase],
+                                   figure[pass][phase] - phase_bound[phase], phase_bound[phase]));
+          else if (listed_fall.exists(phase))
+            fail("listed", $sformatf("pass %0d phase %0d is listed as a miss but measures %.2f %%, within %.1f of its bound %.2f %%",
+                                     pass, phase, figure[pass][phase], BOUND_MARGIN, phase_bound[phase]));
+        end
 
       // Back above it after the write of 0
       if (recovering(phase) && figure[on_pass][phase] <= phase_bound[phase] + BOUND_MARGIN)
@@ -767,6 +799,7 @@ module trsv_reuse_tb;
       default:               case_name = "strides";
     endcase
     void'($value$plusargs("case=%s", case_name));
+    read_listed_fall();
     random_start(STREAM_BENCH, seed);
     core_reset_cycles = int'($ceil(RESET_NS / period_ns));
 
