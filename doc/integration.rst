@@ -705,6 +705,42 @@ check counts the 128 spare flops among its 13,858 clock pins. The same
 checks passed again on the layout of release 1.2, with the clock gates,
 and give the same counts (run record Release 1.2).
 
+12.5 Revision 1.3
+----------------
+
+Revision 1.3 adds CONTROL bit 2, ``reuse_off`` (interface, section 5.2),
+as a metal-only change of release 1.2 on its spare cells. The cells, their
+places, the clock tree, the pins and every layer below M2 and above M7 are
+those of release 1.2, so the abstract ``views/trsv_tile.lef`` serves both
+revisions. The timing views and constraints of revision 1.3 are in
+``views/eco/``. The change took the 47 spares listed below, each from the
+group nearest the logic that it joins.
+
+============================  =====  ==========================================
+Use                           Cells  Kind
+============================  =====  ==========================================
+``reuse_off`` and its copy    2      DFFHQNx1, group ``spare_g9_3``
+next value with reset         3      INVx1, AO22x1, NOR2x1
+read-back of bit 2            1      OAI22x1, group ``spare_g9_2``
+``reuse_off`` and not         1      OA22x2
+``test_mode``
+control net                   5      INVx4, one beside the register and one
+                                     in each lane
+masks of the 32 valid bits    33     16 NAND2x1, 9 AOI22x1, 8 OAI22x1
+valid bits without an         3      INVx1
+inverter of their own
+============================  =====  ==========================================
+
+One cell of release 1.2, the inverter ``u_cdc._384_`` that drove bit 2 of
+the read response, is left with its output open and its input on the low
+tie of ``spare_g9_2``. The 913 spare cells left are listed in
+``final/spare_cells.txt`` of the change, with the groups whose cells were
+taken. The two new flops lie outside the scan chains, like every spare
+flop, so the register, its next-value gates and the read-back gate are not
+covered by scan test. The 32 masks lie in the functional paths of the kept
+words and are tested by scan, because ``test_mode`` holds the effective
+value of the bit at 0 during capture.
+
 13 Open items
 =============
 

@@ -272,7 +272,7 @@ writing it and reading it back. The bit is a debug and fallback control:
 while it is 1 and ``test_mode`` is low, no operand is served from a lane's
 kept words (section 7.3 of the specification), and every operand that the
 result bus, a returning cache word or the miss port does not serve is read
-from its cache bank, as in release 1.0. Results are the same bit for bit
+from its cache bank. Results are the same bit for bit
 at either value. Only the throughput changes, on row sequences whose rows
 read the words of the rows before them. With the bit at 1, 16 of the 18
 with-reuse phases of the strides case measure within 0.5 points of their
