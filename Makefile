@@ -164,8 +164,8 @@ signoff-early: early
 # Continuous integration
 # ============================================================================
 
-ci: cases-check unit unit-mutants bench-sim bench ci-flow
-	@echo "ci: 6 passed, 0 failed"
+ci: cases-check unit unit-mutants bench-sim bench ci-flow eco-test eco-mutants eco-bench
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf build/*

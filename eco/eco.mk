@@ -2,7 +2,7 @@
 # eco.mk : revision 1.3, a metal-only change of release 1.2
 # ============================================================================
 
-.PHONY: eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views
+.PHONY: eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views eco-bench eco-stage-slacks eco-build
 
 ECO_DIR       = build/$(DESIGN_NAME)_eco
 ECO_RTL_DIR   = $(ECO_DIR)/rtl
@@ -147,3 +147,35 @@ eco-handoff-views:
 		test -s $(ECO_DIR)/handoff/$$view || { echo "eco-handoff-views: $(ECO_DIR)/handoff/$$view missing, run make eco-handoff"; exit 1; }; \
 	done
 	cp $(addprefix $(ECO_DIR)/handoff/,$(ECO_VIEWS)) views/eco/
+
+# ============================================================================
+# Sign-off of revision 1.3
+# ============================================================================
+
+# The locked testbench and coverage on the patched RTL, in CI
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+ECO_SIGNOFF_NAME   = $(DESIGN_NAME)-eco
+
+eco-bench: $(ECO_RTL_DIR)/patched views
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out build/so_eco_bench
+
+# The stages before the change are those of release 1.2, so the stage
+# correlation of the changed layout reads their endpoint slack.
+eco-stage-slacks: $(ECO_FINAL_DIR)/6_final.odb
+	for stage in place cts grt; do \
+		mkdir -p $(ECO_DIR)/$$stage && cp $(BUILD_DIR)/$$stage/$$stage.endpoints.txt $(ECO_DIR)/$$stage/; \
+	done
+
+# Everything that sign-off judges, built from the base layout
+eco-build: $(ECO_FINAL_DIR)/6_final.gds $(ECO_SYNTH_NETLIST) views
+	$(MAKE) eco-handoff eco-stage-slacks
+
+# The project's checks of the base layout, run on the changed one, and the
+# checks of the change itself
+ECO_SIGNOFF_SCRIPTS = check-clock-tree check-hold check-clock-gating cell-classes check-correlation check-vt-share \
+	check-views check-pins scan-shift reset-sim power-groups
+ECO_OWN_SCRIPTS     = eco-equiv check-eco-except check-eco-masks eco-test eco-mutants
+ECO_SCRIPT_VARS     = BUILD_DIR=$(ECO_DIR) MEASURE_BUILD=$(ECO_DIR) DFT_STAGE=$(ECO_FINAL_DIR)/6_final.odb \
+	DFT_NETLIST=$(ECO_FINAL_DIR)/6_final.v DFT_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	POWER_TABLE=build/signoff/$(ECO_SIGNOFF_NAME)/power/instances.tsv \
+	-o $(ECO_FINAL_DIR)/6_final.odb -o $(ECO_FINAL_DIR)/6_final.gds
