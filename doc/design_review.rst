@@ -209,6 +209,27 @@ X6    make power-groups read its table under      minor     The target reads    
       build/trsv_tile/signoff, while sign-off               power/instances.tsv under           clean checkout, still to
       writes build/signoff/NAME, so make signoff            build/signoff/NAME.                 run
       failed.
+X1    12,708 repair cells while sign-off reads    moderate  Open for a later release: needs a   none yet
+      +49.5 ps of setup.                                    new layout.
+X2    6,999 polarity inverters stay.              moderate  Open for a later release: needs a   none yet
+                                                            new layout.
+Y1    A gate on the kept-hit part of the reuse    serious   The valid bit of every kept word    make eco-test: kept-word
+      flag leaves a kept word in the operand                is masked to each reader, 8 places  count 0 in every lane
+      when the word also returns.                           in each of the 4 lanes.             at reuse_off 1
+Y2    Results alone cannot show the bit.          serious   Strides fall and recovery, a        make eco-test,
+                                                            per-lane kept-word count, and       make eco-mutants (4 of
+                                                            mutants of the patch.               4 caught); phases 19
+                                                                                                and 21 a listed miss
+Y3    The plan bounded the write by core_clk      serious   The interface's rule of 8           make eco-test counts
+      cycles.                                               ring_clk cycles is quoted.          from 8 ring_clk edges
+                                                                                                after the write
+Y4    Rerouting the touched nets moves their      serious   Every untouched net is held as      sign-off frozen: 141
+      neighbours and clock trunks.                          special wires while the 140         nets rerouted, 0 cells
+                                                            touched nets are routed.            changed; hold FF +8.0
+                                                                                                ps
+Y5    A non-scan flop at 1 or X leaves the        serious   Effective value reuse_off and not   mutant test_mode_dropped
+      kept-word logic untested by scan.                     test_mode, in the patch and the     caught; integration
+                                                            layout.                             notes, section 12.5
 ====  ==========================================  ========  ==================================  ========================
 
 3 Bank map at strides outside the workload
