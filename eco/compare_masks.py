@@ -14,6 +14,13 @@ import sys
 
 import klayout.db as db
 
+
+# klayout -zz ends with status 0 on sys.exit with a message, so print it
+# and exit with 1.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
 names = {}
 for match in re.finditer(r"<name>\s*(\d+)\s*/\s*(\d+)\s+(\S+)\s+(\S+)</name>", open(lyp).read()):
     names[(int(match.group(1)), int(match.group(2)))] = f"{match.group(3)} {match.group(4)}"
@@ -29,7 +36,7 @@ def load(path):
 base_layout = load(base)
 changed_layout = load(changed)
 if base_layout.dbu != changed_layout.dbu:
-    sys.exit("compare_masks: the two files have different database units")
+    fail("compare_masks: the two files have different database units")
 
 if "add_m1" in globals() and add_m1 == "1":
     top = changed_layout.top_cell()

@@ -9,6 +9,14 @@ import sys
 
 import pya
 
+
+# klayout -zz ends with status 0 on sys.exit with a message, so print it
+# and exit with 1.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
+
 # klayout -zz -rd def_file=DEF -rd gds_file=GDS -rd tech_dir=DIR -r flow/merge_gds.py
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 layer_file = os.path.join(platform, "KLayout", "asap7.lyt")
@@ -17,7 +25,7 @@ layer_file = os.path.join(platform, "KLayout", "asap7.lyt")
 def tech_setting(text, name):
     match = re.search(r"^set %s\s+(\{[^}]*\}|\S+)" % name, text, re.MULTILINE)
     if not match:
-        sys.exit("merge_gds: %s missing from tech.tcl" % name)
+        fail("merge_gds: %s missing from tech.tcl" % name)
     return match.group(1).strip("{}").split()
 
 
@@ -73,7 +81,7 @@ for index in top.called_cells():
     else:
         missing.append(cell.name)
 if missing:
-    sys.exit("merge_gds: no layout for %s" % ", ".join(sorted(missing)))
+    fail("merge_gds: no layout for %s" % ", ".join(sorted(missing)))
 
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():

@@ -8,6 +8,14 @@ import sys
 
 import pya
 
+
+# klayout -zz ends with status 0 on sys.exit with a message, so print it
+# and exit with 1.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
+
 # klayout -zz -rd def_file=DEF -rd tech_dir=DIR -rd picture=PNG -r flow/picture_layers.py
 
 # Signal layers in drawing order, M8 and M9 carry only the grid
@@ -35,7 +43,7 @@ macro_labels = [
 def tech_setting(text, name):
     match = re.search(r"^set %s\s+(\{[^}]*\}|\S+)" % name, text, re.MULTILINE)
     if not match:
-        sys.exit("picture_layers: %s missing from tech.tcl" % name)
+        fail("picture_layers: %s missing from tech.tcl" % name)
     return match.group(1).strip("{}").split()
 
 
@@ -57,7 +65,7 @@ with open(tech_setting(tech_text, "tech_lef")[0]) as handle:
             widths[layer] = float(words[1])
 missing = [name for name, colour in signal_layers if name not in widths]
 if missing:
-    sys.exit("picture_layers: no width for %s in the technology LEF" % " ".join(missing))
+    fail("picture_layers: no width for %s in the technology LEF" % " ".join(missing))
 
 macro_sizes = {}
 for path in tech_setting(tech_text, "macro_lefs"):
@@ -155,7 +163,7 @@ with open(def_file) as handle:
                     lengths[index] += length
             net_wires = []
 if die is None or not macros or not any(wires):
-    sys.exit("picture_layers: no die area, macros or routed wires in %s" % def_file)
+    fail("picture_layers: no die area, macros or routed wires in %s" % def_file)
 
 # ============================================================================
 # Panels

@@ -8,6 +8,14 @@ import sys
 
 import pya
 
+
+# klayout -zz ends with status 0 on sys.exit with a message, so print it
+# and exit with 1.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
+
 # klayout -zz -rd def_file=DEF -rd tech_dir=DIR -rd picture=PNG -r flow/picture_units.py
 
 # Units by the first part of the instance name, in legend order. Cells
@@ -42,7 +50,7 @@ macro_labels = [
 def tech_setting(text, name):
     match = re.search(r"^set %s\s+(\{[^}]*\}|\S+)" % name, text, re.MULTILINE)
     if not match:
-        sys.exit("picture_units: %s missing from tech.tcl" % name)
+        fail("picture_units: %s missing from tech.tcl" % name)
     return match.group(1).strip("{}").split()
 
 
@@ -108,7 +116,7 @@ with open(def_file) as handle:
         else:
             cells.append((unit_of(name), box))
 if die is None or not macros:
-    sys.exit("picture_units: no die area or no macros in %s" % def_file)
+    fail("picture_units: no die area or no macros in %s" % def_file)
 
 # ============================================================================
 # Drawing
