@@ -2,7 +2,7 @@
 # eco.mk : revision 1.3, a metal-only change of release 1.2
 # ============================================================================
 
-.PHONY: eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views eco-bench eco-stage-slacks eco-build
+.PHONY: eco-picture eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views eco-bench eco-stage-slacks eco-build
 
 ECO_DIR       = build/$(DESIGN_NAME)_eco
 ECO_RTL_DIR   = $(ECO_DIR)/rtl
@@ -103,6 +103,14 @@ eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 # from building the changed GDS by the base flow's rules.
 eco-handoff: $(ECO_FINAL_DIR)/6_final.gds
 	$(MAKE) handoff BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL_DIR)/6_final.gds
+
+# Rerouted nets and taken spares over the routed tile
+eco-picture: $(ECO_FINAL_DIR)/6_final.odb eco/picture.py
+	klayout -zz -rd def_file=$(ECO_FINAL_DIR)/6_final.def -rd tech_dir=$(TECH_DIR) \
+		-rd nets_file=$(ECO_EDIT_DIR)/touched_nets.txt -rd spares_file=$(ECO_EDIT_DIR)/spares_taken.txt \
+		-rd picture=doc/eco_rerouted.png -r eco/picture.py > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+		|| (tail -5 $(ECO_FINAL_DIR)/picture.log; false)
+	tail -1 $(ECO_FINAL_DIR)/picture.log
 
 # ============================================================================
 # Frozen check exceptions
