@@ -20,6 +20,7 @@ CLASSES = [
     ("repair", "repair, port and hold buffers, restructured cells"),
     ("scan", "scan output gates"),
     ("spare", "spare cells"),
+    ("spare_taken", "spare cells that a metal-only change connected"),
     ("tie", "tie cells"),
     ("logic", "logic"),
     ("macro", "macros"),
@@ -53,7 +54,8 @@ def classify(instances):
         if not KIT_CELL.search(cell):
             classes[name] = "macro"
         elif SPARE_NAMES.match(name):
-            classes[name] = "spare"
+            outputs = [net for pin, net in instance.pins.items() if pin in ("Y", "Q", "QN") and net]
+            classes[name] = "spare_taken" if any(read_by.get(net) for net in outputs) else "spare"
         elif REGISTER_CELLS.match(cell):
             classes[name] = "register"
             registers.append(instance)

@@ -9,7 +9,8 @@
 # from the specification's limits (power.macro_mw), which sign-off adds to
 # the Liberty's own. The groups are those of the power figures in the run
 # records: clock (tree and gates), sequential (registers), combinational
-# (every other standard cell but the spares), spare cells and macros.
+# (every other standard cell but the spares), spare cells, spares that a
+# metal-only change connected, and macros.
 # An instance of either file that the other lacks, a line that does not
 # parse or a macro without its power stops the script with an error.
 
@@ -26,6 +27,7 @@ GROUPS = [
     ("sequential", ("register",)),
     ("combinational", ("polarity", "enable_mux", "repair", "scan", "tie", "logic")),
     ("spare", ("spare",)),
+    ("spare_taken", ("spare_taken",)),
     ("macro", ("macro",)),
 ]
 
