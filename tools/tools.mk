@@ -74,7 +74,8 @@ run_top_sim = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --bui
 # The reference is the RTL without the scan outputs, which the check leaves
 # out of the netlist too. eqcheck refuses inputs in its working folder and
 # paths through links, so it runs in the real folder with inputs below it.
-# $(1) sources list, $(2) netlist, $(3) work folder, $(4) synthesis stages
+# $(1) sources list, $(2) netlist, $(3) work folder, $(4) synthesis stages,
+# $(5) optional job line
 define run_equiv
 	rm -rf $(3) && mkdir -p $(3)/in
 	@echo "reference and job for the equivalence check in $(3)"
@@ -87,10 +88,17 @@ define run_equiv
 	@sed -e 's|@WORK@|in|g' -e 's|@TOP@|$(DESIGN_NAME)|g' -e 's|@TAP@|$(TAP_CELL)|' \
 		-e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 		-e 's|@THREADS@|$(NUM_CORES)|' tools/eqcheck_job.yaml > $(3)/job.yaml
+	$(if $(5),echo '$(5)' >> $(3)/job.yaml)
 	cd "$$(realpath $(3))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| (tail -30 eqcheck.log; false)
 	tail -5 $(3)/eqcheck.log
 endef
+
+# The changed layout keeps the clock gates of release 1.2, which the
+# patched synthesis no longer gives, so the hints of neither synthesis pair
+# them all. The ECO job reads each clock gate as the enable of its
+# registers instead.
+EQUIV_JOB_ECO = clock_gates: as_enables
 
 empty :=
 space := $(empty) $(empty)
