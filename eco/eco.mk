@@ -97,7 +97,7 @@ $(ECO_FINAL_DIR)/6_final.gds: $(ECO_FINAL_DIR)/6_final.odb flow/merge_gds.py
 # base layout. The hints are those of the release 1.2 synthesis, whose
 # registers and clock gates the layout holds.
 eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
-	$(call run_equiv,$(ECO_SYNTH_DIR)/sources.f,$(ECO_FINAL_DIR)/6_final.v,$(ECO_DIR)/equiv_final,$(SYNTH_DIR)/stages)
+	$(call run_equiv,$(ECO_SYNTH_DIR)/sources.f,$(ECO_FINAL_DIR)/6_final.v,$(ECO_DIR)/equiv_final,$(SYNTH_DIR)/stages,$(EQUIV_JOB_ECO))
 
 # The hand-off recipe of the base layout, on the changed one. -o keeps make
 # from building the changed GDS by the base flow's rules.
