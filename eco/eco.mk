@@ -2,7 +2,7 @@
 # eco.mk : revision 1.3, a metal-only change of release 1.2
 # ============================================================================
 
-.PHONY: eco-picture eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views eco-bench eco-stage-slacks eco-build
+.PHONY: eco-count eco-picture eco-rtl eco-synth eco-edit eco-route eco-final eco-gds eco-equiv eco-handoff eco-except check-eco-except check-eco-masks eco-handoff-views eco-bench eco-stage-slacks eco-build
 
 ECO_DIR       = build/$(DESIGN_NAME)_eco
 ECO_RTL_DIR   = $(ECO_DIR)/rtl
@@ -103,6 +103,19 @@ eco-equiv: $(ECO_FINAL_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 # from building the changed GDS by the base flow's rules.
 eco-handoff: $(ECO_FINAL_DIR)/6_final.gds
 	$(MAKE) handoff BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL_DIR)/6_final.gds
+
+# Spare groups near CONTROL and each lane, and the touched nets that
+# release 1.2 already holds, with their slack and slew there
+eco-count: $(ECO_DIR)/count.txt
+
+$(ECO_DIR)/count.txt: $(BASE_FINAL_DIR)/6_final.odb $(ECO_EDIT_DIR)/eco_edit.def eco/count.tcl \
+                      $(SDC_FILE) $(TECH_DIR)/tech.tcl
+	mkdir -p $(ECO_DIR)
+	LAYOUT_DEF=$(BASE_FINAL_DIR)/6_final.def SPEF_FILE=$(BASE_FINAL_DIR)/6_final.spef \
+		TOUCHED_NETS=$(ECO_EDIT_DIR)/touched_nets.txt \
+		openroad -exit -no_init eco/count.tcl > $@.part 2>&1 || (tail -3 $@.part; false)
+	mv $@.part $@
+	grep '^eco_count:' $@
 
 # Rerouted nets and taken spares over the routed tile
 eco-picture: $(ECO_FINAL_DIR)/6_final.odb eco/picture.py
