@@ -726,7 +726,7 @@ read-back of bit 2            1      OAI22x1, group ``spare_g9_2``
 ``test_mode``
 control net                   5      INVx4, one beside the register and one
                                      in each lane
-masks of the 32 valid bits    33     16 NAND2x1, 9 AOI22x1, 8 OAI22x1
+masks of the 32 valid bits    32     16 NAND2x1, 9 AOI22x1, 7 OAI22x1
 valid bits without an         3      INVx1
 inverter of their own
 ============================  =====  ==========================================
