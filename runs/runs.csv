@@ -32,3 +32,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-23,pin-plan,final,76.7,0.0,6.8,7,0,20238.6,2026-12-23-pin-plan.rst
 2026-12-24,release-1.2,final,49.5,0.0,8.0,61,0,19689.0,2026-12-24-release-1.2.rst
 2026-12-24,revision-1.3-first-signoff,eco-final,49.5,0.0,8.0,,0,19689.0,2026-12-24-revision-1.3-first-signoff.rst
+2026-12-24,release-1.3,eco-final,49.5,0.0,8.0,,0,19689.0,2026-12-24-release-1.3.rst
