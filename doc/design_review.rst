@@ -206,9 +206,9 @@ X5    The strides run prints FIGURE               minor     scripts/strides_figu
                                                             not parse. Every bench run depends
                                                             on the case files.
 X6    make power-groups read its table under      minor     The target reads                    make signoff from a
-      build/trsv_tile/signoff, while sign-off               power/instances.tsv under           clean checkout, still to
-      writes build/signoff/NAME, so make signoff            build/signoff/NAME.                 run
-      failed.
+      build/trsv_tile/signoff, while sign-off               power/instances.tsv under           clean checkout of
+      writes build/signoff/NAME, so make signoff            build/signoff/NAME.                 df7828c: power-groups
+      failed.                                                                                   passes on both layouts
 X1    12,708 repair cells while sign-off reads    moderate  Open for a later release: needs a   none yet
       +49.5 ps of setup.                                    new layout.
 X2    6,999 polarity inverters stay.              moderate  Open for a later release: needs a   none yet

@@ -745,8 +745,8 @@ value of the bit at 0 during capture.
 =============
 
 The open items and listed misses that integration should know of are
-given below, with the figures of the layout and the sign-off run of
-release 1.2.
+given below, with the figures of the layout and the sign-off runs of
+releases 1.2 and 1.3, which are equal for every item of release 1.2.
 
 =========================================  ==================================
 Item                                       State
@@ -776,4 +776,12 @@ DRC                                        the deck ran on 74 of the die's
                                            368 windows
 current density                            not judged
 capture mode                               not simulated, not timed
+``reuse_off`` at 1, revision 1.3           strides phases 19 and 21 stay
+                                           3.99 and 14.58 points above their
+                                           bound, served by returning words
+                                           and merged reads; no kept word is
+                                           used in any lane
+equivalence of revision 1.3                sign-off's equiv and rtl items
+                                           pass; the stand-alone check ends
+                                           undecided
 =========================================  ==================================
