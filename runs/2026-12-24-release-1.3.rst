@@ -103,6 +103,9 @@ Command                                         Time      Result
 clone of df7828c)
 ==============================================  ========  ===========================
 
+CI ran again on a clean clone of commit 284a064, which holds this
+record, with the same result in 22 minutes.
+
 The base release run went beside the revision 1.3 part of ``make
 signoff``, and the revision 1.3 release run beside its own checks, each
 with a sign-off folder of its own. The record runs left the release 1.2
