@@ -49,12 +49,14 @@ def read_netlist(path):
 
     instances = []
     modules = 0
+    ended = False
     # Escaped names may hold ';' only in theory; the kit and the flow use none.
     for statement in text.split(";"):
         statement = statement.strip()
         if not statement:
             continue
         if statement.startswith("endmodule"):
+            ended = True
             statement = statement[len("endmodule"):].strip()
             if not statement:
                 continue
@@ -77,6 +79,8 @@ def read_netlist(path):
         instances.append(Instance(cell, clean_name(name), pins))
     if modules != 1 or not instances:
         sys.exit(f"{path}: no module with instances")
+    if not ended:
+        sys.exit(f"{path}: no endmodule, the netlist is cut short")
     return instances
 
 
