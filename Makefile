@@ -13,6 +13,7 @@ include scripts/dft.mk
 include scripts/measure.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include scripts/diagnose.mk
 
 # ============================================================================
 # Test cases
