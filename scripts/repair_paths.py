@@ -18,6 +18,11 @@ REPAIR_KINDS = ("rebuffer", "hold", "remap", "input", "output", "load_slew")
 REPAIR_KIND = re.compile(r"^(rebuffer|hold|remap|input|output|load_slew)(?=[0-9_])")
 
 HOLD_CLASSES = ("macro", "port", "functional", "scan")
+
+# Functional mode holds test_mode and scan_en at 0, and test_mode then
+# keeps each reset synchronizer's bypass on its last stage, so these ports
+# start no functional path even where a cone reaches them.
+QUIET_PORTS = {"test_mode", "scan_en", "core_rst_n", "ring_rst_n"}
 CONE_LIMIT = 20000
 
 
@@ -273,7 +278,7 @@ def path_class(design, starts, end):
     instance = None if name == "port" else design.by_name[name]
     if instance is not None and not KIT_CELL.search(instance.cell):
         return "macro"
-    if name == "port" or any(start[0] == "port" for start in starts):
+    if name == "port" or any(start[0] == "port" and start[1] not in QUIET_PORTS for start in starts):
         return "port"
     if instance is not None and REGISTER_CELLS.match(instance.cell) and pin == "SI":
         return "scan"
