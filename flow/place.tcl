@@ -13,8 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # First placement and scan chains
 # ============================================================================
 
+# The placer's own repair passes run at 30% and 18% overflow, on wires of
+# a half-spread placement, and kept 5,783 buffers at release 1.2. Here they
+# only weight nets, and repair runs once the cells are spread.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-    -random_seed $::env(PLACE_SEED)
+    -keep_resize_below_overflow 0 -random_seed $::env(PLACE_SEED)
 
 source [file join $::env(FLOW_DIR) scan_stitch.tcl]
 
