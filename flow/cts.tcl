@@ -223,6 +223,34 @@ dict for {name net} $tree_nets {
 puts "cts: $trunk_nets trunk nets on the clock_trunk rule"
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# Neighbours in a chain that share a leaf see no skew on their shift path,
+# so each chain is reordered within itself, keeping its members and end
+# flops, before hold is repaired.
+source [file join $::env(FLOW_DIR) scan_chains.tcl]
+set chain_count [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_RING)}]
+set stitched [trace_chains $block $chain_count]
+set before {}
+set chains {}
+set removed 0
+foreach chain $stitched {
+    lappend before [chain_figures $chain]
+    set chain [reorder_chain $chain]
+    incr removed [restitch_chain $block $chain]
+    lappend chains $chain
+}
+set traced [trace_chains $block $chain_count]
+foreach chain $chains new $traced {
+    if {$chain ne $new} {
+        error "cts: a reordered chain does not trace as written"
+    }
+}
+write_chain_report $block $traced [file join $out_dir scan_chains.txt] $before
+puts "cts: chains reordered by clock leaf, $removed buffers of the old order removed"
+
+# ============================================================================
 # Constraints after the tree
 # ============================================================================
 

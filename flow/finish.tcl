@@ -47,6 +47,16 @@ write_stage 6_final $out_dir
 write_verilog [file join $out_dir 6_final.v]
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+# The chain report of the final netlist, traced on it, for the scan shift
+# simulation
+source [file join $::env(FLOW_DIR) scan_chains.tcl]
+write_chain_report $block [trace_chains $block [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_RING)}]] \
+    [file join $out_dir scan_chains.txt]
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 

@@ -78,7 +78,7 @@ $(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/2_floorplan.odb flow/load.tcl flow/pl
 
 cts: $(CTS_DIR)/4_cts.odb
 
-$(CTS_DIR)/4_cts.odb: $(PLACE_DIR)/3_place.odb flow/corners.tcl flow/cts.tcl
+$(CTS_DIR)/4_cts.odb: $(PLACE_DIR)/3_place.odb flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
 	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DIR)/3_place.odb \
 		$(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -102,7 +102,7 @@ $(ROUTE_DIR)/5_2_route.odb: $(GRT_DIR)/5_1_grt.odb flow/corners.tcl flow/route.t
 
 final: $(FINAL_DIR)/6_final.odb
 
-$(FINAL_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_route.odb flow/corners.tcl flow/finish.tcl
+$(FINAL_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_route.odb flow/corners.tcl flow/finish.tcl flow/scan_chains.tcl
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DIR)/5_2_route.odb \
 		$(call run_pnr,flow/finish.tcl,$(FINAL_DIR)/finish.log)
@@ -341,7 +341,7 @@ signoff-timing: gds
 SIGNOFF_SCRIPTS = equiv-final check-clock-tree check-hold check-clock-gating cell-classes check-correlation check-vt-share \
 	check-views check-pins scan-shift reset-sim power-groups
 FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_final.v \
-	DFT_CHAINS=$(PLACE_DIR)/scan_chains.txt
+	DFT_CHAINS=$(FINAL_DIR)/scan_chains.txt
 
 # The sign-off command stands on a line of its own, because make runs every
 # line that holds $(MAKE) even under -n.

@@ -2,7 +2,7 @@
 # dft.mk : scan shift and reset simulations of the netlist
 # ============================================================================
 
-.PHONY: scan-shift reset-sim
+.PHONY: scan-shift scan-shift-fault reset-sim
 
 DFT_DIR     = build/dft
 SIM_THREADS = 3
@@ -45,6 +45,21 @@ scan-shift: $(CELL_MODELS) $(DFT_STAGE)
 	$(call run_sim,$(SCAN_SHIFT_DIR)/sources.f,scan_shift_tb,$(SCAN_SHIFT_DIR)/sim.log)
 	grep '^scan_shift: ' $(SCAN_SHIFT_DIR)/sim.log | tail -9
 	grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/sim.log
+
+# A chain report that gives chain 3 one flop less than the netlist holds
+# must fail the shift, or the report would not be what the run checks.
+SCAN_FAULT_DIR = $(DFT_DIR)/faults/chain_short
+
+scan-shift-fault: $(CELL_MODELS) $(DFT_STAGE)
+	rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	awk '$$1 == "chain" && $$2 == 3 { $$4 = $$4 - 1 } { print }' $(DFT_CHAINS) > $(SCAN_FAULT_DIR)/scan_chains.txt
+	tclsh scripts/scan_shift.tcl $(SCAN_FAULT_DIR)/scan_chains.txt $(DFT_NETLIST) $(SCAN_FAULT_DIR)/scan_chain_map.sv
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) \
+		$(SCAN_FAULT_DIR)/scan_chain_map.sv scripts/scan_shift.sv > $(SCAN_FAULT_DIR)/sources.f
+	$(call run_sim,$(SCAN_FAULT_DIR)/sources.f,scan_shift_tb,$(SCAN_FAULT_DIR)/sim.log) || true
+	grep '^scan_shift: ' $(SCAN_FAULT_DIR)/sim.log | tail -9
+	grep -q '^scan_shift: chain  clock' $(SCAN_FAULT_DIR)/sim.log
+	! grep -q '^SCAN SHIFT PASS' $(SCAN_FAULT_DIR)/sim.log
 
 # ============================================================================
 # Reset
