@@ -5,6 +5,7 @@
 module trsv_csr (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   // Register access
   input  logic        access,
@@ -24,7 +25,10 @@ module trsv_csr (
   input  logic        err_column,
   input  logic        err_miss_echo,
   input  logic        err_miss_stray,
-  input  logic [31:0] window_start
+  input  logic [31:0] window_start,
+
+  // Kept words hidden from every reader
+  output logic        kept_words_off
 );
 
   localparam logic [7:0] ADDR_CONTROL  = 8'h10;
@@ -50,6 +54,8 @@ module trsv_csr (
   assign status_clear   = write_status ? write_data[2:0] : 3'b000;
 
   logic       counters_run;
+  logic       reuse_off;
+  logic       reuse_off_next;
   logic [2:0] status_bits;
 
   always_ff @(posedge core_clk) begin
@@ -57,6 +63,28 @@ module trsv_csr (
       counters_run <= 1'b1;
     end else if (write_control) begin
       counters_run <= write_data[0];
+    end
+  end
+
+  assign reuse_off_next = write_control ? write_data[2] : reuse_off;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reuse_off <= 1'b0;
+    end else if (write_control) begin
+      reuse_off <= write_data[2];
+    end
+  end
+
+  // The lanes read a copy of reuse_off that loads in the same cycle, with
+  // test_mode folded in at its input. An enable that reads test_mode, which
+  // has no timing in func mode, keeps its multiplexer in synthesis, and
+  // the kept words would lose their clock gates.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      kept_words_off <= 1'b0;
+    end else begin
+      kept_words_off <= reuse_off_next & !test_mode;
     end
   end
 
@@ -126,7 +154,7 @@ module trsv_csr (
   // The ring passes only mapped addresses here, so MISSES takes the default
   always_comb begin
     case (address)
-      ADDR_CONTROL:  read_data = {31'd0, counters_run};
+      ADDR_CONTROL:  read_data = {29'd0, reuse_off, 1'b0, counters_run};
       ADDR_STATUS:   read_data = {29'd0, status_bits};
       ADDR_WINDOW:   read_data = window_start;
       ADDR_ROWS:     read_data = rows_count;

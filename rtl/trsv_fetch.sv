@@ -8,6 +8,9 @@ module trsv_fetch
   input  logic        clk,
   input  logic        rst_n,
 
+  // Kept words hidden from every reader
+  input  logic        kept_words_off,
+
   // Lane writes from the ingress
   input  logic        lane_write_valid,
   input  lane_entry_t lane_write_entry [4],
@@ -97,6 +100,7 @@ module trsv_fetch
     trsv_operand_buffer u_buffer (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .kept_words_off      (kept_words_off),
       .in_valid            (stage_valid[k]),
       .in_entry            (stage_entry[k]),
       .in_take             (stage_take[k]),

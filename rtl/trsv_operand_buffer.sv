@@ -8,6 +8,9 @@ module trsv_operand_buffer
   input  logic        clk,
   input  logic        rst_n,
 
+  // Kept words hidden from every reader
+  input  logic        kept_words_off,
+
   // Lane FIFO. The spare bits of an entry are always zero and not stored.
   input  logic        in_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -211,6 +214,17 @@ module trsv_operand_buffer
   logic [1:0]           fill;
   logic [KEPT_BITS-1:0] fill_place [2];
   logic [63:0]      fill_word  [2];
+  logic [KEPT-1:0]  kept_live;
+
+  // While kept_words_off is high every valid bit reads as 0, to the return
+  // test and to an entering entry alike. The places still fill and follow
+  // the result bus, so they hold their banks' words when the bit falls,
+  // and one word may then be kept in two places.
+  always_comb begin
+    for (int k = 0; k < KEPT; k++) begin
+      kept_live[k] = kept_valid[k] & !kept_words_off;
+    end
+  end
 
   function automatic logic [63:0] written(input logic [63:0] word,
                                           input logic [9:0]  tag,
@@ -233,7 +247,7 @@ module trsv_operand_buffer
     for (int j = 0; j < 2; j++) begin
       return_kept[j] = 1'b0;
       for (int k = 0; k < KEPT; k++) begin
-        return_kept[j] = return_kept[j] | (kept_valid[k] & (kept_tag[k] == return_tag[1][j]));
+        return_kept[j] = return_kept[j] | (kept_live[k] & (kept_tag[k] == return_tag[1][j]));
       end
       fill[j]      = return_valid[1][j] & !return_kept[j];
       fill_word[j] = written(written(return_word[j], return_tag[1][j], result_last),
@@ -346,7 +360,7 @@ module trsv_operand_buffer
   always_comb begin
     in_reuse_value = 32'd0;
     for (int k = 0; k < KEPT; k++) begin
-      in_kept_hit[k] = kept_valid[k] & (kept_tag[k] == in_entry.ref_index[10:1]);
+      in_kept_hit[k] = kept_live[k] & (kept_tag[k] == in_entry.ref_index[10:1]);
       in_reuse_value = in_reuse_value
                      | ({32{in_kept_hit[k]}} & half_of(kept_word[k], in_entry.ref_index[0]));
     end

@@ -159,10 +159,12 @@ module trsv_tile
   logic         ev_misses;
   logic         err_miss_echo;
   logic         err_miss_stray;
+  logic         kept_words_off;
 
   trsv_fetch u_fetch (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .kept_words_off      (kept_words_off),
     .lane_write_valid    (lane_write_valid),
     .lane_write_entry    (lane_write_entry),
     .lane_ready          (lane_ready),
@@ -566,6 +568,7 @@ module trsv_tile
   trsv_csr u_csr (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .test_mode       (test_mode),
     .access          (core_access),
     .write           (core_write),
     .address         (core_address),
@@ -579,7 +582,8 @@ module trsv_tile
     .err_column      (err_column),
     .err_miss_echo   (err_miss_echo),
     .err_miss_stray  (err_miss_stray),
-    .window_start    (window_start)
+    .window_start    (window_start),
+    .kept_words_off  (kept_words_off)
   );
 
 endmodule

@@ -54,6 +54,7 @@ module operand_buffer_tb;
   trsv_operand_buffer dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .kept_words_off      (1'b0),
     .in_valid            (in_valid),
     .in_entry            (in_entry),
     .in_take             (in_take),
