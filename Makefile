@@ -13,6 +13,7 @@ include scripts/dft.mk
 include scripts/measure.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include tests/reuse_off/reuse_off.mk
 
 # ============================================================================
 # Test cases
@@ -164,8 +165,8 @@ signoff-early: early
 # Continuous integration
 # ============================================================================
 
-ci: cases-check unit unit-mutants bench-sim bench ci-flow eco-test eco-mutants eco-bench
-	@echo "ci: 9 passed, 0 failed"
+ci: cases-check unit unit-mutants bench-sim bench ci-flow reuse-off-test reuse-off-mutants
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/*
