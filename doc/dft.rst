@@ -14,6 +14,8 @@ The tile has full scan with eight chains, seven on ``core_clk`` and one on
 The flops are swapped for ``SDFHx*`` scan flops after the floorplan and
 stitched by location after global placement. The four flops of the two
 ``reset_sync`` instances have asynchronous controls and stay off the chains.
+Every other flop is on a chain, among them the two of CONTROL bit 2
+(``reuse_off`` and the copy that the lanes read).
 ASAP7 scan flops have a QN output only, and each flop feeds the next from
 its QN, so every stage of a chain inverts. A chain of odd length therefore
 delivers the complement of what entered it.
@@ -25,8 +27,9 @@ afterwards. Both run the stitched netlist with the kit's Verilog cell models
 and the project's own macro models in ``sim/``, with no cell delays, in a
 four-state simulator.
 
-The chains of the placed netlist are listed in the next table. The lengths
-are read from the stitching report, ``scan_chains.txt``, beside the netlist.
+The chains of the placed netlist of release 1.2 are listed in the next
+table, which has neither of those two flops. The lengths are read from the
+stitching report, ``scan_chains.txt``, beside the netlist.
 
 =====  ==========  ======  ==========  =========================================
 Chain  Clock       Flops   Polarity    First flop

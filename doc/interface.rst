@@ -251,8 +251,7 @@ Address  Name          Side    Reset  Access and content
                                       synchronized into the ring domain
 0x10     CONTROL       core    0x1    bit 0: counters run; write 1 to bit
                                       1 to clear all counters (reads 0);
-                                      bit 2: ``reuse_off`` (revision 1.3,
-                                      reads 0 before it), read and write
+                                      bit 2: ``reuse_off``, read and write
 0x11     STATUS        core    0      sticky, write 1 to clear; bit 0:
                                       column_error, bit 1: miss_echo, bit
                                       2: miss_stray
@@ -265,19 +264,18 @@ Address  Name          Side    Reset  Access and content
 0x24     MISSES        core    0      miss requests sent
 =======  ============  ======  =====  =====================================
 
-CONTROL bit 2, ``reuse_off``, is present from revision 1.3 of the tile, a
-metal-only change of release 1.2. A tile of an earlier revision ignores
-the bit and reads it as 0, so software can tell the revisions apart by
-writing it and reading it back. The bit is a debug and fallback control:
-while it is 1 and ``test_mode`` is low, no operand is served from a lane's
-kept words (section 7.3 of the specification), and every operand that the
-result bus, a returning cache word or the miss port does not serve is read
-from its cache bank. Results are the same bit for bit
-at either value. Only the throughput changes, on row sequences whose rows
-read the words of the rows before them. With the bit at 1, 16 of the 18
-with-reuse phases of the strides case measure within 0.5 points of their
-bank bound. At strides 101 and 124 with rows of 16, a returning word and
-merged reads still serve many entries, and those phases measure 61.13%
+CONTROL bit 2, ``reuse_off``, is present from release 1.3 of the tile.
+Releases 1.0 to 1.2 ignore the bit and read it as 0, so software can tell
+them apart by writing it and reading it back. The bit is a debug and
+fallback control: while it is 1 and ``test_mode`` is low, no operand is
+served from a lane's kept words (section 7.3 of the specification), and
+every operand that the result bus, a returning cache word or the miss port
+does not serve is read from its cache bank. Results are the same bit for
+bit at either value. Only the throughput changes, on row sequences whose
+rows read the words of the rows before them. With the bit at 1, 16 of the
+18 with-reuse phases of the strides case measure within 0.5 points of
+their bank bound. At strides 101 and 124 with rows of 16, a returning word
+and merged reads still serve many entries, and those phases measure 61.13%
 against 57.14% and 40.17% against 25.60%.
 
 The bit may be written at any time, also while rows are in flight. A row

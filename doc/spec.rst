@@ -419,22 +419,27 @@ resolved from it gets the value that a bank read in that cycle would give.
 A core reset empties the kept words. No read of the cache is saved for the
 replay sequencer.
 
-From revision 1.3, CONTROL bit 2 (``reuse_off``, interface section 5.2)
-turns the kept words off. Its effective value is ``reuse_off`` and not
-``test_mode``. While that value is 1, each of the eight valid bits of each
-lane reads as 0 to every reader: the test of an entering entry against the
-kept words, and the test of a returning word against them. This includes a
-word that is kept and also returning in the same cycle, so no kept half
-reaches an operand. Entries are then resolved only by a returning word, the
-result bus or the miss table, and every other operand is read from its
-bank. The valid bits themselves are not cleared. A returning word still
-takes the next place in turn, since no place reads as holding it, and every
-place still takes the results on the bus. When the value returns to 0, each
-valid place therefore holds its bank's word, and one word may be held in
-two places with equal values. The register is a flip-flop outside the scan
-chains, so shift may leave any value in it. Scan capture must see the
-kept-word logic of all four lanes live, which is why ``test_mode`` forces
-the effective value to 0.
+CONTROL bit 2 (``reuse_off``, interface section 5.2) turns the kept words
+off. Its effective value is ``reuse_off`` and not ``test_mode``. While that
+value is 1, each of the eight valid bits of each lane reads as 0 to every
+reader: the test of an entering entry against the kept words, and the test
+of a returning word against them. This includes a word that is kept and
+also returning in the same cycle, so no kept half reaches an operand.
+Entries are then resolved only by a returning word, the result bus or the
+miss table, and every other operand is read from its bank. The valid bits
+themselves are not cleared. A returning word still takes the next place in
+turn, since no place reads as holding it, and every place still takes the
+results on the bus. When the value returns to 0, each valid place
+therefore holds its bank's word, and one word may be held in two places
+with equal values.
+
+The lanes read the effective value from a second flip-flop beside
+``reuse_off`` in the register block, which loads in the same cycle as
+``reuse_off`` and takes ``test_mode`` at its input. The enables of the
+kept words then read a ``core_clk`` register only and keep their clock
+gates, which a term from the untimed ``test_mode`` input would cost them.
+A change of ``test_mode`` acts one ``core_clk`` edge later. Both flip-flops
+are core registers on the scan chains.
 
 7.4 Bank arbiter
 ----------------
