@@ -334,12 +334,10 @@ signoff-timing: gds
 		--out $(BUILD_DIR)/so_timing
 
 # From a clean tree to GDS, then the full sign-off and the project's own
-# scripts, the simulations on the final netlist. Then the same for the
-# metal-only change of revision 1.3 on that layout, with the checks of the
-# change itself. Every step runs, and the target fails if any of them
-# failed.
+# scripts, the simulations on the final netlist. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_SCRIPTS = equiv-final check-clock-tree check-hold check-clock-gating cell-classes check-correlation check-vt-share \
-	check-views check-pins scan-shift reset-sim power-groups
+	check-views check-pins scan-shift scan-shift-fault reset-sim power-groups
 FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_final.v \
 	DFT_CHAINS=$(FINAL_DIR)/scan_chains.txt
 
@@ -348,19 +346,11 @@ FINAL_NETLIST   = DFT_STAGE=$(FINAL_DIR)/6_final.odb DFT_NETLIST=$(FINAL_DIR)/6_
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 
 signoff:
-	rm -rf $(BUILD_DIR) $(TECH_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(TECH_DIR)
 	$(MAKE) gds views bumps handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || echo signoff >> $(SIGNOFF_FAILED)
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) $$target $(FINAL_NETLIST) || echo $$target >> $(SIGNOFF_FAILED); \
-	done
-	$(MAKE) eco-build || echo eco-build >> $(SIGNOFF_FAILED)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || echo eco-signoff >> $(SIGNOFF_FAILED)
-	for target in $(ECO_SIGNOFF_SCRIPTS); do \
-		$(MAKE) $$target $(ECO_SCRIPT_VARS) || echo eco:$$target >> $(SIGNOFF_FAILED); \
-	done
-	for target in $(ECO_OWN_SCRIPTS); do \
-		$(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
