@@ -94,12 +94,6 @@ define run_equiv
 	tail -5 $(3)/eqcheck.log
 endef
 
-# The changed layout keeps the clock gates of release 1.2, which the
-# patched synthesis no longer gives, so the hints of neither synthesis pair
-# them all. The ECO job reads each clock gate as the enable of its
-# registers instead.
-EQUIV_JOB_ECO = clock_gates: as_enables
-
 empty :=
 space := $(empty) $(empty)
 comma := ,
