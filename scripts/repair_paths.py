@@ -14,8 +14,12 @@ from cell_classes import classify
 from netlist import CLOCK_GATE_CELLS, KIT_CELL, OUTPUT_PINS, REGISTER_CELLS, drivers, read_netlist, readers
 
 # Repair kinds by instance name, as the layout steps name the cells they add
-REPAIR_KINDS = ("rebuffer", "hold", "remap", "input", "output", "load_slew")
-REPAIR_KIND = re.compile(r"^(rebuffer|hold|remap|input|output|load_slew)(?=[0-9_])")
+REPAIR_KINDS = ("rebuffer", "hold", "remap", "input", "output", "load_slew", "max_cap")
+REPAIR_KIND = re.compile(r"^(rebuffer|hold|remap|input|output|load_slew|max_cap)(?=[0-9_])")
+
+# Buffers of design repair (slew and capacitance) join the trees of setup
+# repair, since both part a net's loads.
+TREE_KINDS = ("rebuffer", "remap", "load_slew", "max_cap")
 
 HOLD_CLASSES = ("macro", "port", "functional", "scan")
 
@@ -466,7 +470,7 @@ def tree_report(design, arguments):
     # repair cells, a remapped gate of several inputs to the net it drives
     trees = collections.defaultdict(list)
     for instance in design.instances:
-        if design.kind.get(instance.name) not in ("rebuffer", "remap"):
+        if design.kind.get(instance.name) not in TREE_KINDS:
             continue
         if design.buffer_like(instance):
             key = design.source(instance.pins["A"])
@@ -502,17 +506,20 @@ def tree_report(design, arguments):
 
     rebuffers = sum(1 for kind in design.kind.values() if kind == "rebuffer")
     remaps = sum(1 for kind in design.kind.values() if kind == "remap")
+    slew_buffers = sum(1 for kind in design.kind.values() if kind in ("load_slew", "max_cap"))
     covered = collections.Counter()
     for row in rows:
-        covered.update({kind: count for kind, count in row[7].items() if kind in ("rebuffer", "remap")})
-    if covered["rebuffer"] != rebuffers or covered["remap"] != remaps:
-        fail(f"trees hold {covered['rebuffer']} rebuffers and {covered['remap']} remapped gates "
-             f"of {rebuffers} and {remaps}")
+        covered.update({kind: count for kind, count in row[7].items() if kind in TREE_KINDS})
+    for kind in TREE_KINDS:
+        total = sum(1 for other in design.kind.values() if other == kind)
+        if covered[kind] != total:
+            fail(f"trees hold {covered[kind]} cells of kind {kind} of {total}")
 
     print(f"# rebuffers and remapped gates by source net of {arguments.netlist} {arguments.label}".rstrip())
     print(f"{'trees':<28} {len(rows):>7}")
     print(f"{'rebuffers':<28} {rebuffers:>7}")
     print(f"{'remapped gates':<28} {remaps:>7}")
+    print(f"{'slew and load buffers':<28} {slew_buffers:>7}")
     if stages:
         print("# repair cells of the trees by the first stage DEF that holds them")
         first = collections.Counter()
