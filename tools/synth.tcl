@@ -28,6 +28,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 set_dont_use $dont_use_cells
 flow_source [file join $tech_dir rc.tcl]
 
+# AO32x1 is smaller than AO22x1 in this kit, so the mapper builds two-pair
+# AND-OR gates from it with one pin doubled, on a register's true value.
+# Every QN-only flop so read gets an INVx1. Without AO32x1 such gates are
+# mapped as OAI22x1 on QN where that pays.
+set_dont_use [get_lib_cells */AO32x1_ASAP7_75t_*]
+
 # ============================================================================
 # Design
 # ============================================================================
