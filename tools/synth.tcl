@@ -94,7 +94,7 @@ set_clock_gating -cells [lindex $clock_gate_cells 0] -min_bits 16
 # Synthesis
 # ============================================================================
 
-synthesize -stages [file join $out_dir stages]
+synthesize -effort max -stages [file join $out_dir stages]
 write_hints [file join $out_dir stages]
 
 write_netlist -flat -paths [file join $out_dir trsv_tile.v]
