@@ -351,10 +351,45 @@ stage (``*_sync.stage1*``) never ends a chain. Chain k runs from
 invert at every flop. Design repair buffers ``scan_en`` and ``test_mode``,
 which are held by case analysis in functional mode, into trees.
 
+Once the clock tree is built, each chain is reordered within itself
+(``flow/scan_chains.tcl``). The chain keeps its members and both end flops.
+The flops between them run leaf by leaf, in nearest-neighbour order within
+a leaf, and the next leaf is the one holding the flop nearest to the last
+one placed. Neighbours that share a clock leaf see no skew on their shift
+path, so fewer shift paths need hold buffers. The order is set before the
+tree stage repairs hold, and buffers that served only a scan input of the
+old order are removed. The next table compares both orders on the layout of
+the release 1.2 RTL with this flow, where leaf changes count neighbours on
+different leaves.
+
+=====  ======  ==================  ===================
+Chain  Flops   Stitch order        After the tree
+=====  ======  ==================  ===================
+0      1,939   1,684, 5,692.5 um   132, 5,506.5 um
+1      1,939   1,617, 7,419.6 um   124, 6,125.4 um
+2      1,939   1,511, 6,010.7 um   153, 5,454.9 um
+3      1,939   1,418, 7,143.1 um   119, 4,819.6 um
+4      1,939   1,293, 5,433.1 um   127, 4,985.7 um
+5      1,939   1,042, 4,362.3 um   113, 3,942.1 um
+6      1,933   653, 4,622.9 um     55, 3,055.6 um
+7      141     68, 259.4 um        15, 269.4 um
+=====  ======  ==================  ===================
+
+The scan shift hold buffers fell from 2,208 on release 1.2 to 366
+(run record Release 1.4 diagnosis and ``make diagnose`` on that layout).
+The final stage traces the chains on the routed netlist and writes
+``final/scan_chains.txt``, which the scan shift simulation of ``make
+signoff`` reads.
+
 6 Placement
 ===========
 
-Global placement is timing driven at a target density of 0.60. After the
+Global placement is timing driven at a target density of 0.60. The
+placer's own buffering and sizing passes, which run at 30% and 18%
+overflow, are turned off (``-keep_resize_below_overflow 0``), so that nets
+are only weighted by timing there. Those passes time wires of a half-spread
+placement, and on release 1.2 they left 5,783 buffers in the netlist. Repair
+now runs once the cells are spread. After the
 scan chains, the spare cell groups are inserted and fixed (section 6.1).
 After a second, incremental placement, the design is repaired
 for slew, capacitance and fan-out, legalized, repaired for setup with no

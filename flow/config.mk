@@ -3,7 +3,9 @@
 # ============================================================================
 
 export DESIGN_NAME             = trsv_tile
-export NUM_CORES               = 6
+# Threads of every stage. Synthesis and layout differ with the count (18
+# more cells at 4 threads than at 6), so it is fixed.
+export NUM_CORES               = 4
 
 # ============================================================================
 # Inputs

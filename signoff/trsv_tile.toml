@@ -43,3 +43,17 @@ built     = "$build/handoff/trsv_tile.sdc"
 [[rebuilt]]
 committed = "views/trsv_tile_shift.sdc"
 built     = "$build/handoff/trsv_tile_shift.sdc"
+
+# ============================================================================
+# Project goals
+# ============================================================================
+
+# Area and power recovery of release 1.4 against release 1.2 (89,130 cells,
+# 54.89 mW at the workload, 34.33 mW of it the macros' fixed figures)
+[[goal]]
+figure = "placed_cells"
+max = 80000
+
+[[goal]]
+figure = "power_mw"
+max = 54.0
