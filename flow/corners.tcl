@@ -93,3 +93,25 @@ proc write_stage {name out_dir} {
     write_db  [file join $out_dir $name.odb]
     write_def [file join $out_dir $name.def]
 }
+
+# Repair may take away the buffer between a reset input and its
+# synchronizer, leaving the flops on the port, which sign-off refuses.
+# Such a net gets a buffer of its own between the port and every load.
+proc buffer_async_inputs {} {
+    set block [ord::get_db_block]
+    foreach name $::env(ASYNC_INPUTS) {
+        set net [[$block findBTerm $name] getNet]
+        set unbuffered 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match HB* $master]} {
+                set unbuffered 1
+            }
+        }
+        if {$unbuffered} {
+            insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+                -buffer_name input_buffer_$name -net_name input_net_$name
+            puts "buffer_async_inputs: $name buffered"
+        }
+    }
+}

@@ -268,6 +268,7 @@ report_corners cts_before_repair $out_dir
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_async_inputs
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,6 +39,7 @@ repair_design
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_async_inputs
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file [file join $out_dir congestion_after_repair.rpt]
