@@ -17,7 +17,9 @@ first review and S1 to S4 from a second reading of the plan. Findings T1 to
 T6 come from a review of the frozen RTL, its run records and layout, and
 U1 to U3 from a review of release 1.0. Findings V1 to V8 come from a
 review of release 1.1 and W1 to W5 from a review of the plan for release
-1.2. Findings X3 to X6 come from a review of release 1.2. Each change they caused to the RTL names its item in its commit. Test names are
+1.2. Findings X1 to X6 come from a review of release 1.2, Y1 to Y5 from a
+review of the plan for release 1.3, P1 to P5 from a review of the plan for
+release 1.4 and Z1 to Z4 from a review of release 1.3. Each change they caused to the RTL names its item in its commit. Test names are
 runs of the tile testbench (``+test=NAME``) and the cases of the same name
 in tests/cases, unless a model or flow run is named.
 
@@ -209,18 +211,23 @@ X6    make power-groups read its table under      minor     The target reads    
       build/trsv_tile/signoff, while sign-off               power/instances.tsv under           clean checkout of
       writes build/signoff/NAME, so make signoff            build/signoff/NAME.                 df7828c: power-groups
       failed.                                                                                   passes on both layouts
-X1    12,708 repair cells while sign-off reads    moderate  Open for a later release: needs a   none yet
-      +49.5 ps of setup.                                    new layout.
-X2    6,999 polarity inverters stay.              moderate  Open for a later release: needs a   none yet
-                                                            new layout.
-Y1    A gate on the kept-hit part of the reuse    serious   The valid bit of every kept word    make eco-test: kept-word
+X1    12,708 repair cells while sign-off reads    moderate  Release 1.4: the placer keeps no    make diagnose, make
+      +49.5 ps of setup.                                    buffers of its own (5,783 at 1.2)   cell-classes (run record
+                                                            and chains are reordered after      Release 1.4)
+                                                            the tree; 7,717 repair cells.
+X2    6,999 polarity inverters stay.              moderate  Release 1.4: AO32x1 with a doubled  make cell-classes, make
+                                                            pin on the true value was the       equiv, sign-off equiv
+                                                            cause; barred in synthesis, 5,986   and rtl (run record
+                                                            stay (read in both polarities or    Release 1.4)
+                                                            with no gate to fold into).
+Y1    A gate on the kept-hit part of the reuse    serious   The valid bit of every kept word    make reuse-off-test:
       flag leaves a kept word in the operand                is masked to each reader, 8 places  count 0 in every lane
       when the word also returns.                           in each of the 4 lanes.             at reuse_off 1
-Y2    Results alone cannot show the bit.          serious   Strides fall and recovery, a        make eco-test,
-                                                            per-lane kept-word count, and       make eco-mutants (4 of
-                                                            mutants of the patch.               4 caught); phases 19
-                                                                                                and 21 a listed miss
-Y3    The plan bounded the write by core_clk      serious   The interface's rule of 8           make eco-test counts
+Y2    Results alone cannot show the bit.          serious   Strides fall and recovery, a        make reuse-off-test,
+                                                            per-lane kept-word count, and       make reuse-off-mutants
+                                                            mutants of the patch.               (4 of 4 caught); phases
+                                                                                                19 and 21 a listed miss
+Y3    The plan bounded the write by core_clk      serious   The interface's rule of 8           make reuse-off-test
       cycles.                                               ring_clk cycles is quoted.          from 8 ring_clk edges
                                                                                                 after the write
 Y4    Rerouting the touched nets moves their      serious   Every untouched net is held as      sign-off frozen: 141
@@ -230,6 +237,35 @@ Y4    Rerouting the touched nets moves their      serious   Every untouched net 
 Y5    A non-scan flop at 1 or X leaves the        serious   Effective value reuse_off and not   mutant test_mode_dropped
       kept-word logic untested by scan.                     test_mode, in the patch and the     caught; integration
                                                             layout.                             notes, section 12.5
+P1    A hold margin from the estimate-to-         serious   The margin stays 10 ps: 6 ps plus   make check-hold; make
+      extraction gap alone breaks the 6 ps                  the largest gap between global      diagnose hold classes
+      register-to-register bar.                             route and extraction over nine
+                                                            layouts (0.4 to 3.9 ps).
+P2    Lower stage margins remove no buffer and    serious   Stage margins stay correlation      make check-correlation
+      fail correlation on a new layout.                     bounds; tree repair margin 0 ps
+                                                            was tried and saved 40 cells, so
+                                                            10 ps stays.
+P3    A registered copy of the result bus         serious   No stage added. No RTL buffer tree  make diagnose trees;
+      reopens the read during write.                        is left above 35 cells once the     locked testbench
+                                                            placer keeps no buffers, so no
+                                                            clones were made.
+P4    Gating the ungated groups saves almost no   moderate  Gating stays as in release 1.2;     sign-off power; make
+      power.                                                goal 54.0 mW.                       power-groups
+P5    Reordering whole chains changes members     moderate  Reorder within each chain after     make scan-shift, make
+      and ends while the shift reads the old                the tree, members and ends kept;    scan-shift-fault
+      report.                                               report written again on the final
+                                                            netlist.
+Z1    Phases 19 and 21 stay above their bound at  moderate  None to the design; listed miss     make reuse-off-test
+      reuse_off 1.                                          kept.
+Z2    The patched synthesis lost 144 fetch clock  serious   test_mode, untimed in func mode,    make check-clock-gating:
+      gates.                                                reached the kept-word enables; the  436 gates, 51.0%
+                                                            lanes read a registered copy that
+                                                            takes test_mode at its input.
+Z3    Stand-alone equivalence of the 1.3 netlist  moderate  None for 1.3; the routed 1.4        make equiv-final
+      was undecided.                                        netlist is proved in the ordinary
+                                                            flow.
+Z4    The reuse_off flops lay outside the         minor     Ordinary registers on the chains.   make scan-shift
+      chains.
 ====  ==========================================  ========  ==================================  ========================
 
 3 Bank map at strides outside the workload

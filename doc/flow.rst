@@ -57,7 +57,10 @@ gates that synthesis infers come with their test enable (SE) tied low,
 and ``flow/scan_swap.tcl`` moves it to ``scan_en`` when the flops are
 swapped (section 5), so that every gated flop is clocked in shift mode.
 The 16 gates that the RTL instantiates in the miss table keep their own
-test enable. The settings are given in Hapuku-TRSV tools.
+test enable. The tile is synthesized at the highest effort, and the
+two-pair AND-OR cell whose doubled pin needed an inverter after a QN-only
+flop is left out of the mapping. The settings and the runs that chose
+them are given in Hapuku-TRSV tools, section 4.
 
 ``make check-clock-gating`` (scripts/clock_gating.py) reports the share of
 register bits behind a clock gate and lists every ungated group of 8 bits
@@ -375,8 +378,8 @@ Chain  Flops   Stitch order        After the tree
 7      141     68, 259.4 um        15, 269.4 um
 =====  ======  ==================  ===================
 
-The scan shift hold buffers fell from 2,208 on release 1.2 to 366
-(run record Release 1.4 diagnosis and ``make diagnose`` on that layout).
+The hold buffers of scan shift paths fell from 2,208 on release 1.2 (run
+record Release 1.4 diagnosis) to the figure of run record Release 1.4.
 The final stage traces the chains on the routed netlist and writes
 ``final/scan_chains.txt``, which the scan shift simulation of ``make
 signoff`` reads.
@@ -455,7 +458,8 @@ CTS_MAX_SKEW        60 ps   the specification's 80 ps, less 20 ps for the
 CTS_MAX_SLEW        60 ps   sign-off allows 60 ps at the clock pins at the
                             typical corner, where slews are shorter than at
                             SS
-CTS_SETUP_MARGIN    10 ps   slack kept for the wires still to come
+CTS_SETUP_MARGIN    10 ps   slack kept for the wires still to come; see
+                            section 8.1 for its basis
 HOLD_MARGIN         10 ps   the same at both corners and in every stage; see
                             section 8.1
 ==================  ======  ==================================================
@@ -532,9 +536,26 @@ nets reached 0.37 ns at 49 SE pins after routing, against the 0.32 ns
 limit, and repairing the port trees again on the global routes still left
 the 16 test enables of the miss table's clock gates at 0.36 ns. The global
 route stage therefore lifts the case analysis on both ports, repairs the
-design, and reads the SDC again. A hold
-margin of 10 ps on estimated wires gave 11.3 ps at the fast corner after
-extraction.
+design, and reads the SDC again.
+
+The hold margin is the 6 ps that hold between registers keeps for a flat
+top, plus the largest gap seen between the global route estimate and the
+extracted hold at FF. Over the nine layouts of the release 1.4 RTL built
+while the synthesis settings were chosen (tools README, section 4.2), the
+worst hold at FF read 10.7 to 12.3 ps after the global route stage and 7.6
+to 10.9 ps after extraction, a gap of 0.4 to 3.9 ps, so the margin stays
+10 ps. Hold buffers fall through the chain order of section 5 and the
+number of paths, not through the margin.
+
+The setup repair margins are 10 ps after the tree and 5 ps on the global
+routes. On the adopted layout the tree stage reads 16.2 ps below the
+routed slack on average over the worst 200 endpoints (29.7 ps at the
+worst), and the global route stage 24.1 ps, so both stages err on the safe
+side. The tree stage rebuilt the layout with no repair margin once: it
+saved 40 cells and took setup at SS from +56.3 to +33.0 ps, so 10 ps
+stays. The global route stage found no endpoint under its 5 ps margin.
+The stage margins of section 3 are correlation bounds, not repair
+targets, and keep room for the spread between layouts.
 
 The ASAP7 technology LEF states no antenna rules. ``check_antennas`` runs
 after global and detailed routing, and a violation would be repaired with
