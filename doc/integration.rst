@@ -394,18 +394,27 @@ takes effect within 8 ``ring_clk`` cycles of the command's last byte.
 ======
 
 Full scan has eight chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains of the routed tile of release 1.2, as
-placement stitched them and ``make scan-shift`` shifted them through, are
-given below. The kit's scan flop has only an inverted output, so a chain
-of odd length delivers the complement of what entered it.
+``scan_out[k]``. Placement stitches the chains, and after the clock tree
+each chain is reordered within itself with its members and end flops kept.
+The final stage traces the chains of the routed netlist into
+``final/scan_chains.txt``, which is handed over with the netlist. The
+chains of the routed tile of release 1.4, as ``make scan-shift`` shifted
+them through from that report, are given below. The kit's scan flop has
+only an inverted output, so a chain of odd length delivers the complement
+of what entered it.
 
 =====  ==========  ======  ==========
 Chain  Clock       Flops   Polarity
 =====  ==========  ======  ==========
 0-5    core_clk    1,939   inverted
-6      core_clk    1,933   inverted
+6      core_clk    1,935   inverted
 7      ring_clk    141     inverted
 =====  ==========  ======  ==========
+
+The two flops of CONTROL bit 2 (``u_csr.reuse_off`` and
+``u_csr.kept_words_off``) are on the core chains like every other
+register. The end flops of each chain are given in Hapuku-TRSV scan and
+reset simulations, section 1.
 
 The modes are set by two pins, as the next table gives. Shift runs both
 clocks at 100 MHz with both resets high. Each ``scan_out`` passes an AND
@@ -628,8 +637,8 @@ a piece that is 6.534 um long, and is fixed there before the logic is
 legalized around it.
 
 Every group holds the RVT cells of the next table, 15 cells in all, or 960
-spare cells in the tile (1.1% of the 88,654 core cells that the flow
-counts on the layout of release 1.2).
+spare cells in the tile (1.2% of the 80,557 core cells that the flow's
+final stage counts on the layout of release 1.4, tie cells left out).
 
 ==========  ======================  =====  ================================
 Name        Cell                    Count  Inputs or pins
@@ -670,6 +679,31 @@ name, the lower-left corner of its row piece in um and its cells by name
 and count. The stage stops if a spare is no longer fixed, if an input is
 not driven by a tie cell or if a spare flop's clock pin is not driven.
 
+The 64 groups of release 1.4 stand at the places of release 1.2, and the
+two reports agree on every name and corner. The groups are listed by grid
+column in the next table. The row pieces of grid rows 0 to 7 start at
+y = 11.070, 29.430, 47.790, 66.150, 84.510, 102.870, 121.230 and
+139.590 um.
+
+======  ==========  ===============  ======
+Column  x (um)      Grid rows        Groups
+======  ==========  ===============  ======
+0       5.670       0, 1             2
+1       26.190      2 to 5           4
+2       44.334      2 to 5           4
+3       62.532      2 to 5           4
+4       80.730      2 to 7           6
+5       98.874      2 to 7           6
+6       117.072     2 to 7           6
+7       135.270     2 to 7           6
+8       153.414     2 to 7           6
+9       168.804     0 to 7           8
+10      189.810     0 to 7           8
+11      207.954     0, 1, 6, 7       4
+======  ==========  ===============  ======
+
+Every group is whole on this layout, because no change has taken a spare.
+
 12.3 Using a spare
 ------------------
 
@@ -705,41 +739,17 @@ check counts the 128 spare flops among its 13,858 clock pins. The same
 checks passed again on the layout of release 1.2, with the clock gates,
 and give the same counts (run record Release 1.2).
 
-12.5 Revision 1.3
+12.5 Release 1.3
 ----------------
 
-Revision 1.3 adds CONTROL bit 2, ``reuse_off`` (interface, section 5.2),
-as a metal-only change of release 1.2 on its spare cells. The cells, their
-places, the clock tree, the pins and every layer below M2 and above M7 are
-those of release 1.2, so the abstract ``views/trsv_tile.lef`` serves both
-revisions. The timing views and constraints of revision 1.3 are in
-``views/eco/``. The change took the 47 spares listed below, each from the
-group nearest the logic that it joins.
-
-============================  =====  ==========================================
-Use                           Cells  Kind
-============================  =====  ==========================================
-``reuse_off`` and its copy    2      DFFHQNx1, group ``spare_g9_3``
-next value with reset         3      INVx1, AO22x1, NOR2x1
-read-back of bit 2            1      OAI22x1, group ``spare_g9_2``
-``reuse_off`` and not         1      OA22x2
-``test_mode``
-control net                   5      INVx4, one beside the register and one
-                                     in each lane
-masks of the 32 valid bits    32     16 NAND2x1, 9 AOI22x1, 7 OAI22x1
-valid bits without an         3      INVx1
-inverter of their own
-============================  =====  ==========================================
-
-One cell of release 1.2, the inverter ``u_cdc._384_`` that drove bit 2 of
-the read response, is left with its output open and its input on the low
-tie of ``spare_g9_2``. The 913 spare cells left are listed in
-``final/spare_cells.txt`` of the change, with the groups whose cells were
-taken. The two new flops lie outside the scan chains, like every spare
-flop, so the register, its next-value gates and the read-back gate are not
-covered by scan test. The 32 masks lie in the functional paths of the kept
-words and are tested by scan, because ``test_mode`` holds the effective
-value of the bit at 0 during capture.
+Release 1.3 was a metal-only change of release 1.2 on its spare cells,
+which added CONTROL bit 2, ``reuse_off`` (interface, section 5.2). It is
+built from its own commit, df7828c, with its own views. Release 1.4
+carries ``reuse_off`` in its RTL. The bit and its copy
+``kept_words_off``, which takes ``test_mode`` at its input, are ordinary
+registers on the scan chains (section 8), and the kept-word masks are
+ordinary logic. The spares that release 1.3 took, its two flops outside the
+chains and its freed inverter therefore have no counterpart in release 1.4.
 
 13 Open items
 =============
