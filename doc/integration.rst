@@ -15,13 +15,18 @@ its abstract, times it from its timing views and feeds it from a bump array
 over its own M9 straps. The views stand in ``views/`` (section 11).
 
 Every figure of the layout below comes from the routed tile of release
-1.2, which is the layout of the run record Release 1.2, unless it is
-marked as a figure of an earlier release. Port slacks, clock arrivals and
-the view comparison were measured on that layout by ``make check-views``
-(section 11.3), the insertion delay by ``make check-clock-tree``, hold
-between registers by ``make check-hold`` and the scan chains by ``make
-scan-shift``. The sign-off figures (IR drop, power, DRC and the worst
-hold path) come from the sign-off run of the same release.
+1.4, unless it is marked as a figure of an earlier release. Release 1.4 is
+a new layout of every layer in the outline and with the pins of release
+1.2. The release build and a clean ``make signoff`` run of commit
+ddbe86b wrote the same final DEF and netlist. Port slacks, clock arrivals
+and the view comparison were measured on that layout by ``make
+check-views`` (section 11.3), the insertion delay by ``make
+check-clock-tree``, hold between registers by ``make check-hold`` and the
+scan chains by ``make scan-shift``, all in that run. The sign-off figures
+(IR drop, power, DRC and the worst hold path) come from its sign-off
+report. Sign-off passed every check and left two of the project's own
+goals open, placed cells and power (section 13), so release 1.4 is not
+signed off.
 
 2 Outline and pins
 ==================
@@ -145,7 +150,8 @@ Chain  scan_in (um)  scan_out (um)
 
 Every pin but ``core_clk`` moved against release 1.1, so the chip must take
 the abstract of release 1.2 once. From then on the pins stay where the
-plan puts them.
+plan puts them. On the layout of release 1.4, ``make check-pins`` found
+all 594 pins at the places of the plan.
 
 2.3 Supply pins and routing over the tile
 -----------------------------------------
@@ -199,18 +205,17 @@ shared as the next table gives.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.81%         1.57%         sign-off ir, run record
-                         (11.4 mV)     (9.88 mV)     Release 1.2
+tile, measured           1.87%         1.57%         sign-off ir, release 1.4
+                         (11.8 mV)     (9.90 mV)
 tile share               2%            2%            covers the measured drop
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 54.9 mW for the tile on the workload run at SS (run record
-Release 1.2), which is 87 mA a rail at 0.63 V, or 7.3 mA through each of
-the 12 bumps. The chip's 6.3 mV then allow about 0.86 ohm in series from
-the supply to each pad, bumps and package included, if the chip's grid
-drops nothing else. The macros count at the specification's 3, 2 and
-1 mW.
+Sign-off took 54.8 mW for the tile on the workload run at SS, which is
+87 mA a rail at 0.63 V, or 7.3 mA through each of the 12 bumps. The chip's
+6.3 mV then allow about 0.87 ohm in series from the supply to each pad,
+bumps and package included, if the chip's grid drops nothing else. The
+macros count at the specification's 3, 2 and 1 mW.
 
 4 Clocks
 ========
@@ -220,24 +225,25 @@ and ``ring_clk`` on M5 at x = 178.572 um (section 2.2). The arrivals below are
 late arrivals at every register clock pin and, for ``core_clk``, at the 32
 macro clock pins, with the port driven by a BUFx2 and the SDC's derates.
 Skew is the spread over all sinks. They were measured by ``make
-check-views`` on the layout of release 1.2.
+check-views`` on the layout of release 1.4.
 
 ==========  =======  ========  ========  ========  ========  ==============
 Clock       Corner   Earliest  Mean      Latest    Skew      Sinks
 ==========  =======  ========  ========  ========  ========  ==============
-core_clk    SS       240.8 ps  260.9 ps  282.6 ps  41.8 ps   13,729
-core_clk    FF       143.2 ps  154.7 ps  168.9 ps  25.7 ps   13,729
-ring_clk    SS       127.7 ps  130.0 ps  131.7 ps  4.0 ps    143
-ring_clk    FF       67.9 ps   69.8 ps   71.8 ps   3.9 ps    143
+core_clk    SS       255.2 ps  264.5 ps  287.9 ps  32.7 ps   13,731
+core_clk    FF       146.7 ps  156.5 ps  171.8 ps  25.2 ps   13,731
+ring_clk    SS       183.8 ps  185.4 ps  189.0 ps  5.2 ps    143
+ring_clk    FF       115.7 ps  117.5 ps  120.8 ps  5.2 ps    143
 ==========  =======  ========  ========  ========  ========  ==============
 
 The latest ``core_clk`` arrival at SS is the insertion delay that the
 specification limits to 350 ps, and ``make check-clock-tree`` gives the
-same insertion delay and skew. The latest sink is the write clock pin of a
-lane FIFO macro. Both checks count 13,729 ``core_clk`` sinks, which are
-13,697 register clock pins (the 128 spare flops of section 12 included)
-and the 32 macro clock pins, each once. The clock gates pass the clock on
-and are not counted, 434 on ``core_clk`` and 2 on ``ring_clk``. Every
+same insertion delay and skew. The latest sink is the read clock pin of
+cache bank 4, and the earliest a register of the result scaler. Both checks
+count 13,731 ``core_clk`` sinks, which are 13,699 register clock pins (the
+128 spare flops of section 12 included) and the 32 macro clock pins, each
+once. The clock gates pass the clock on and are not counted, 434 on
+``core_clk`` and 2 on ``ring_clk``. Every
 gate is an ICGx1. The 16 gates of the miss table take their test enable
 from ``test_mode`` or ``scan_en``, and the 420 that synthesis inferred
 from ``scan_en``, so all of them are open in shift mode. The timing views
@@ -250,16 +256,16 @@ the clock, with the spare flops (``spare_*``), the clock gates and the
 macros left out, it is the one whose late arrival on the extracted layout
 lies nearest their mean, ties going to the first name. A spare flop is
 never taken, because a metal-only change may rewire it (section 12). The
-references of the layout of release 1.2 and their arrivals are given
+references of the layout of release 1.4 and their arrivals are given
 below.
 
 ========  ======  ===============================================  ========  ========
 Clock     Corner  Reference register                               Late      Early
 ========  ======  ===============================================  ========  ========
-core_clk  SS      ``u_fetch.g_lane[2].u_buffer.kept_word[4][50]``  260.9 ps  216.3 ps
-core_clk  FF      ``u_rob.u_store.entry_kind[0][280]``             154.8 ps  132.0 ps
-ring_clk  SS      ``u_cdc.req``                                    130.0 ps  110.6 ps
-ring_clk  FF      ``u_ring.command_byte[2]``                       69.4 ps   59.6 ps
+core_clk  SS      ``u_rob.u_store.entry_kind[0][70]``              264.5 ps  224.1 ps
+core_clk  FF      ``u_tree.group1_sum[14]``                        156.5 ps  133.9 ps
+ring_clk  SS      ``u_ring.command_byte[1]``                       185.4 ps  156.8 ps
+ring_clk  FF      ``u_ring.data_word[13]``                         117.5 ps  100.4 ps
 ========  ======  ===============================================  ========  ========
 
 The chip must therefore balance ``core_clk`` so that this arrival in every
@@ -270,10 +276,10 @@ arrival aligned to the reference of the table at each corner. The same
 holds for ``ring_clk`` along the ring.
 
 The SDC itself picks the register nearest the mean as it is read, spare
-flops included, and the hand-off constraints keep the pick of the SS
-session that wrote them (``u_fetch.g_lane[2].u_buffer.slot_half[3]``). The
-timing views carry no internal pin, so the arrivals of the table are the
-ones to align with.
+flops included, and the hand-off constraints keep the pick of the session
+that wrote them (``u_ingress.u_header_buffer.out_data[19]`` for
+``core_clk`` and ``u_cdc.done`` for ``ring_clk``). The timing views carry
+no internal pin, so the arrivals of the table are the ones to align with.
 
 5 Port budgets
 ==============
@@ -308,43 +314,44 @@ low. ``test_mode`` and ``scan_en`` are held at 0 and are not timed.
 
 The worst slack of the paths from the inputs and to the outputs of each
 group, at SS for setup and at FF for hold, is given below as ``make
-check-views`` measured it on the layout of release 1.2. It is what the
+check-views`` measured it on the layout of release 1.4. It is what the
 chip may spend beyond the budgets: setup slack on wires and skew, hold
 slack on early clocks at the partners.
 
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     142.3 ps      226.5 ps       19.4 ps      77.7 ps
-East     179.5 ps      422.3 ps       20.3 ps      51.7 ps
-North    151.5 ps      191.1 ps       22.0 ps      67.6 ps
-South    5,074.7 ps    5,745.8 ps     64.6 ps      69.2 ps
-scan     442.6 ps      no path        12.8 ps      no path
+West     129.3 ps      254.6 ps       19.4 ps      120.1 ps
+East     104.2 ps      335.0 ps       34.4 ps      61.6 ps
+North    164.0 ps      208.4 ps       29.2 ps      73.8 ps
+South    4,987.4 ps    5,490.3 ps     64.5 ps      147.7 ps
+scan     461.4 ps      no path        18.0 ps      no path
 =======  ============  =============  ===========  ============
 
 The least hold is left at the scan inputs, and among the data inputs at
-the West inputs. Sign-off takes its own clock reference. On release 1.2
-its worst hold at FF is +8.0 ps, on a path between two registers, so no
-input path reads less there (run record Release 1.2). On release 1.1 it
-read +6.2 ps from ``nz_data[144]``, 3.8 ps less than this check gave for
-the West inputs then; the lower of sign-off's figure and the table's is
-the one to budget with. Paths between registers inside the tile keep at
-least +8.5 ps of hold at FF in ``make check-hold`` (which fails below
-6 ps), from ``u_fetch.g_lane[3].u_buffer.kept_word[5][32]`` to the scan
-input of ``u_fetch.g_lane[3].u_buffer.kept_word[4][6]``; sign-off reads
-+8.0 ps on the same path. The data inputs of registers kept +17.8 ps on the
-layout of release 1.0, and this figure was not measured again.
+the West inputs. Sign-off takes its own clock reference. On release 1.4
+its worst hold at FF is +9.9 ps, on a path between two registers, so no
+input path reads less there.
+On release 1.1 it read +6.2 ps from ``nz_data[144]``, 3.8 ps less than
+this check gave for the West inputs then, so the lower of sign-off's
+figure and the table's is the one to budget with. Paths between registers
+inside the tile keep at least +11.0 ps of hold at FF in ``make
+check-hold`` (which fails below 6 ps), from ``u_cdc.response_data[0]`` to
+the scan input of ``u_cdc.response_data[27]``, and sign-off reads
++9.9 ps on the same path. The data inputs of
+registers kept +17.8 ps on the layout of release 1.0, and this figure was
+not measured again.
 
-The timing views give these figures within 1.4 ps (section 11.3).
+The timing views give these figures within 1.1 ps (section 11.3).
 
 5.3 Reset inputs
 ----------------
 
 ``core_rst_n`` and ``ring_rst_n`` have no port budget. Their assertion must
 reach every ``reset_sync`` flop within 1,250 ps of the pin, and the tile
-uses 49 ps of that at SS (a slack of 1,201.0 ps, ``make check-views``).
+uses 300 ps of that at SS (a slack of 950.1 ps, ``make check-views``).
 The chip must bring each reset from its source to the tile's pin within
-the remaining 1,201 ps. The timing view shows 1,321.6 ps for the same bound
+the remaining 950 ps. The timing view shows 1,213.7 ps for the same bound
 and must not be used for it (section 11.2).
 
 6 Resets
@@ -479,8 +486,8 @@ The simulation models of the macros return an unknown word there in
 four-state runs and a random word in two-state runs, so that a dependence
 would show. Every run of the sign-off bench passes with these models, on
 the RTL and in gate-level simulation of the synthesized and routed
-netlists, the collision run (``+test=collide``) included (run record
-Release 1.2).
+netlists from four start states each, the collision run
+(``+test=collide``) included.
 
 The kit ships only a typical timing view of each macro. The SDC derates
 the macros by 10% each way, and every figure at a macro pin is an estimate.
@@ -527,7 +534,7 @@ for the chip's own analysis on the netlist. The views carry no power.
 The writer leaves out path exceptions with ``-to`` or ``-through``. The
 exceptions between ``core_clk`` and ``ring_clk`` therefore drop out, which
 affects only crossings inside the tile. On the reset bound of section 5.3
-the view reads about 120 ps more slack than the tile, so the tile's figure
+the view reads about 264 ps more slack than the tile, so the tile's figure
 governs there.
 
 The clock-to-output arcs of the views come out about 5% shorter than the
@@ -563,37 +570,37 @@ with no timed path must have none in either run. The check fails on any
 other difference, on a missing file and on a session that does not finish.
 It takes about 5 minutes on one thread.
 
-The run on the layout of release 1.2, with the views now in ``views/``,
+The run on the layout of release 1.4, with the views now in ``views/``,
 gave the table below.
 
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      142.3 ps    142.1 ps    -0.2 ps     pass
-West    out    SS      226.5 ps    226.6 ps    +0.1 ps     pass
-East    in     SS      179.5 ps    179.4 ps    -0.2 ps     pass
-East    out    SS      422.3 ps    421.9 ps    -0.4 ps     pass
-North   in     SS      151.5 ps    151.4 ps    -0.1 ps     pass
-North   out    SS      191.1 ps    191.3 ps    +0.2 ps     pass
-South   in     SS      5,074.7 ps  5,073.2 ps  -1.4 ps     pass
-South   out    SS      5,745.8 ps  5,744.9 ps  -1.0 ps     pass
-scan    in     SS      442.6 ps    442.3 ps    -0.3 ps     pass
-West    in     FF      19.4 ps     19.2 ps     -0.2 ps     pass
-West    out    FF      77.7 ps     77.6 ps     -0.1 ps     pass
-East    in     FF      20.3 ps     20.2 ps     -0.1 ps     pass
-East    out    FF      51.7 ps     51.8 ps     +0.1 ps     pass
-North   in     FF      22.0 ps     21.9 ps     -0.1 ps     pass
-North   out    FF      67.6 ps     67.8 ps     +0.1 ps     pass
-South   in     FF      64.6 ps     63.9 ps     -0.7 ps     pass
-South   out    FF      69.2 ps     69.8 ps     +0.6 ps     pass
-scan    in     FF      12.8 ps     12.0 ps     -0.8 ps     pass
+West    in     SS      129.3 ps    129.0 ps    -0.3 ps     pass
+West    out    SS      254.6 ps    254.7 ps    +0.1 ps     pass
+East    in     SS      104.2 ps    104.1 ps    -0.1 ps     pass
+East    out    SS      335.0 ps    334.9 ps    -0.1 ps     pass
+North   in     SS      164.0 ps    163.7 ps    -0.3 ps     pass
+North   out    SS      208.4 ps    208.9 ps    +0.5 ps     pass
+South   in     SS      4,987.4 ps  4,986.2 ps  -1.1 ps     pass
+South   out    SS      5,490.3 ps  5,489.8 ps  -0.5 ps     pass
+scan    in     SS      461.4 ps    461.2 ps    -0.2 ps     pass
+West    in     FF      19.4 ps     19.7 ps     +0.3 ps     pass
+West    out    FF      120.1 ps    120.0 ps    -0.1 ps     pass
+East    in     FF      34.4 ps     34.4 ps     -0.1 ps     pass
+East    out    FF      61.6 ps     61.7 ps     +0.1 ps     pass
+North   in     FF      29.2 ps     29.1 ps     -0.1 ps     pass
+North   out    FF      73.8 ps     73.9 ps     +0.0 ps     pass
+South   in     FF      64.5 ps     64.4 ps     -0.2 ps     pass
+South   out    FF      147.7 ps    147.4 ps    -0.3 ps     pass
+scan    in     FF      18.0 ps     17.9 ps     -0.1 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
-The reset inputs are listed but not judged (1,201.0 ps on the tile and
-1,321.6 ps in the view at SS).
+The reset inputs are listed but not judged (950.1 ps on the tile and
+1,213.7 ps in the view at SS).
 
-Every group agrees within 1.4 ps, and the check passes at both corners.
+Every group agrees within 1.1 ps, and the check passes at both corners.
 The views of release 1.1 were written with the inputs of a gate timed as
 switching together, and read up to 21.7 ps less setup slack than the tile
 at the West, East and South inputs. The check still fails on them (run
@@ -617,9 +624,9 @@ tolerance of 0 ps               fail, 9 of 9 groups at each corner, on the
 ==============================  ============================================
 
 The copies in ``views/`` are the views that ``make handoff`` wrote from
-this layout for the table. Sign-off's rebuilt item found the views of
-the release build, made on another machine, equal to them (5 of 5, run
-record Release 1.2).
+this layout for the table, and they are equal byte for byte to those of
+the release build. Sign-off's rebuilt item found the views of the clean
+``make signoff`` run equal to them (5 of 5).
 
 12 Spare cells
 ==============
@@ -668,7 +675,7 @@ The spare flops are plain flops and lie on no scan chain, because the
 groups are inserted after the chains are stitched. Their clock pins were
 put on the ``core_clk`` root before the clock tree was built, so each is
 clocked from a nearby leaf buffer and timed like every other register. The
-128 spare flops are counted among the 13,729 ``core_clk`` sinks of ``make
+128 spare flops are counted among the 13,731 ``core_clk`` sinks of ``make
 check-clock-tree``.
 
 12.2 List of the groups
@@ -733,11 +740,13 @@ Sign-off's structure, equiv, rtl and clocks checks passed on the layout
 with the spares and no setting for them (run record Spare cells). The
 spare outputs drive no net, so the structure check finds no constant
 output among them. It rejects an allow-list entry that matches no finding,
-so the spares are not listed. Both comparisons cover the same 13,712
-registers as before, because the spare flops reach no output. The clocks
-check counts the 128 spare flops among its 13,858 clock pins. The same
-checks passed again on the layout of release 1.2, with the clock gates,
-and give the same counts (run record Release 1.2).
+so the spares are not listed. Both comparisons leave the spare flops out,
+because they reach no output. On release 1.4 the equiv item proved all
+13,714 registers and 2,332 macro inputs equal to the synthesized netlist.
+The rtl item proved the next states of 13,414 registers and 2,282 macro
+inputs equal to the RTL and left the other 350 compare points to its
+random runs, which found no difference. The clocks check counts the 128
+spare flops among its 13,860 clock pins.
 
 12.5 Release 1.3
 ----------------
@@ -755,8 +764,8 @@ chains and its freed inverter therefore have no counterpart in release 1.4.
 =============
 
 The open items and listed misses that integration should know of are
-given below, with the figures of the layout and the sign-off runs of
-releases 1.2 and 1.3, which are equal for every item of release 1.2.
+given below, with the figures of the layout and the sign-off run of
+release 1.4.
 
 =========================================  ==================================
 Item                                       State
@@ -764,19 +773,30 @@ Item                                       State
 throughput at the worst strides            listed misses, given in
                                            Hapuku-TRSV tile specification,
                                            section 7.4 (Bank arbiter)
-hold at the inputs at FF                   +12.8 ps at the scan inputs
+``reuse_off`` at 1                         strides phases 19 and 21 stay
+                                           3.99 and 14.58 points above their
+                                           bound, served by returning words
+                                           and merged reads; no kept word is
+                                           used in any lane
+hold at the inputs at FF                   +18.0 ps at the scan inputs
                                            and +19.4 ps at the West inputs
-                                           (``make check-views``); sign-off
+                                           (``make check-views``), and sign-off
                                            reads no input path below its
-                                           worst, +8.0 ps (section 5.2)
-hold between registers at FF               +8.5 ps (``make check-hold``),
-                                           2.5 ps above its limit; +8.0 ps
-                                           in sign-off on the same path
-placed cells                               89,130 in sign-off, 88,654 in
-                                           the flow without tie cells, 62%
+                                           worst, +9.9 ps (section 5.2)
+hold between registers at FF               +11.0 ps (``make check-hold``),
+                                           5.0 ps above its limit, and
+                                           +9.9 ps in sign-off on the same
+                                           path
+placed cells                               81,034 in sign-off, 80,557 in
+                                           the flow without tie cells, 47%
                                            over the upper end of the
                                            specification's estimate (55,000
-                                           at four lanes)
+                                           at four lanes) and above the
+                                           project's goal of 80,000 (open
+                                           in sign-off)
+power at the workload                      54.84 mW at SS in sign-off,
+                                           above the project's goal of
+                                           54.0 mW (open in sign-off)
 macro timing and power                     typical-only views, estimates
 macro layout                               empty cells in the GDS (section
                                            10)
@@ -786,12 +806,4 @@ DRC                                        the deck ran on 74 of the die's
                                            368 windows
 current density                            not judged
 capture mode                               not simulated, not timed
-``reuse_off`` at 1, revision 1.3           strides phases 19 and 21 stay
-                                           3.99 and 14.58 points above their
-                                           bound, served by returning words
-                                           and merged reads; no kept word is
-                                           used in any lane
-equivalence of revision 1.3                sign-off's equiv and rtl items
-                                           pass; the stand-alone check ends
-                                           undecided
 =========================================  ==================================
