@@ -12,10 +12,13 @@ Hapuku-TRSV scan and reset simulations
 The tile has full scan with eight chains, seven on ``core_clk`` and one on
 ``ring_clk``, as the Hapuku-TRSV tile specification gives in section 6.4.
 The flops are swapped for ``SDFHx*`` scan flops after the floorplan and
-stitched by location after global placement. The four flops of the two
-``reset_sync`` instances have asynchronous controls and stay off the chains.
-Every other flop is on a chain, among them the two of CONTROL bit 2
-(``reuse_off`` and the copy that the lanes read).
+stitched by location after global placement. Once the clock tree is built,
+each chain is reordered within itself, with its members and both end flops
+kept, so that neighbours share a clock leaf where they can (Hapuku-TRSV
+implementation flow, section 5). The four flops of the two ``reset_sync``
+instances have asynchronous controls and stay off the chains. Every other
+flop is on a chain, among them the two of CONTROL bit 2 (``reuse_off`` and
+its copy ``kept_words_off``, which the lanes read).
 ASAP7 scan flops have a QN output only, and each flop feeds the next from
 its QN, so every stage of a chain inverts. A chain of odd length therefore
 delivers the complement of what entered it.
@@ -27,24 +30,51 @@ afterwards. Both run the stitched netlist with the kit's Verilog cell models
 and the project's own macro models in ``sim/``, with no cell delays, in a
 four-state simulator.
 
-The chains of the placed netlist of release 1.2 are listed in the next
-table, which has neither of those two flops. The lengths are read from the
-stitching report, ``scan_chains.txt``, beside the netlist.
+The chains of the final netlist of release 1.4 are listed in the next
+table. The final stage traces every chain on the routed netlist and writes
+the chain report ``final/scan_chains.txt`` beside it, from which the
+lengths and end flops are read. Flop names are given without the suffix
+that synthesis appends.
 
-=====  ==========  ======  ==========  =========================================
-Chain  Clock       Flops   Polarity    First flop
-=====  ==========  ======  ==========  =========================================
-0      core_clk    1557    inverted    u_ingress.u_beat_buffer.spare_data[196]
-1      core_clk    1557    inverted    u_rob.u_store.group_word[3][59]
-2      core_clk    1557    inverted    g_four_lanes.g_lane[3].u_lane.u_mul
-                                       .product[2]
-3      core_clk    1557    inverted    g_four_lanes.g_lane[2].u_lane.u_mul
-                                       .product[2]
-4      core_clk    1557    inverted    u_tree.u_top.sum_q[5]
-5      core_clk    1557    inverted    u_accum.stream_sum[3][8]
-6      core_clk    1554    true        u_accum.u_stream_loop.sum_q[27]
-7      ring_clk    141     inverted    u_cdc.u_core_ready_sync.stage1
-=====  ==========  ======  ==========  =========================================
+=====  ==========  ======  ==========  ==================================================
+Chain  Clock       Flops   Polarity    First flop, last flop
+=====  ==========  ======  ==========  ==================================================
+0      core_clk    1,939   inverted    u_ingress.u_header_buffer.spare_data[113],
+                                       u_rob.u_replay.slot_value[1][2]
+1      core_clk    1,939   inverted    u_rob.u_replay.slot_value[1][1],
+                                       u_rob.u_replay.slot_value[1][4]
+2      core_clk    1,939   inverted    u_rob.u_issue.lane_value[27],
+                                       g_four_lanes.g_lane[3].u_lane.u_mul.low_sticky_q
+3      core_clk    1,939   inverted    g_four_lanes.g_lane[3].u_lane.u_mul.product[8],
+                                       u_rob.u_replay.slot_value[2][1]
+4      core_clk    1,939   inverted    u_tree.u_low.sum[2],
+                                       u_tree.u_low.sum[7]
+5      core_clk    1,939   inverted    u_tree.u_top.sum_q[4],
+                                       u_tree.u_top.sum_q[1]
+6      core_clk    1,935   inverted    u_tree.u_top.sum[2],
+                                       u_accum.u_stream_loop.sum_q[5]
+7      ring_clk    141     inverted    u_ring.ring_out_valid,
+                                       u_ring.ring_out_data[5]
+=====  ==========  ======  ==========  ==================================================
+
+The order within each chain is given in the next table, as leaf changes
+(neighbours on different clock leaves) and the Manhattan length from flop
+to flop, for the stitch after global placement and for the final netlist.
+The figures come from the chain reports of the tree stage and the final
+stage.
+
+=====  ==================  ==================
+Chain  Stitch order        Final order
+=====  ==================  ==================
+0      1,077, 6,834.5 um   75, 3,891.1 um
+1      1,276, 7,075.5 um   119, 4,722.8 um
+2      1,487, 4,978.7 um   134, 4,601.9 um
+3      1,531, 5,549.9 um   188, 5,991.7 um
+4      1,197, 5,650.5 um   150, 4,858.5 um
+5      1,160, 5,318.2 um   111, 4,705.5 um
+6      1,114, 5,526.1 um   90, 4,335.6 um
+7      60, 233.4 um        9, 207.1 um
+=====  ==================  ==================
 
 2 Scan shift simulation
 =======================
@@ -92,8 +122,13 @@ report and writes a package with the lengths and a module with the probes
 of the first and last flops, and then runs the testbench
 ``scripts/scan_shift.sv``. It fails on any broken chain, and also when the
 report does not list eight chains or names a flop that the netlist lacks.
-The results are written under ``build/dft/scan_shift/``. The run takes
-under two seconds on the placed netlist.
+The results are written under ``build/dft/scan_shift/``.
+
+``make scan-shift-fault`` writes a copy of the chain report with chain 3
+one flop shorter than the netlist holds, under
+``build/dft/faults/chain_short/``, and runs the same testbench on it. The
+target passes only when the shift fails there, so a chain report that no
+longer matches its netlist cannot pass the shift.
 
 3 Reset simulation
 ==================
@@ -131,8 +166,7 @@ under a second.
 =========
 
 Both targets take the placed netlist by default and rebuild placement when
-it is out of date. The variables in the next table select another netlist,
-such as the routed one.
+it is out of date. The variables in the next table select another netlist.
 
 ===============  ===============================  =============================
 Variable         Default                          Content
@@ -140,9 +174,15 @@ Variable         Default                          Content
 DFT_STAGE        build/trsv_tile/place/           database that make brings up
                  3_place.odb                      to date first
 DFT_NETLIST      build/trsv_tile/place/3_place.v  netlist under test
-DFT_CHAINS       build/trsv_tile/place/           stitching report
+DFT_CHAINS       build/trsv_tile/place/           chain report
                  scan_chains.txt
 ===============  ===============================  =============================
+
+``make signoff`` runs ``scan-shift``, ``scan-shift-fault`` and
+``reset-sim`` on the final netlist, with ``final/6_final.odb``,
+``final/6_final.v`` and ``final/scan_chains.txt``. That report is traced
+on the routed netlist itself, after the chains were reordered, so it
+describes the netlist under test rather than the stitch of placement.
 
 The kit ships Verilog models for RVT cells only. The LVT and SLVT models are
 made at run time under ``build/dft/cells/`` as renamed copies, since the
@@ -151,27 +191,34 @@ three flavours have the same functions.
 5 Results
 =========
 
-5.1 Placed netlist
-------------------
+5.1 Final netlist
+-----------------
 
-The last results on the placed netlist are given in the next table.
+The results of ``make signoff`` on the final netlist of release 1.4
+(clean checkout of commit ddbe86b) are given in the next table.
 
 ============  ======  =========================================================
 Target        Result  Detail
 ============  ======  =========================================================
 scan-shift    pass    all eight chains shift with the lengths and polarities
-                      of section 1
-reset-sim     pass    all 14 control outputs are known after reset
+                      of section 1, no fault in any chain
+reset-sim     pass    all 14 control outputs are known after reset, with no
+                      unknown sample
 ============  ======  =========================================================
 
-The first reset run failed: every bit of ``scan_out`` stayed X after reset,
-because each port carried the QN of its chain's last flop in functional
-mode, and chains 0 to 6 end on datapath registers without a reset. The RTL
-ties ``scan_out`` low. The stitch now ends each chain in an AND gate with
-``test_mode``, and the run passes. The lines below are from that run.
+The first reset run, on the placed netlist before release 1.0, failed:
+every bit of ``scan_out`` stayed X after reset, because each port carried
+the QN of its chain's last flop in functional mode, and chains 0 to 6 end
+on datapath registers without a reset. The RTL ties ``scan_out`` low. The
+stitch now ends each chain in an AND gate with ``test_mode``. The lines
+below are from the runs on the final netlist.
 
 .. code-block:: text
 
+   scan_shift: chain  clock     length  polarity  faults
+   scan_shift:     6  core_clk    1935  inverted       0
+   scan_shift:     7  ring_clk     141  inverted       0
+   SCAN SHIFT PASS
    reset_sim: hdr_ready       1                    0                   -
    reset_sim: scan_out[0]     0                    0                   -
    RESET SIM PASS
@@ -180,15 +227,20 @@ ties ``scan_out`` low. The stitch now ends each chain in an AND gate with
 -----------------
 
 Each check was run once on a faulty input made under ``build/dft/faults/``.
-The results are given in the next table.
+The short chain runs in every ``make signoff``. The other inputs were run
+on the placed netlist before release 1.0, when each core chain held 1,557
+flops. The results are given in the next table.
 
 =================================  ==========================================
 Input                              Result
 =================================  ==========================================
+chain 3 reported one flop short    fail, 54 faults on chain 3, where the
+(``make scan-shift-fault``, final  report's 1,938 flops lead the testbench
+netlist of release 1.4)            to expect true polarity; the other seven
+                                   chains shift without a fault
 SI of one flop tied low            fail, chain 1 shows 0 where X is expected
 (u_fetch.g_lane[3].u_buffer        63 edges before its length, 186 faults
 .slot_value[4][14])
-chain 3 reported one flop short    fail, 54 faults on chain 3
 chain 7 reported on core_clk       fail, the first flop never moves
 RESETN of both u_core_reset flops  fail, hdr_ready, nz_ready, sol_valid and
 tied high, scan_out gated          miss_req_valid are X after the release
@@ -197,7 +249,6 @@ tied high, scan_out gated          miss_req_valid are X after the release
 5.3 Not covered
 ---------------
 
-The routed netlist has not been simulated yet, because routing does not
-exist. Capture mode (``test_mode`` = 1, ``scan_en`` = 0), each reset alone,
-and random start states are not simulated here. Cell delays and timing
-checks are off, so hold on the shift paths is left to static timing.
+Capture mode (``test_mode`` = 1, ``scan_en`` = 0), each reset alone, and
+random start states are not simulated here. Cell delays and timing checks
+are off, so hold on the shift paths is left to static timing.
