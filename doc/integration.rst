@@ -24,9 +24,9 @@ check-views`` (section 11.3), the insertion delay by ``make
 check-clock-tree``, hold between registers by ``make check-hold`` and the
 scan chains by ``make scan-shift``, all in that run. The sign-off figures
 (IR drop, power, DRC and the worst hold path) come from its sign-off
-report. Sign-off passed every check and left two of the project's own
-goals open, placed cells and power (section 13), so release 1.4 is not
-signed off.
+report. Sign-off passed every check but its goals, where the project's
+own goals for placed cells and power stay open (section 13), so release
+1.4 is not signed off.
 
 2 Outline and pins
 ==================
@@ -776,13 +776,15 @@ throughput at the worst strides            listed misses, given in
 ``reuse_off`` at 1                         strides phases 19 and 21 stay
                                            3.99 and 14.58 points above their
                                            bound, served by returning words
-                                           and merged reads; no kept word is
-                                           used in any lane
+                                           and merged reads, and no kept
+                                           word is used in any lane (``make
+                                           reuse-off-test``)
 hold at the inputs at FF                   +18.0 ps at the scan inputs
                                            and +19.4 ps at the West inputs
-                                           (``make check-views``), and sign-off
-                                           reads no input path below its
-                                           worst, +9.9 ps (section 5.2)
+                                           (``make check-views``), and
+                                           sign-off reads no input path
+                                           below its worst, +9.9 ps (section
+                                           5.2)
 hold between registers at FF               +11.0 ps (``make check-hold``),
                                            5.0 ps above its limit, and
                                            +9.9 ps in sign-off on the same
