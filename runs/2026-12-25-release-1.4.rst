@@ -125,7 +125,7 @@ The project's own scripts of the same run gave the lines below.
 
 .. code-block:: text
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0)              (make equiv-final)
+   equivalence of the routed netlist: EQUIVALENT       (make equiv-final)
    core_clk SS  13731 sinks  earliest 255.2  mean 264.5  latest 287.9
    insertion delay      287.9 ps  limit 350
    skew                  32.7 ps  limit 80
