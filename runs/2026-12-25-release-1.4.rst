@@ -68,6 +68,9 @@ Command                                     Time      Result
 clean clone of 8993e58)
 ==========================================  ========  ===========================
 
+CI ran again on a clean clone of 2100dc4, the commit that completes this
+record, with the same result in 22 minutes.
+
 The first release run was made in a second checkout beside the one of
 ``make signoff``, so its record check compared the figures with the
 runs/signoff.csv of the commit, which still held those of release 1.2
