@@ -132,10 +132,23 @@ module trsv_store
   // exactly as its banks do. The entries of a reservation are cleared in
   // the cycle of its group write, which also holds off any read, so an
   // entry reads as written only after its data is in the banks.
+  //
+  // The flags of eight entries of a half share a clock gate, which opens in
+  // reset and in a cycle that writes or clears one of those entries. A
+  // cycle touches at most six entries of a half, so most flags see no
+  // clock edge in a cycle.
+  // Their test enable is tied low here and taken to scan_en when the scan
+  // flops are swapped in, as for the gates that synthesis infers.
+  localparam int FLAG_BLOCK  = 8;
+  localparam int FLAG_GATES  = STORE_ENTRIES / FLAG_BLOCK;
+
   logic [1:0]               entry_kind [2][STORE_ENTRIES];
   logic [1:0]               entry_resolved [2][STORE_ENTRIES];
   logic [STORE_ENTRIES-1:0] reserve_first;
   logic [STORE_ENTRIES-1:0] reserve_clear;
+  logic [STORE_ENTRIES-1:0] state_select [2];
+  logic [STORE_ENTRIES-1:0] pair_select [2];
+  logic [STORE_ENTRIES-1:0] flag_touch [2];
 
   assign reserve_first = {{(STORE_ENTRIES-1){1'b0}}, 1'b1} << reserved_base;
 
@@ -148,33 +161,50 @@ module trsv_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int e = 0; e < STORE_ENTRIES; e++) begin
-          entry_kind[h][e] <= ENTRY_EMPTY;
-        end
-      end
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int e = 0; e < STORE_ENTRIES; e++) begin
-          if (reserve_clear[e]) begin
-            entry_kind[h][e] <= ENTRY_EMPTY;
-          end
-        end
-        if (state_write_valid[h]) begin
-          entry_kind[h][state_write_address[h]] <= ENTRY_STATE;
-        end else if (pair_write[h]) begin
-          entry_kind[h][pair_address[h]] <= ENTRY_GROUP;
-        end
-      end
-    end
+  // A state write takes the entry before a group write of the same half.
+  for (genvar h = 0; h < 2; h++) begin : g_select
+    assign state_select[h] = state_write_valid[h]
+                           ? {{(STORE_ENTRIES-1){1'b0}}, 1'b1} << state_write_address[h] : '0;
+    assign pair_select[h]  = (pair_write[h] && !state_write_valid[h])
+                           ? {{(STORE_ENTRIES-1){1'b0}}, 1'b1} << pair_address[h] : '0;
+    assign flag_touch[h]   = reserve_clear | state_select[h] | pair_select[h];
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (pair_write[h] && !state_write_valid[h]) begin
-        entry_resolved[h][pair_address[h]] <= group_resolved[2*h +: 2];
+  for (genvar h = 0; h < 2; h++) begin : g_flag_half
+    for (genvar g = 0; g < FLAG_GATES; g++) begin : g_flags
+      localparam int FIRST = g * FLAG_BLOCK;
+
+      logic       flag_clk;
+      logic [1:0] kind [FLAG_BLOCK];
+      logic [1:0] resolved [FLAG_BLOCK];
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (|flag_touch[h][FIRST +: FLAG_BLOCK])),
+        .test_enable (1'b0),
+        .gated_clk   (flag_clk)
+      );
+
+      always_ff @(posedge flag_clk) begin
+        for (int i = 0; i < FLAG_BLOCK; i++) begin
+          if (!rst_n) begin
+            kind[i] <= ENTRY_EMPTY;
+          end else if (state_select[h][FIRST + i]) begin
+            kind[i] <= ENTRY_STATE;
+          end else if (pair_select[h][FIRST + i]) begin
+            kind[i] <= ENTRY_GROUP;
+          end else if (reserve_clear[FIRST + i]) begin
+            kind[i] <= ENTRY_EMPTY;
+          end
+          if (pair_select[h][FIRST + i]) begin
+            resolved[i] <= group_resolved[2*h +: 2];
+          end
+        end
+      end
+
+      for (genvar i = 0; i < FLAG_BLOCK; i++) begin : g_entry
+        assign entry_kind[h][FIRST + i]     = kind[i];
+        assign entry_resolved[h][FIRST + i] = resolved[i];
       end
     end
   end
