@@ -65,7 +65,7 @@ $(FLOORPLAN_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/config.mk flow/load.tcl 
 
 place: $(PLACE_DIR)/3_place.odb
 
-$(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl \
 		flow/spares.tcl
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DIR)/2_floorplan.odb \

@@ -25,6 +25,9 @@ source [file join $::env(FLOW_DIR) scan_stitch.tcl]
 # chain, and are fixed before the logic is legalized around them.
 source [file join $::env(FLOW_DIR) spares.tcl]
 
+# Each macro takes its constants from tie cells of its own.
+source [file join $::env(FLOW_DIR) macro_ties.tcl]
+
 global_placement -incremental -density $::env(PLACE_DENSITY) \
     -random_seed $::env(PLACE_SEED)
 
