@@ -104,6 +104,9 @@ export HOLD_MARGIN             = 10
 # Share of each signal layer's capacity kept back from global routing
 export GRT_LAYER_ADJUSTMENT    = 0.3
 export GRT_SETUP_MARGIN        = 5
+# Share of each slew limit, in percent, that design repair keeps in hand
+# after hold repair on the global routes
+export GRT_SLEW_MARGIN         = 10
 export ROUTE_SEED              = 1
 
 # ============================================================================

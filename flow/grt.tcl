@@ -39,6 +39,13 @@ repair_design
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold buffers come after design repair, and a weak one on a long net can
+# reach the slew limit once the net is extracted (an HB1xp67 on two FIFO
+# inputs 30 um apart read 0.3235 ns against 0.32). Design repair runs again
+# with a margin on the global routes, and hold again on what it changed.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 buffer_async_inputs
 detailed_placement
 global_route -end_incremental \
