@@ -28,8 +28,8 @@ floorplan       flow/floorplan.tcl,             floorplan/2_floorplan.odb and
                 macros.tcl, pdn.tcl, pins.tcl,  .def, outline.txt, macros.txt
                 scan_swap.tcl
 placement       flow/place.tcl,                 place/3_place.odb, .def and .v,
-                scan_stitch.tcl, spares.tcl     timing and unit reports,
-                                                spares.txt
+                scan_stitch.tcl, spares.tcl,    timing and unit reports,
+                macro_ties.tcl                  spares.txt
 clock tree      flow/cts.tcl, corners.tcl       cts/4_cts.odb and .def,
                                                 macro_clocks.txt
 global route    flow/grt.tcl, corners.tcl       grt/5_1_grt.odb, .def and
@@ -46,7 +46,8 @@ checks          flow/checks.tcl,                checks/, equiv/
 The make targets ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``,
 ``route``, ``final`` and ``gds`` build each stage. ``ci-flow`` builds the
 stages up to placement and then runs the checks of section 10. Every
-layout and timing run uses 6 threads, so that runs repeat exactly. The
+layout and timing run uses 4 threads (``NUM_CORES`` in flow/config.mk),
+so that runs repeat exactly. The
 stages after placement time the design at two corners, which
 ``flow/corners.tcl`` loads (section 7.3).
 
@@ -57,7 +58,10 @@ gates that synthesis infers come with their test enable (SE) tied low,
 and ``flow/scan_swap.tcl`` moves it to ``scan_en`` when the flops are
 swapped (section 5), so that every gated flop is clocked in shift mode.
 The 16 gates that the RTL instantiates in the miss table keep their own
-test enable. The tile is synthesized at the highest effort, and the
+test enable. The 64 gates that the RTL instantiates for the parked-store
+entry flags, one for the flags of eight entries of a half, tie their test
+enable low in the RTL and are moved to ``scan_en`` with the inferred
+ones. The tile is synthesized at the highest effort, and the
 two-pair AND-OR cell whose doubled pin needed an inverter after a QN-only
 flop is left out of the mapping. The settings and the runs that chose
 them are given in Hapuku-TRSV tools, section 4.
@@ -423,6 +427,22 @@ marked dont-touch so that repair leaves them as they are. The flops are
 not, because the tree builder refuses a dont-touch sink. The groups, their
 cells and their use in a metal-only change are given in Hapuku-TRSV
 integration notes, section 12.
+
+6.2 Tie cells of the macros
+---------------------------
+
+Synthesis gives each constant one tie cell for the whole tile, and the
+constant macro inputs hang on it: the write masks of the four lane FIFOs
+and of the reorder buffer's {b, d} memory, all held high, and six unused
+data bits of each FIFO, held low. Design repair would part that net into a
+tie cell for every pin, 347 cells on release 1.4. After the spare cells,
+``flow/macro_ties.tcl`` gives each macro its own tie cell for each
+constant, started beside the macro edge that holds the pins and legalized
+with the rest, and marks the new nets dont-touch so that repair leaves them
+whole. A tie output has no load or slew limit, and each net runs along one
+macro edge. The step writes ``macro_ties: 9 tie cells for 344 macro pins``
+to the placement log, and the tie cells of the final netlist fall from 349
+to 13 (``make cell-classes``).
 
 7 Clock tree
 ============
