@@ -558,6 +558,19 @@ the 16 test enables of the miss table's clock gates at 0.36 ns. The global
 route stage therefore lifts the case analysis on both ports, repairs the
 design, and reads the SDC again.
 
+Hold buffers come after design repair, and a weak one on a long net can
+reach the slew limit once the net is extracted. On the layout with the
+parked-store flag gates, sign-off's electrical item failed on an
+HB1xp67 that drove the same write-data bit of two lane FIFOs 30 um apart,
+at 0.3235 ns against the 0.32 ns limit at SS. After hold repair the stage
+therefore repairs the design again with 10% of each slew limit in hand
+(``GRT_SLEW_MARGIN``), then repairs hold once more. On the release layout
+that second design repair resized 2 cells, and the second hold repair
+found one end under the margin, the FIFO input whose buffer had grown,
+and added 133 hold buffers, because the repair also pads ends that meet
+the margin narrowly (Hapuku-TRSV tools, section 4.4). The electrical item
+passed.
+
 The hold margin is the 6 ps that hold between registers keeps for a flat
 top, plus the largest gap seen between the global route estimate and the
 extracted hold at FF. Over the nine layouts of the release 1.4 RTL built
