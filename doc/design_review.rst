@@ -249,8 +249,11 @@ P3    A registered copy of the result bus         serious   No stage added. No R
       reopens the read during write.                        is left above 35 cells once the     locked testbench
                                                             placer keeps no buffers, so no
                                                             clones were made.
-P4    Gating the ungated groups saves almost no   moderate  Gating stays as in release 1.2;     sign-off power; make
-      power.                                                goal 54.0 mW.                       power-groups
+P4    Gating the ungated groups saves almost no   moderate  Inferred gating stays at 16 bits:   sign-off power; make
+      power.                                                8 and 2 bits gave 56.22 and 55.78   power-groups
+                                                            mW. The parked-store flags, 1.54
+                                                            mW ungated, get 64 RTL gates:
+                                                            54.84 to 52.77 mW.
 P5    Reordering whole chains changes members     moderate  Reorder within each chain after     make scan-shift, make
       and ends while the shift reads the old                the tree, members and ends kept;    scan-shift-fault
       report.                                               report written again on the final

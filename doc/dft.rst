@@ -30,8 +30,8 @@ afterwards. Both run the stitched netlist with the kit's Verilog cell models
 and the project's own macro models in ``sim/``, with no cell delays, in a
 four-state simulator.
 
-The chains of the final netlist of release 1.4 are listed in the next
-table. The final stage traces every chain on the routed netlist and writes
+The chains of the final netlist of release 1.4 (second build) are listed
+in the next table. The final stage traces every chain on the routed netlist and writes
 the chain report ``final/scan_chains.txt`` beside it, from which the
 lengths and end flops are read. Flop names are given without the suffix
 that synthesis appends.
@@ -39,20 +39,20 @@ that synthesis appends.
 =====  ==========  ======  ==========  ==================================================
 Chain  Clock       Flops   Polarity    First flop, last flop
 =====  ==========  ======  ==========  ==================================================
-0      core_clk    1,939   inverted    u_ingress.u_header_buffer.spare_data[113],
-                                       u_rob.u_replay.slot_value[1][2]
-1      core_clk    1,939   inverted    u_rob.u_replay.slot_value[1][1],
-                                       u_rob.u_replay.slot_value[1][4]
-2      core_clk    1,939   inverted    u_rob.u_issue.lane_value[27],
-                                       g_four_lanes.g_lane[3].u_lane.u_mul.low_sticky_q
-3      core_clk    1,939   inverted    g_four_lanes.g_lane[3].u_lane.u_mul.product[8],
-                                       u_rob.u_replay.slot_value[2][1]
-4      core_clk    1,939   inverted    u_tree.u_low.sum[2],
-                                       u_tree.u_low.sum[7]
-5      core_clk    1,939   inverted    u_tree.u_top.sum_q[4],
-                                       u_tree.u_top.sum_q[1]
-6      core_clk    1,935   inverted    u_tree.u_top.sum[2],
-                                       u_accum.u_stream_loop.sum_q[5]
+0      core_clk    1,939   inverted    u_ingress.u_header_buffer.spare_data[124],
+                                       u_ingress.u_header_buffer.spare_data[107]
+1      core_clk    1,939   inverted    u_rob.u_replay.slot_value[3][12],
+                                       u_rob.u_replay.slot_value[3][27]
+2      core_clk    1,939   inverted    u_tree.u_high.sum[0],
+                                       u_tree.u_top.sum[2]
+3      core_clk    1,939   inverted    u_cache.write_half,
+                                       u_accum.stream_add_bypass
+4      core_clk    1,939   inverted    u_rob.u_store.g_flag_half[0].g_flags[5].resolved[7][0],
+                                       u_rob.u_store.g_flag_half[0].g_flags[5].resolved[7][1]
+5      core_clk    1,939   inverted    u_rob.u_store.g_flag_half[0].g_flags[1].resolved[7][1],
+                                       u_rob.u_store.g_flag_half[1].g_flags[3].resolved[5][0]
+6      core_clk    1,935   inverted    u_rob.u_store.g_flag_half[1].g_flags[23].resolved[7][1],
+                                       u_rob.u_store.g_flag_half[0].g_flags[23].resolved[7][1]
 7      ring_clk    141     inverted    u_ring.ring_out_valid,
                                        u_ring.ring_out_data[5]
 =====  ==========  ======  ==========  ==================================================
@@ -66,14 +66,14 @@ stage.
 =====  ==================  ==================
 Chain  Stitch order        Final order
 =====  ==================  ==================
-0      1,077, 6,834.5 um   75, 3,891.1 um
-1      1,276, 7,075.5 um   119, 4,722.8 um
-2      1,487, 4,978.7 um   134, 4,601.9 um
-3      1,531, 5,549.9 um   188, 5,991.7 um
-4      1,197, 5,650.5 um   150, 4,858.5 um
-5      1,160, 5,318.2 um   111, 4,705.5 um
-6      1,114, 5,526.1 um   90, 4,335.6 um
-7      60, 233.4 um        9, 207.1 um
+0      1,685, 7,174.3 um   136, 5,835.4 um
+1      1,666, 7,345.8 um   145, 4,661.6 um
+2      1,438, 5,882.8 um   174, 4,736.2 um
+3      1,401, 5,448.1 um   180, 4,947.5 um
+4      1,153, 5,769.5 um   155, 4,022.0 um
+5      876, 4,981.7 um     74, 3,226.0 um
+6      1,100, 5,869.9 um   72, 3,149.0 um
+7      44, 234.0 um        8, 260.6 um
 =====  ==================  ==================
 
 2 Scan shift simulation
@@ -195,7 +195,8 @@ three flavours have the same functions.
 -----------------
 
 The results of ``make signoff`` on the final netlist of release 1.4
-(clean checkout of commit ddbe86b) are given in the next table.
+(second build, clean checkout of commit 7019d04) are given in the next
+table.
 
 ============  ======  =========================================================
 Target        Result  Detail

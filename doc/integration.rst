@@ -15,18 +15,20 @@ its abstract, times it from its timing views and feeds it from a bump array
 over its own M9 straps. The views stand in ``views/`` (section 11).
 
 Every figure of the layout below comes from the routed tile of release
-1.4, unless it is marked as a figure of an earlier release. Release 1.4 is
-a new layout of every layer in the outline and with the pins of release
-1.2. The release build and a clean ``make signoff`` run of commit
-ddbe86b wrote the same final DEF and netlist. Port slacks, clock arrivals
+1.4, second build, unless it is marked as a figure of an earlier release.
+Release 1.4 is a new layout of every layer in the outline and with the
+pins of release 1.2; its second build adds the clock gates of the
+parked-store flags and the macros' own tie cells. The release build and
+a clean ``make signoff`` run of commit 7019d04 wrote the same final DEF
+and netlist. Port slacks, clock arrivals
 and the view comparison were measured on that layout by ``make
 check-views`` (section 11.3), the insertion delay by ``make
 check-clock-tree``, hold between registers by ``make check-hold`` and the
 scan chains by ``make scan-shift``, all in that run. The sign-off figures
 (IR drop, power, DRC and the worst hold path) come from its sign-off
 report. Sign-off passed every check but its goals, where the project's
-own goals for placed cells and power stay open (section 13), so release
-1.4 is not signed off.
+own goal for placed cells stays open (section 13), so release 1.4 is not
+signed off.
 
 2 Outline and pins
 ==================
@@ -205,15 +207,15 @@ shared as the next table gives.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.87%         1.57%         sign-off ir, release 1.4
-                         (11.8 mV)     (9.90 mV)
+tile, measured           1.82%         1.56%         sign-off ir, release 1.4
+                         (11.5 mV)     (9.84 mV)
 tile share               2%            2%            covers the measured drop
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 54.8 mW for the tile on the workload run at SS, which is
-87 mA a rail at 0.63 V, or 7.3 mA through each of the 12 bumps. The chip's
-6.3 mV then allow about 0.87 ohm in series from the supply to each pad,
+Sign-off took 52.8 mW for the tile on the workload run at SS, which is
+84 mA a rail at 0.63 V, or 7.0 mA through each of the 12 bumps. The chip's
+6.3 mV then allow about 0.90 ohm in series from the supply to each pad,
 bumps and package included, if the chip's grid drops nothing else. The
 macros count at the specification's 3, 2 and 1 mW.
 
@@ -230,23 +232,28 @@ check-views`` on the layout of release 1.4.
 ==========  =======  ========  ========  ========  ========  ==============
 Clock       Corner   Earliest  Mean      Latest    Skew      Sinks
 ==========  =======  ========  ========  ========  ========  ==============
-core_clk    SS       255.2 ps  264.5 ps  287.9 ps  32.7 ps   13,731
-core_clk    FF       146.7 ps  156.5 ps  171.8 ps  25.2 ps   13,731
-ring_clk    SS       183.8 ps  185.4 ps  189.0 ps  5.2 ps    143
-ring_clk    FF       115.7 ps  117.5 ps  120.8 ps  5.2 ps    143
+core_clk    SS       246.2 ps  257.7 ps  315.3 ps  69.0 ps   13,731
+core_clk    FF       140.8 ps  152.7 ps  188.9 ps  48.0 ps   13,731
+ring_clk    SS       176.9 ps  179.5 ps  183.1 ps  6.2 ps    143
+ring_clk    FF       104.7 ps  108.2 ps  110.2 ps  5.5 ps    143
 ==========  =======  ========  ========  ========  ========  ==============
 
 The latest ``core_clk`` arrival at SS is the insertion delay that the
 specification limits to 350 ps, and ``make check-clock-tree`` gives the
-same insertion delay and skew. The latest sink is the read clock pin of
-cache bank 4, and the earliest a register of the result scaler. Both checks
+same insertion delay and skew. The latest sink is the write clock pin of
+the FIFO macro of lane 0, and the earliest a spare flop
+(``spare_g8_2_dff_1``). The clock buffer of that FIFO macro hangs on the
+parent net of the nearest register leaf, which stands 44.6 um from its
+clock pins (``cts/macro_clocks.txt``). The skew stays under the 80 ps
+limit. Both checks
 count 13,731 ``core_clk`` sinks, which are 13,699 register clock pins (the
 128 spare flops of section 12 included) and the 32 macro clock pins, each
-once. The clock gates pass the clock on and are not counted, 434 on
+once. The clock gates pass the clock on and are not counted, 490 on
 ``core_clk`` and 2 on ``ring_clk``. Every
 gate is an ICGx1. The 16 gates of the miss table take their test enable
-from ``test_mode`` or ``scan_en``, and the 420 that synthesis inferred
-from ``scan_en``, so all of them are open in shift mode. The timing views
+from ``test_mode`` or ``scan_en``, and the 64 gates of the parked-store
+flags and the 412 that synthesis inferred from ``scan_en``, so all of
+them are open in shift mode. The timing views
 carry the tree as min and max clock tree path arcs of ``core_clk`` and
 ``ring_clk``.
 
@@ -259,14 +266,14 @@ never taken, because a metal-only change may rewire it (section 12). The
 references of the layout of release 1.4 and their arrivals are given
 below.
 
-========  ======  ===============================================  ========  ========
-Clock     Corner  Reference register                               Late      Early
-========  ======  ===============================================  ========  ========
-core_clk  SS      ``u_rob.u_store.entry_kind[0][70]``              264.5 ps  224.1 ps
-core_clk  FF      ``u_tree.group1_sum[14]``                        156.5 ps  133.9 ps
-ring_clk  SS      ``u_ring.command_byte[1]``                       185.4 ps  156.8 ps
-ring_clk  FF      ``u_ring.data_word[13]``                         117.5 ps  100.4 ps
-========  ======  ===============================================  ========  ========
+========  ======  =====================================================  ========  ========
+Clock     Corner  Reference register                                     Late      Early
+========  ======  =====================================================  ========  ========
+core_clk  SS      ``u_fetch.g_lane[1].u_buffer.slot_operand[0][8]``      257.6 ps  211.7 ps
+core_clk  FF      ``u_fetch.g_lane[2].u_buffer.slot_operand[0][17]``     152.6 ps  127.3 ps
+ring_clk  SS      ``u_ring.scratch[9]``                                  179.5 ps  152.0 ps
+ring_clk  FF      ``u_ring.ring_out_data[4]``                            108.2 ps  93.2 ps
+========  ======  =====================================================  ========  ========
 
 The chip must therefore balance ``core_clk`` so that this arrival in every
 tile, and the arrival at the partner registers on the other side of each
@@ -277,8 +284,8 @@ holds for ``ring_clk`` along the ring.
 
 The SDC itself picks the register nearest the mean as it is read, spare
 flops included, and the hand-off constraints keep the pick of the session
-that wrote them (``u_ingress.u_header_buffer.out_data[19]`` for
-``core_clk`` and ``u_cdc.done`` for ``ring_clk``). The timing views carry
+that wrote them (``u_fetch.g_lane[3].u_buffer.slot_value[0][12]`` for
+``core_clk`` and ``u_ring.data_word[10]`` for ``ring_clk``). The timing views carry
 no internal pin, so the arrivals of the table are the ones to align with.
 
 5 Port budgets
@@ -314,35 +321,37 @@ low. ``test_mode`` and ``scan_en`` are held at 0 and are not timed.
 
 The worst slack of the paths from the inputs and to the outputs of each
 group, at SS for setup and at FF for hold, is given below as ``make
-check-views`` measured it on the layout of release 1.4. It is what the
+check-views`` measured it on the layout of release 1.4, second build.
+It is what the
 chip may spend beyond the budgets: setup slack on wires and skew, hold
 slack on early clocks at the partners.
 
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     129.3 ps      254.6 ps       19.4 ps      120.1 ps
-East     104.2 ps      335.0 ps       34.4 ps      61.6 ps
-North    164.0 ps      208.4 ps       29.2 ps      73.8 ps
-South    4,987.4 ps    5,490.3 ps     64.5 ps      147.7 ps
-scan     461.4 ps      no path        18.0 ps      no path
+West     117.1 ps      204.9 ps       18.1 ps      96.0 ps
+East     119.6 ps      340.7 ps       24.1 ps      57.7 ps
+North    109.4 ps      135.9 ps       24.3 ps      73.0 ps
+South    4,985.2 ps    5,655.9 ps     81.1 ps      103.7 ps
+scan     436.9 ps      no path        20.9 ps      no path
 =======  ============  =============  ===========  ============
 
-The least hold is left at the scan inputs, and among the data inputs at
-the West inputs. Sign-off takes its own clock reference. On release 1.4
-its worst hold at FF is +9.9 ps, on a path between two registers, so no
+The least hold is left at the West inputs, then at the scan inputs.
+Sign-off takes its own clock reference. On release 1.4, second build, its
+worst hold at FF is +10.1 ps, on a path between two registers, so no
 input path reads less there.
 On release 1.1 it read +6.2 ps from ``nz_data[144]``, 3.8 ps less than
 this check gave for the West inputs then, so the lower of sign-off's
 figure and the table's is the one to budget with. Paths between registers
-inside the tile keep at least +11.0 ps of hold at FF in ``make
-check-hold`` (which fails below 6 ps), from ``u_cdc.response_data[0]`` to
-the scan input of ``u_cdc.response_data[27]``, and sign-off reads
-+9.9 ps on the same path. The data inputs of
+inside the tile keep at least +9.9 ps of hold at FF in ``make
+check-hold`` (which fails below 6 ps), from
+``u_fetch.g_lane[2].u_buffer.slot_meta[4][7]`` to the scan input of
+``u_fetch.g_lane[2].u_buffer.slot_meta[0][7]``, and sign-off reads
++10.1 ps on the same path. The data inputs of
 registers kept +17.8 ps on the layout of release 1.0, and this figure was
 not measured again.
 
-The timing views give these figures within 1.1 ps (section 11.3).
+The timing views give these figures within 2.3 ps (section 11.3).
 
 5.3 Reset inputs
 ----------------
@@ -570,37 +579,37 @@ with no timed path must have none in either run. The check fails on any
 other difference, on a missing file and on a session that does not finish.
 It takes about 5 minutes on one thread.
 
-The run on the layout of release 1.4, with the views now in ``views/``,
-gave the table below.
+The run on the layout of release 1.4, second build, with the views now
+in ``views/``, gave the table below.
 
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      129.3 ps    129.0 ps    -0.3 ps     pass
-West    out    SS      254.6 ps    254.7 ps    +0.1 ps     pass
-East    in     SS      104.2 ps    104.1 ps    -0.1 ps     pass
-East    out    SS      335.0 ps    334.9 ps    -0.1 ps     pass
-North   in     SS      164.0 ps    163.7 ps    -0.3 ps     pass
-North   out    SS      208.4 ps    208.9 ps    +0.5 ps     pass
-South   in     SS      4,987.4 ps  4,986.2 ps  -1.1 ps     pass
-South   out    SS      5,490.3 ps  5,489.8 ps  -0.5 ps     pass
-scan    in     SS      461.4 ps    461.2 ps    -0.2 ps     pass
-West    in     FF      19.4 ps     19.7 ps     +0.3 ps     pass
-West    out    FF      120.1 ps    120.0 ps    -0.1 ps     pass
-East    in     FF      34.4 ps     34.4 ps     -0.1 ps     pass
-East    out    FF      61.6 ps     61.7 ps     +0.1 ps     pass
-North   in     FF      29.2 ps     29.1 ps     -0.1 ps     pass
-North   out    FF      73.8 ps     73.9 ps     +0.0 ps     pass
-South   in     FF      64.5 ps     64.4 ps     -0.2 ps     pass
-South   out    FF      147.7 ps    147.4 ps    -0.3 ps     pass
-scan    in     FF      18.0 ps     17.9 ps     -0.1 ps     pass
+West    in     SS      117.1 ps    117.1 ps    -0.0 ps     pass
+West    out    SS      204.9 ps    205.9 ps    +1.0 ps     pass
+East    in     SS      119.6 ps    119.7 ps    +0.0 ps     pass
+East    out    SS      340.7 ps    340.4 ps    -0.3 ps     pass
+North   in     SS      109.4 ps    109.3 ps    -0.1 ps     pass
+North   out    SS      135.9 ps    136.5 ps    +0.6 ps     pass
+South   in     SS      4,985.2 ps  4,983.5 ps  -1.7 ps     pass
+South   out    SS      5,655.9 ps  5,655.7 ps  -0.2 ps     pass
+scan    in     SS      436.9 ps    436.7 ps    -0.2 ps     pass
+West    in     FF      18.1 ps     18.6 ps     +0.5 ps     pass
+West    out    FF      96.0 ps     95.9 ps     -0.1 ps     pass
+East    in     FF      24.1 ps     24.0 ps     -0.2 ps     pass
+East    out    FF      57.7 ps     57.8 ps     +0.2 ps     pass
+North   in     FF      24.3 ps     24.6 ps     +0.4 ps     pass
+North   out    FF      73.0 ps     73.1 ps     +0.1 ps     pass
+South   in     FF      81.1 ps     83.3 ps     +2.3 ps     pass
+South   out    FF      103.7 ps    103.8 ps    +0.1 ps     pass
+scan    in     FF      20.9 ps     20.8 ps     -0.1 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
-The reset inputs are listed but not judged (950.1 ps on the tile and
-1,213.7 ps in the view at SS).
+The reset inputs are listed but not judged (1,049.0 ps on the tile and
+1,225.3 ps in the view at SS).
 
-Every group agrees within 1.1 ps, and the check passes at both corners.
+Every group agrees within 2.3 ps, and the check passes at both corners.
 The views of release 1.1 were written with the inputs of a gate timed as
 switching together, and read up to 21.7 ps less setup slack than the tile
 at the West, East and South inputs. The check still fails on them (run
@@ -644,8 +653,9 @@ a piece that is 6.534 um long, and is fixed there before the logic is
 legalized around it.
 
 Every group holds the RVT cells of the next table, 15 cells in all, or 960
-spare cells in the tile (1.2% of the 80,557 core cells that the flow's
-final stage counts on the layout of release 1.4, tie cells left out).
+spare cells in the tile (1.2% of the 81,608 core cells that the flow's
+final stage counts on the layout of release 1.4, second build, tie cells
+left out).
 
 ==========  ======================  =====  ================================
 Name        Cell                    Count  Inputs or pins
@@ -687,7 +697,8 @@ and count. The stage stops if a spare is no longer fixed, if an input is
 not driven by a tie cell or if a spare flop's clock pin is not driven.
 
 The 64 groups of release 1.4 stand at the places of release 1.2, and the
-two reports agree on every name and corner. The groups are listed by grid
+reports of both releases and of both builds of 1.4 agree on every name
+and corner. The groups are listed by grid
 column in the next table. The row pieces of grid rows 0 to 7 start at
 y = 11.070, 29.430, 47.790, 66.150, 84.510, 102.870, 121.230 and
 139.590 um.
@@ -743,8 +754,9 @@ output among them. It rejects an allow-list entry that matches no finding,
 so the spares are not listed. Both comparisons leave the spare flops out,
 because they reach no output. On release 1.4 the equiv item proved all
 13,714 registers and 2,332 macro inputs equal to the synthesized netlist.
-The rtl item proved the next states of 13,414 registers and 2,282 macro
-inputs equal to the RTL and left the other 350 compare points to its
+The rtl item proved the next states of 12,893 of the 13,202 registers
+that it compares and 2,286 macro inputs equal to the RTL and left the
+other 355 compare points to its
 random runs, which found no difference. The clocks check counts the 128
 spare flops among its 13,860 clock pins.
 
@@ -779,26 +791,23 @@ throughput at the worst strides            listed misses, given in
                                            and merged reads, and no kept
                                            word is used in any lane (``make
                                            reuse-off-test``)
-hold at the inputs at FF                   +18.0 ps at the scan inputs
-                                           and +19.4 ps at the West inputs
+hold at the inputs at FF                   +18.1 ps at the West inputs
+                                           and +20.9 ps at the scan inputs
                                            (``make check-views``), and
                                            sign-off reads no input path
-                                           below its worst, +9.9 ps (section
-                                           5.2)
-hold between registers at FF               +11.0 ps (``make check-hold``),
-                                           5.0 ps above its limit, and
-                                           +9.9 ps in sign-off on the same
+                                           below its worst, +10.1 ps
+                                           (section 5.2)
+hold between registers at FF               +9.9 ps (``make check-hold``),
+                                           3.9 ps above its limit, and
+                                           +10.1 ps in sign-off on the same
                                            path
-placed cells                               81,034 in sign-off, 80,557 in
-                                           the flow without tie cells, 47%
+placed cells                               81,749 in sign-off, 81,608 in
+                                           the flow without tie cells, 49%
                                            over the upper end of the
                                            specification's estimate (55,000
                                            at four lanes) and above the
                                            project's goal of 80,000 (open
                                            in sign-off)
-power at the workload                      54.84 mW at SS in sign-off,
-                                           above the project's goal of
-                                           54.0 mW (open in sign-off)
 macro timing and power                     typical-only views, estimates
 macro layout                               empty cells in the GDS (section
                                            10)
