@@ -646,20 +646,20 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage of the release 1.2 layout (run record Release
-1.2) are given in the next table, from the summary that each stage
-writes. Placement is timed with ideal clocks, the later stages with the
-tree. Stages up to the global route are timed on estimated wires, the
-final stage on extracted ones. Figures at the macro pins rest on the
-typical-only macro views and are estimates.
+The figures of each stage of the layout of release 1.4, second build (run
+record Release 1.4, second build), are given in the next table, from the
+summary that each stage writes. Placement is timed with ideal clocks, the
+later stages with the tree. Stages up to the global route are timed on
+estimated wires, the final stage on extracted ones. Figures at the macro
+pins rest on the typical-only macro views and are estimates.
 
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +49.2 ps    0           -8.0 ps    not timed  not timed
-clock tree   +29.5 ps    0           +24.4 ps   +311.8 ps  +10.0 ps
-global       +18.0 ps    0           +28.5 ps   +333.9 ps  +10.4 ps
-final        +41.6 ps    0           +27.4 ps   +326.6 ps  +8.5 ps    0
+placement    +40.7 ps    0           -8.7 ps    not timed  not timed
+clock tree   +44.9 ps    0           +23.2 ps   +303.8 ps  +10.1 ps
+global       +44.0 ps    0           +32.6 ps   +314.6 ps  +10.9 ps
+final        +56.2 ps    0           +34.4 ps   +309.2 ps  +9.8 ps    0
 ===========  ==========  ==========  =========  =========  =========  ======
 
 The clock tree of the final database against its targets is given below,
@@ -668,42 +668,42 @@ at SS (``make check-clock-tree``).
 ==================  ==========  ======
 Figure              Final       Limit
 ==================  ==========  ======
-insertion delay     282.6 ps    350 ps
-skew (all sinks)    41.8 ps     80 ps
+insertion delay     315.3 ps    350 ps
+skew (all sinks)    69.0 ps     80 ps
 ==================  ==========  ======
 
-The latest sink is the write clock pin of lane FIFO 0, and every macro
-clock buffer is a BUFx8 (``cts/macro_clocks.txt``). Register-to-register
-paths keep +8.5 ps of hold at FF (``make check-hold``). Sign-off of the
-release read +49.5 ps of setup at SS and +8.0 ps of hold at FF, 7.9 ps
-more and 0.5 ps less than the flow's final stage, with its worst hold
-path between two registers of a lane's kept words (run record Release
-1.2). On release 1.1 it read 12.4 ps more setup and 2.4 ps less hold than
-the flow, with its worst hold path from the input ``nz_data[144]``.
+The latest sink is the write clock pin of lane FIFO 0, whose BUFx8 hangs
+on the parent net of a register leaf 44.6 um from its clock pins
+(``cts/macro_clocks.txt``). Register-to-register paths keep +9.9 ps of
+hold at FF (``make check-hold``). Sign-off of the release read +64.9 ps
+of setup at SS and +10.1 ps of hold at FF, 8.7 ps more and 0.3 ps more
+than the flow's final stage, with its worst hold path between two
+registers of a lane's slot metadata. The first build of release 1.4 read
++66.4 and +9.9 ps, and release 1.2 +49.5 and +8.0 ps.
 
 Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
-cell-classes``.
+cell-classes``; the first build's figures are given beside them.
 
-=====================================  ================================
-Figure                                 Final
-=====================================  ================================
-register bits behind a clock gate      6,991 of 13,712 (51.0%)
-clock gates (ICGx1)                    436, of which 420 inferred
-enable multiplexers                    2,839
-polarity inverters                     6,999
-=====================================  ================================
+=====================================  ======================  ======================
+Figure                                 Second build            First build
+=====================================  ======================  ======================
+register bits behind a clock gate      8,911 of 13,714 (65.0%) 6,991 of 13,714 (51.0%)
+clock gates (ICGx1)                    492, of which 412       436, of which 420
+                                       inferred                inferred
+enable multiplexers                    2,307                   3,132
+polarity inverters                     4,806                   5,986
+=====================================  ======================  ======================
 
-The final design has 88,654 logic cells, 18.6% of them LVT, 76.9% RVT and
-4.5% SLVT, and 19,689 um2 of cell and macro area, as the final stage
-counts them in the database, where the 476 tie cells (348 of the logic,
+The final design has 81,608 logic cells, 16.8% of them LVT, 79.5% RVT and
+3.7% SLVT, and 19,526 um2 of cell and macro area, as the final stage
+counts them in the database, where the 141 tie cells (13 of the logic,
 128 of the spare groups) are left out. ``make check-vt-share``, which
-counts the cells of the final netlist with the ties, gives 89,130 cells
-and 4.5% SLVT, as sign-off's placed_cells does. Synthesis
-gave 76,696 cells against 87,126 for release 1.1, and the scan netlist
-fills the frozen outline to 57.5% at the floorplan (60.1% at release
-1.1). Global routing left 61 gcell edges over the reduced capacity and
-none short of tracks, and detailed routing ended with no violation.
+counts the cells of the final netlist with the ties, gives 81,749 cells
+and 3.7% SLVT, as sign-off's placed_cells does. Synthesis gave 72,843
+cells, and the scan netlist fills the frozen outline to 57.4% at the
+floorplan. Global routing left 42 gcell edges over the reduced capacity
+and none short of tracks, and detailed routing ended with no violation.
 
 9.4 Hand-off views
 ------------------
