@@ -685,15 +685,15 @@ Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
 cell-classes``; the first build's figures are given beside them.
 
-=====================================  ======================  ======================
-Figure                                 Second build            First build
-=====================================  ======================  ======================
-register bits behind a clock gate      8,911 of 13,714 (65.0%) 6,991 of 13,714 (51.0%)
-clock gates (ICGx1)                    492, of which 412       436, of which 420
-                                       inferred                inferred
-enable multiplexers                    2,307                   3,132
-polarity inverters                     4,806                   5,986
-=====================================  ======================  ======================
+=====================================  ========================  ========================
+Figure                                 Second build              First build
+=====================================  ========================  ========================
+register bits behind a clock gate      8,911 of 13,714 (65.0%)   6,991 of 13,714 (51.0%)
+clock gates (ICGx1)                    492, of which 412         436, of which 420
+                                       inferred                  inferred
+enable multiplexers                    2,307                     3,132
+polarity inverters                     4,806                     5,986
+=====================================  ========================  ========================
 
 The final design has 81,608 logic cells, 16.8% of them LVT, 79.5% RVT and
 3.7% SLVT, and 19,526 um2 of cell and macro area, as the final stage
