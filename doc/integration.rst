@@ -201,7 +201,8 @@ coarser array, or fewer bumps per rail, invalidates the figure of section
 
 The specification allows a static drop of 3% per rail. The tile's drop adds
 to that of the chip's feed from the supply to the pads, so the limit is
-shared as the next table gives.
+shared as the next table gives. Sign-off judges the tile against its share
+of 2% per rail.
 
 =======================  ============  ============  =========================
 Figure                   VDD           VSS           Source
@@ -209,7 +210,7 @@ Figure                   VDD           VSS           Source
 limit                    3%            3%            specification
 tile, measured           1.82%         1.56%         sign-off ir, release 1.4
                          (11.5 mV)     (9.84 mV)
-tile share               2%            2%            covers the measured drop
+tile share               2%            2%            sign-off limit
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 

@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 100000                      # ceiling: twice the planned 50,000 cells
 
 [limits]
-ir_drop_pct = 3.0                   # per rail, at SS
+ir_drop_pct = 2.0                   # per rail, at SS: the tile's share of the 3% (the chip's feed takes the rest)
 
 [routing]
 top_layer = "M7"                    # signals on M1 to M7
