@@ -95,3 +95,23 @@ rtl-points:
 	! python3 scripts/rtl_points.py $(RTL_POINTS_BAD) > $(RTL_POINTS_BAD)/run.log 2>&1
 	grep -q 'line not understood' $(RTL_POINTS_BAD)/run.log
 	cat $(MEASURE_DIR)/rtl_points.txt
+
+# ============================================================================
+# Strides at two lanes
+# ============================================================================
+
+.PHONY: strides-two-lanes
+
+# The strides run of the testbench with the tile built at LANES = 2. Each
+# phase is given as a share of the two-lane peak, with reuse and with the
+# kept words denied, from its nonzeros and cycles in the log.
+TWO_LANES_DIR = build/two_lanes
+
+strides-two-lanes: $(BENCH_SOURCES) scripts/two_lanes_tb.sv scripts/two_lanes_figures.py $(BENCH_CASES)
+	rm -rf $(TWO_LANES_DIR) && mkdir -p $(TWO_LANES_DIR)
+	printf '%s\n' $(BENCH_SOURCES) scripts/two_lanes_tb.sv > $(TWO_LANES_DIR)/sources.f
+	$(call run_top_sim,$(TWO_LANES_DIR)/sources.f,two_lanes_tb,+test=strides +seed=1,$(TWO_LANES_DIR)/strides.log) \
+		|| (grep -m 5 'BENCH FAIL' $(TWO_LANES_DIR)/strides.log; false)
+	tail -1 $(TWO_LANES_DIR)/strides.log | grep -qx 'BENCH PASS'
+	python3 scripts/two_lanes_figures.py $(TWO_LANES_DIR)/strides.log --output $(TWO_LANES_DIR)/strides.figures
+	cat $(TWO_LANES_DIR)/strides.figures
