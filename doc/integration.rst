@@ -357,12 +357,34 @@ The timing views give these figures within 2.3 ps (section 11.3).
 5.3 Reset inputs
 ----------------
 
-``core_rst_n`` and ``ring_rst_n`` have no port budget. Their assertion must
-reach every ``reset_sync`` flop within 1,250 ps of the pin, and the tile
-uses 300 ps of that at SS (a slack of 950.1 ps, ``make check-views``).
-The chip must bring each reset from its source to the tile's pin within
-the remaining 950 ps. The timing view shows 1,213.7 ps for the same bound
-and must not be used for it (section 11.2).
+The reset inputs have the budgets below in place of port budgets.
+
+==============  ======================  ===================================
+Reset           Assertion, source to    Release at the pin
+                pin
+==============  ======================  ===================================
+``core_rst_n``  950 ps                  free
+``ring_rst_n``  950 ps                  no later than 5 ns after the ring
+                                        master, earlier allowed
+==============  ======================  ===================================
+
+The assertion of each reset must reach every ``reset_sync`` flop within
+1,250 ps of the pin, and the tile uses 300 ps of that at SS (a slack of
+950.1 ps, ``make check-views``). The chip must bring each reset from its
+source to the tile's pin within the remaining 950 ps. The timing view
+shows 1,213.7 ps for the same bound and must not be used for it (section
+11.2).
+
+The release skew of ``ring_rst_n`` is half the 10 ns ``ring_clk`` period.
+When e1 and e2 are the first two rising edges of ``ring_clk`` after the
+release at the master, the release reaches each tile's pin at least 5 ns
+before e2, and its synchronizer at least 4.7 ns before e2 after the
+tile's own 300 ps. The synchronizer's first stage therefore takes it at e2
+at the latest, and the tile takes bytes by the fourth edge after the
+release at the master, the first edge at which byte 0 of the master's
+first frame may be taken (Hapuku-TRSV interface, section 6). The pin
+needs no hold arc, because the synchronizer takes the release
+asynchronously and the rule tolerates an edge either way.
 
 6 Resets
 ========
@@ -378,8 +400,12 @@ minimum length, each reset          40 ns (32 ``core_clk`` and 4
                                     ``ring_clk`` periods)
 order of the two                    free, and each alone has the outcome
                                     of Hapuku-TRSV interface, section 6
-``ring_rst_n``                      released in the same ``ring_clk`` cycle
-                                    at the ring master and every tile
+``ring_rst_n``                      released at every tile no later than
+                                    5 ns after the ring master (section
+                                    5.3), and byte 0 of the master's first
+                                    frame taken no earlier than the fourth
+                                    rising edge of ``ring_clk`` after the
+                                    release at the master
 ``core_rst_n``                      also resets the channel state of the
                                     row-fetch unit, the writeback unit and
                                     the fabric port facing the tile
@@ -388,7 +414,8 @@ scan shift                          both resets held high
 
 A miss response owed before a core reset must not be delivered after it.
 A reset ends at the second rising edge of its clock after the pin rises,
-and the core ports raise their ready outputs in the cycle after that.
+or at the third where its synchronizer resolves late, and the core ports
+raise their ready outputs in the cycle after that.
 
 7 Register ring
 ===============
@@ -462,8 +489,8 @@ The tile relies on the following at chip level.
 - The row-fetch unit leaves the second half of a beat unused only when a
   new window starts before the next row with nonzeros, or when no row
   follows.
-- ``core_rst_n`` covers the partners' channel state, and the ring reset
-  reaches every tile together (section 6).
+- ``core_rst_n`` covers the partners' channel state, and the release of
+  the ring reset and the master's first frame keep the rule of section 6.
 - Every copy is placed in R0 on the bump pattern of section 3.1, with
   nothing routed over it.
 

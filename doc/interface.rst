@@ -320,12 +320,22 @@ A core register written through the ring takes effect within 8
 cycle. A set event wins over a write-1-to-clear of the same STATUS bit.
 
 A reset ends when its release has passed the two-stage synchronizer: at the
-second rising edge of its clock after the reset input rises. The ring takes
-its first byte after a ring reset at the next rising edge of ``ring_clk``,
-the third after ``ring_rst_n`` rises, and that byte is byte 0 of a frame,
-so the ring reset must reach the master and every tile together. The core
-ports likewise raise their ready outputs in the first ``core_clk`` cycle
-after the core reset ends. After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
+second rising edge of its clock after the reset input rises, or at the
+third where the release meets the synchronizer's first stage close to an
+edge and that stage resolves late. The core ports raise their ready
+outputs in the first ``core_clk`` cycle after the core reset ends.
+
+A tile takes ring bytes from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises at its pin, or from the fourth where the release
+resolves late. The ring master must therefore send byte 0 of its first
+frame so that it is taken no earlier than the fourth rising edge after
+``ring_rst_n`` rises at the master, and ``ring_rst_n`` must rise at every
+tile no later than 5 ns after it rises at the master. It may rise earlier
+at a tile. The ring node counts frame bytes from its own reset, so a tile
+released an edge after the master would count the second byte of a frame
+as byte 0 and stay out of frame until the next ring reset.
+
+After ``core_rst_n`` rises, RING_STATUS reads 1 and core registers
 answer with status 1 until the release reaches the ring, at most 2
 ``core_clk`` and 3 ``ring_clk`` cycles later. A frame that starts in the
 first ``ring_clk`` cycle after ``core_rst_n`` rises is answered, with
