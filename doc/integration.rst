@@ -489,6 +489,9 @@ The tile relies on the following at chip level.
 - The row-fetch unit leaves the second half of a beat unused only when a
   new window starts before the next row with nonzeros, or when no row
   follows.
+- The row-fetch unit does not hold a row's beats back until later headers
+  have been taken, because the tile takes at most four headers ahead of
+  the beats and would wait for ever (Hapuku-TRSV interface, section 4.1).
 - ``core_rst_n`` covers the partners' channel state, and the release of
   the ring reset and the master's first frame keep the rule of section 6.
 - Every copy is placed in R0 on the bump pattern of section 3.1, with

@@ -106,9 +106,13 @@ Scan (shift mode)      all         4 ns                core_clk at 10 ns
 
 The row-fetch unit sends each row's header on ``hdr_*`` and its nonzeros on
 ``nz_*``, packed as the specification's section 3.2 gives. The two streams
-are independent: the tile takes each header when it can allocate the row,
-and each beat when the headers that the beat needs have been taken or are
-waiting. Solutions leave on ``sol_*`` in row order, one transfer per row.
+are independent. The row sequencer allocates a header's row only while it
+holds no row besides the one whose beats it is taking, and the two-entry
+input buffer takes two more headers at the port. At most four headers are
+therefore taken ahead of the first row's beats, and two beyond 64 rows in
+flight. A beat is taken when the headers that it needs have been taken or
+are waiting. Solutions leave on ``sol_*`` in row order, one transfer per
+row.
 
 4.2 Results for special inputs
 ------------------------------
@@ -164,9 +168,10 @@ store full                                 the issue stage waits for a free
                                            entry
 miss table full                            the beat that needs a new entry
                                            waits at the ingress register
-sol_ready low                              rows stay in the ROB; when 64
-                                           rows are in flight the next
-                                           header waits
+sol_ready low                              rows stay in the ROB; with 64
+                                           rows in flight the input buffer
+                                           takes two more headers, and the
+                                           next header waits
 replay beat and stream beat at issue       replay first
 =========================================  =================================
 
@@ -182,6 +187,10 @@ replay beat and stream beat at issue       replay first
 - The row-fetch unit leaves the second half of a beat unused only when a
   new window starts before the next row with nonzeros, or when no row
   follows.
+- The row-fetch unit must not hold a row's beats back until later headers
+  have been taken. The tile takes at most four headers ahead of the beats
+  (section 4.1), so a unit that sends a batch of headers before their
+  beats would wait for ever.
 - ``core_rst_n`` also resets the partners' channel state facing the tile
   (the row-fetch unit, the writeback unit and the fabric port). A miss
   response owed before a core reset must not be delivered after it.
@@ -194,14 +203,16 @@ replay beat and stream beat at issue       replay first
 
 The ring is a byte-serial daisy chain on ``ring_clk`` through all 32 tiles,
 addressed by hop count, so every tile is identical. A byte moves when its
-valid is high. A frame is seven bytes, in the order below.
+valid is high, and the bytes of a frame may be separated by idle cycles. A
+frame is seven bytes, in the order below.
 
 ====  ==========================================================
 Byte  Content
 ====  ==========================================================
 0     bit 7: response flag; bits 6:0: hop count (command) or
       status (response)
-1     command: bit 0 is 1 for a write, 0 for a read
+1     command: bit 0 is 1 for a write, 0 for a read; bits 7:1 are
+      ignored and echoed
 2     register address
 3-6   data, least significant byte first
 ====  ==========================================================
@@ -232,15 +243,20 @@ served are dropped without a response, in the cases below, so the master
 must time out and retry.
 
 - A command with hop count 0 that arrives while the tile still serves one.
-- A frame whose first byte arrives while the tile sends a response. A
-  response starts only between frames, in a cycle with no byte arriving.
+- A frame whose first byte arrives while the tile sends bytes 0 to 5 of a
+  response. A response starts only between frames, in a cycle with no byte
+  arriving.
+
+A tile serves a new command with hop count 0 whose first byte arrives in
+the cycle in which the last byte of its response is on ``ring_out_data``,
+or later.
 
 5.2 Registers
 -------------
 
 The registers are listed below. Ring-side registers are reset by
 ``ring_rst_n`` and core-side registers by ``core_rst_n``. Counters are 32
-bits and wrap.
+bits and wrap. Unused bits read 0 and ignore writes.
 
 =======  ============  ======  =====  =====================================
 Address  Name          Side    Reset  Access and content
@@ -251,17 +267,21 @@ Address  Name          Side    Reset  Access and content
                                       synchronized into the ring domain
 0x10     CONTROL       core    0x1    bit 0: counters run; write 1 to bit
                                       1 to clear all counters (reads 0);
-                                      bit 2: ``reuse_off``, read and write
+                                      bit 2: ``reuse_off``, read and
+                                      write. A write sets bits 0 and 2
+                                      from its data, also when bit 1 is 1
 0x11     STATUS        core    0      sticky, write 1 to clear; bit 0:
                                       column_error, bit 1: miss_echo, bit
                                       2: miss_stray
 0x12     WINDOW        core    0      read only; window start s
-0x20     ROWS          core    0      rows retired
-0x21     NONZEROS      core    0      nonzeros accepted (used slots)
-0x22     STALLS        core    0      cycles with nz_valid high and
-                                      nz_ready low
-0x23     STORED        core    0      groups written to the parked store
-0x24     MISSES        core    0      miss requests sent
+0x20     ROWS          core    0      read only; rows retired
+0x21     NONZEROS      core    0      read only; used slots of the beats
+                                      that the row sequencer has taken
+0x22     STALLS        core    0      read only; cycles with nz_valid
+                                      high and nz_ready low
+0x23     STORED        core    0      read only; groups written to the
+                                      parked store
+0x24     MISSES        core    0      read only; miss requests sent
 =======  ============  ======  =====  =====================================
 
 CONTROL bit 2, ``reuse_off``, is present from release 1.3 of the tile.
@@ -274,9 +294,11 @@ does not serve is read from its cache bank. Results are the same bit for
 bit at either value. Only the throughput changes, on row sequences whose
 rows read the words of the rows before them. With the bit at 1, 16 of the
 18 with-reuse phases of the strides case measure within 0.5 points of
-their bank bound. At strides 101 and 124 with rows of 16, a returning word
-and merged reads still serve many entries, and those phases measure 61.13%
-against 57.14% and 40.17% against 25.60%.
+their phase bound, which is computed from the phase's own rows as for the
+denied phases of the strides table (specification, section 7.4). At
+strides 101 and 124 with rows of 16, a returning word and merged reads
+still serve many entries, and those phases measure 61.13% and 40.17%
+against phase bounds of 57.14% and 25.60%.
 
 The bit may be written at any time, also while rows are in flight. A row
 whose operands are being resolved as the write takes effect may take some
@@ -294,7 +316,9 @@ two-stage synchronizer in its own domain. Each must be held low for at least
 registers, ``hdr_ready``, ``nz_ready`` and ``miss_rsp_ready`` are low, and
 ``sol_valid`` and ``miss_req_valid`` are low, so no port takes or offers a
 transfer. While ``ring_rst_n`` is low ``ring_out_valid`` is low and ring
-input bytes are ignored.
+input bytes are ignored. ``ring_clk`` may stop while ``ring_rst_n`` is low,
+and the core runs on. ``core_clk`` may stop while ``core_rst_n`` is low,
+and core registers then answer with status 1.
 
 The outcome of each reset alone is given below.
 
@@ -315,9 +339,15 @@ both                the tile returns to its state after power-on reset.
 
 A core register written through the ring takes effect within 8
 ``ring_clk`` cycles of the command's last byte. This holds for CONTROL bit
-2 as for the other bits. Counters count an event one
-``core_clk`` cycle after it, and a clear wins over an event in the same
-cycle. A set event wins over a write-1-to-clear of the same STATUS bit.
+2 as for the other bits. A set event wins over a write-1-to-clear of the
+same STATUS bit.
+
+ROWS and STORED count an event at the first rising edge of ``core_clk``
+after the edge at which it takes place. NONZEROS, STALLS and MISSES count
+it at the second, because their events are also registered at their
+source. A clear wins over the events that reach the counters at its own
+edge, so after a clear at edge t, ROWS and STORED hold the events from
+edge t on, and NONZEROS, STALLS and MISSES those from edge t - 1 on.
 
 A reset ends when its release has passed the two-stage synchronizer: at the
 second rising edge of its clock after the reset input rises, or at the
