@@ -813,7 +813,7 @@ release 1.4.
 =========================================  ==================================
 Item                                       State
 =========================================  ==================================
-throughput at the worst strides            listed misses, given in
+throughput below 85% at some strides       listed misses, given in
                                            Hapuku-TRSV tile specification,
                                            section 7.4 (Bank arbiter)
 ``reuse_off`` at 1                         strides phases 19 and 21 stay

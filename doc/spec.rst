@@ -107,7 +107,8 @@ A row is a header followed by its nonzeros. The header carries the row
 index r, the right-hand side b, the inverted diagonal d and the nonzero
 count n. Nonzeros arrive four to a beat, each as an FP32 value L and a
 32-bit column index c. Field positions are given in the interface
-description.
+description. A row may name a column more than once. Each such nonzero is
+a term of S, and each miss nonzero sends its own request.
 
 3.2 Packing
 -----------
@@ -235,7 +236,7 @@ A header whose row index is not the previous header's plus one starts a new
 window. It is held until every row in flight has retired, and then sets
 s to its row index. The first header after reset starts a window without
 waiting. A job that must not read the previous job's results starts with a
-new window.
+new window. A window must not run past row 0xFFFFFFFF.
 
 After a new window starts the tile may request, as a miss, the value of a
 row that it has just sent East. The integration rule of the interface
@@ -355,7 +356,8 @@ producer on the result bus to a dependent row on the result bus with the
 dependent's groups already stored, takes the bypass into the replay
 staging register (1), the multiply (2), the tree (4), the accumulate (2),
 pass combine and F + P (4), b - S and scale (4) and the result register (1),
-18 cycles.
+18 cycles. At ``LANES`` = 2 a hop takes 19 cycles. A hop to a dependent with
+several stored groups also waits for their replay (section 7.6).
 
 7.2 Ingress
 -----------
@@ -461,7 +463,10 @@ nonzeros at stride s whose worst base puts L words into one bank runs at no
 more than N / (4 L) of peak, so rows of 16 keep 85% only while L is at most
 4, rows of 32 while L is at most 9 and rows of 64 while L is at most 18.
 Of the 223 points of strides 1 to 128 at 16 nonzeros, 1 to 64 at 32 and 1
-to 31 at 64, the map bounds the 18 below under 85%.
+to 31 at 64, the map bounds the 18 below under 85%. The throughput of 85%
+is claimed at ``LANES`` = 4 for every row whose busiest bank holds at most
+a quarter of its words, and the points known to miss it are listed in
+this section.
 
 The strides case of the testbench measures each point twice. In the first
 phase every row takes a worst base of its busiest bank and, where it can,
@@ -521,6 +526,45 @@ every base. The seven other points of the case (strides 10, 12, 20, 45,
 121 and 125 at 16 nonzeros and 20 at 32) stay at 91.25% or more in both
 phases.
 
+Rows whose busiest bank holds a quarter of their words can still miss
+85%, because each lane offers only its two oldest unfetched entries to the
+arbiter (below), so the lanes cannot reach past a beat whose entries wait
+on one bank. The points below, each with a bound of 100%, were measured
+in the strides run of the testbench on cases built for the purpose in the
+manner of the strides case (192 lead beats, then 300 measured rows, or
+120 where the kept words are denied). The cases are not kept in
+tests/cases.
+
+======  =======  ==================================  ========
+Stride  Rows of  Rows                                Measured
+======  =======  ==================================  ========
+16      16       base with bits 5:4 at 0, so that    79.95%
+                 the four words of each beat share
+                 one bank
+16      32       the same                            81.60%
+108     16       worst bases, kept words denied      81.91%
+46      32       worst bases, kept words denied      70.69%
+======  =======  ==================================  ========
+
+At ``LANES`` = 2 a row is bounded by N / (2 L) of its peak of two
+nonzeros a cycle, so only seven of the 18 points stay below 85%. ``make
+strides-two-lanes`` runs the strides case with the tile at two lanes and
+gives each phase as a share of the two-lane peak. The seven are listed
+below, and every other point of the case measures 100.00 to 100.31% in
+both phases.
+
+======  =======  ====  ======  ==========  ======
+Stride  Rows of  L     Bound   With reuse  Denied
+======  =======  ====  ======  ==========  ======
+31      16       16    50.0%   56.64%      50.16%
+62      16       16    50.0%   56.99%      51.25%
+93      16       14    57.1%   73.64%      58.54%
+124     16       16    50.0%   99.59%      60.80%
+31      32       32    50.0%   64.94%      65.80%
+62      32       32    50.0%   99.21%      66.02%
+31      64       48    66.7%   67.17%      74.19%
+======  =======  ====  ======  ==========  ======
+
 Each lane offers its two oldest unfetched entries that need the cache. Each
 bank grants one word a cycle, and reads of one word by several requesters
 are merged. The replay sequencer's reads come first. Among the lanes, the
@@ -546,10 +590,28 @@ row's parked-loop state and sends a marker down the pipeline behind the
 row's earlier groups. When the marker leaves the accumulate stage and the
 loop's last add has finished, the state is written into the reserved entry.
 Each half of a beat writes the store through its own pair of banks, so a
-beat that stores a group of each of two rows is issued in one cycle. With ``LANES`` = 2 the two multipliers take slots 0 and 1, then
-2 and 3, and a beat issues every second cycle. Rows of several beats then
-queue behind the halved issue rate, and the latency run measured 25
-cycles, so the latency bound of 24 cycles holds at ``LANES`` = 4 only.
+beat that stores a group of each of two rows is issued in one cycle.
+
+With ``LANES`` = 2 the two multipliers take slots 0 and 1, then 2 and 3,
+and a beat issues every second cycle, so beats that arrive faster queue
+behind the issue stage. The latency of rows sent one at a time, with no
+two columns of a beat in one bank, is given below at two lanes. It was
+measured in the testbench on a case built for the purpose, which is not
+kept in tests/cases.
+
+==========================================  ============  ===============
+Rows                                        Beats at      One beat every
+                                            full rate     second cycle
+==========================================  ============  ===============
+5 to 12 nonzeros with a done near operand   25 to 26      24 to 26
+20 to 32 nonzeros with a done near operand  27 to 31      24 to 25
+16 far nonzeros                             24 to 25      22 to 23
+64 far nonzeros                             36 to 37      22 to 23
+==========================================  ============  ===============
+
+The latency run, whose rows have 16 far nonzeros at full rate, measures 25
+cycles at two lanes, so the latency bound of 24 cycles holds at ``LANES``
+= 4 only.
 
 7.6 Parked-group store and replay
 ---------------------------------
@@ -571,10 +633,14 @@ group entries, into a staging register. Pending slots are resolved by the
 done rule, the cache, the result bus and the miss table, as in the lanes.
 A replay cache read is offered to the arbiter from a register. When its
 column shares a cache word with the row on the result bus, the read is not
-offered in that cycle and stays in the register for one more, no other
-read is chosen meanwhile, and its data arrives one cycle later. A resolved
-group is issued. The row's replay ends when its next entry belongs to
-another row, or the store is empty, and the row's stream part has ended.
+offered in that cycle and stays in the register for one more, no other read
+is chosen meanwhile, and its data arrives one cycle later. A resolved group
+is issued. Once their operands are present, a row's stored groups after the
+first issue up to about six cycles apart, because the next group is read
+from the store only when the staged group issues, and each pending near
+operand of the staged group takes a cache read whose data returns three
+cycles after the choice. The row's replay ends when its next entry belongs
+to another row, or the store is empty, and the row's stream part has ended.
 F then comes from the ROB.
 
 7.7 Accumulate and finish
