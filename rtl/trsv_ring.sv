@@ -241,13 +241,20 @@ module trsv_ring (
     endcase
   end
 
+  // Outgoing bytes
+  logic out_valid;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= send_byte || (ring_in_valid && forward_now);
+      out_valid <= send_byte || (ring_in_valid && forward_now);
     end
   end
+
+  // The synchronized reset asserts without a clock edge, so the gate holds
+  // the valid low from the assertion of ring_rst_n.
+  assign ring_out_valid = out_valid & ring_rst_n;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= send_byte ? reply_byte : forward_data;

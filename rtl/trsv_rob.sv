@@ -455,7 +455,9 @@ module trsv_rob
     end
   end
 
-  assign sol_valid       = east_valid;
+  // The synchronized reset asserts without a clock edge, so the gate holds
+  // the valid low from the assertion of core_rst_n.
+  assign sol_valid       = east_valid & rst_n;
   assign sol_data        = {east_x, east_row};
   assign ev_rows_retired = retire;
 
