@@ -14,6 +14,7 @@ include scripts/measure.mk
 -include model/murphi/model.mk
 include scripts/diagnose.mk
 include tests/reuse_off/reuse_off.mk
+include tests/repair/repair.mk
 
 # ============================================================================
 # Test cases
@@ -165,8 +166,8 @@ signoff-early: early
 # Continuous integration
 # ============================================================================
 
-ci: cases-check unit unit-mutants bench-sim bench ci-flow reuse-off-test reuse-off-mutants
-	@echo "ci: 8 passed, 0 failed"
+ci: cases-check unit unit-mutants bench-sim bench ci-flow reuse-off-test reuse-off-mutants repair-test
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf build/*

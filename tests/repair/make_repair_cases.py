@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_repair_cases.py : cases of the repair testbenches
+# =============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import bank_map  # noqa: E402
+import make_cases  # noqa: E402
+from make_cases import Case, matrix_value  # noqa: E402
+from trsv_model import FAR_LIMIT, NEAR_LIMIT  # noqa: E402
+
+GROUP_ROWS = 120
+CHAIN_ROWS = 10
+BAND_ROWS = 120
+BAND_WIDTHS = [1, 2, 4, 8, 12, 16, 24, 32, 48]
+
+ASCENDING = 0
+DESCENDING = 1
+BAND = 2
+
+
+# Each group is listed by its first ordinal, row count, stride or order,
+# and nonzeros a row (or G, for a chain).
+def write_groups(case, groups):
+    path = os.path.join(make_cases.CASE_DIR, "%s.grp.hex" % case.name)
+    with open(path, "w") as handle:
+        handle.write(make_cases.BANNER)
+        handle.write("%08x\n" % len(groups))
+        for group in groups:
+            handle.writelines("%08x\n" % word for word in group)
+
+
+def solved_lead(case, start, rows):
+    case.add_row(start, [])
+    while case.next_index < start + rows:
+        case.add_next([])
+
+
+# =============================================================================
+# Strided rows
+# =============================================================================
+
+# Bank loads of one row at every base mod 2048: words in the busiest bank,
+# and the columns of each beat that share a bank, summed over the beats.
+def base_profile(stride, count):
+    table = bank_map.current_map().table
+    profile = []
+    for base in range(bank_map.CACHE_ROWS):
+        words = [set() for _ in range(bank_map.BANKS)]
+        shared = 0
+        for beat in range(count // 4):
+            beat_words = {}
+            for slot in range(4):
+                column = (base + (4 * beat + slot) * stride) % bank_map.CACHE_ROWS
+                words[table[column]].add(column >> 1)
+                beat_words.setdefault(table[column], set()).add(column >> 1)
+            shared += max(len(bank) for bank in beat_words.values())
+        profile.append((max(len(bank) for bank in words), shared))
+    return profile
+
+
+# A row takes a worst base: the most words in one bank, and among those the
+# most columns of a beat in one bank. Stride 16 takes bases with bits 5:4 at
+# 0, which puts the four words of every beat into one bank.
+def strided_group(case, stride, count):
+    profile = base_profile(stride, count)
+    first = len(case.rows)
+    for _ in range(GROUP_ROWS):
+        row = case.next_index
+        bases = range(row - FAR_LIMIT, row - NEAR_LIMIT - (count - 1) * stride)
+        if stride == 16:
+            bases = [base for base in bases if (base >> 4) & 3 == 0]
+        best = max(profile[base % bank_map.CACHE_ROWS] for base in bases)
+        base = case.rng.choice([base for base in bases if profile[base % bank_map.CACHE_ROWS] == best])
+        case.add_next([(matrix_value(case.rng, count), base + position * stride)
+                       for position in range(count)])
+    return [first, GROUP_ROWS, stride, count]
+
+
+def case_strides(name, seed, points):
+    case = Case(name, seed)
+    solved_lead(case, 8192, FAR_LIMIT + 64)
+    groups = [strided_group(case, stride, count) for stride, count in points]
+    return case, groups
+
+
+# =============================================================================
+# Dependency chains
+# =============================================================================
+
+# Row p waits on a held miss. Each of the rows after it has G beats, and
+# beat b holds one near column on a row of the chain and three far columns.
+def chain_window(case, start, beats, order):
+    solved_lead(case, start, 100)
+    row = case.next_index
+    case.add_next([(matrix_value(case.rng, 4), start - 1 - case.rng.randrange(start // 2))]
+                  + case.random_row(row, 3))
+    first = len(case.rows)
+    for _ in range(CHAIN_ROWS):
+        row = case.next_index
+        nonzeros = []
+        for beat in range(beats):
+            near = row - beats + beat if order == ASCENDING else row - 1 - beat
+            nonzeros += [(matrix_value(case.rng, 4 * beats), near)] + case.random_row(row, 3)
+        case.add_next(nonzeros)
+    return [first, CHAIN_ROWS, order, beats]
+
+
+def case_chain():
+    case = Case("repair_chain", 301)
+    groups = []
+    start = 4096
+    for order in (ASCENDING, DESCENDING):
+        for beats in range(1, 5):
+            groups.append(chain_window(case, start, beats, order))
+            start += 1024
+    return case, groups
+
+
+# Banded rows, row r reading r - w to r - 1 in ascending order
+def case_band():
+    case = Case("repair_band", 302)
+    groups = []
+    start = 4096
+    for width in BAND_WIDTHS:
+        solved_lead(case, start, 64)
+        first = len(case.rows)
+        for _ in range(BAND_ROWS):
+            row = case.next_index
+            case.add_next([(matrix_value(case.rng, width), row - width + position)
+                           for position in range(width)])
+        groups.append([first, BAND_ROWS, BAND, width])
+        start += 1024
+    return case, groups
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    make_cases.CASE_DIR = sys.argv[1]
+    make_cases.BANNER = "// generated by tests/repair/make_repair_cases.py, do not edit\n"
+    os.makedirs(make_cases.CASE_DIR, exist_ok=True)
+    builders = [
+        lambda: case_strides("repair_stride16", 201, [(16, 16), (16, 32)]),
+        lambda: case_strides("repair_strides", 202, [(46, 16), (77, 16), (108, 16), (46, 32)]),
+        case_chain,
+        case_band,
+    ]
+    for builder in builders:
+        case, groups = builder()
+        result, headers, beats = case.write()
+        write_groups(case, groups)
+        print("%-16s %6d headers %6d beats %4d misses" % (case.name, headers, beats, len(result.requests)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,56 @@
+# ============================================================================
+# repair.mk : repair testbench runs
+# ============================================================================
+
+.PHONY: repair-test repair-cases
+
+REPAIR_DIR     = build/repair
+REPAIR_CASES   = $(REPAIR_DIR)/cases/generated
+REPAIR_BENCH   = tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
+                 tb/trsv_ring_master.sv tests/repair/trsv_repair_tb.sv
+REPAIR_TIMEOUT = 600
+
+# A run is named TEST-LANES
+REPAIR_RUNS    = stride16-4 strides-4 stride16-2 chain-4 chain-2 band-4 band-2
+
+repair_test    = $(if $(filter stride%,$(1)),stride,$(1))
+repair_args    = +test=$(call repair_test,$(firstword $(subst -, ,$(1)))) \
+                 $(if $(filter strides-%,$(1)),+case=repair_strides) \
+                 -G LANES=$(lastword $(subst -, ,$(1)))
+
+.PRECIOUS: $(REPAIR_DIR)/runs/%.log
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# Generated at build time and checked against the reference model again
+repair-cases: $(REPAIR_CASES)
+
+$(REPAIR_CASES): tests/repair/make_repair_cases.py $(wildcard model/*.py)
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 tests/repair/make_repair_cases.py $(@D)
+	python3 model/trsv_model.py $(addprefix $(@D)/,repair_stride16 repair_strides repair_chain repair_band)
+	touch $@
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+repair-test: $(foreach run,$(REPAIR_RUNS),$(REPAIR_DIR)/runs/$(run).pass)
+
+$(REPAIR_DIR)/sources.f: $(RTL_FILES) $(wildcard sim/*.v) $(REPAIR_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(wildcard sim/*.v) $(REPAIR_BENCH) > $@
+
+# The log is kept whatever the outcome. A run that never started, crashed or
+# ran out of time has no last line and fails at the pass step.
+$(REPAIR_DIR)/runs/%.log: $(REPAIR_DIR)/sources.f $(REPAIR_CASES)
+	mkdir -p $(@D)
+	timeout $(REPAIR_TIMEOUT) $(call run_top_sim,$<,trsv_repair_tb,$(call repair_args,$*),$@.part) || true
+	mv $@.part $@
+
+$(REPAIR_DIR)/runs/%.pass: $(REPAIR_DIR)/runs/%.log
+	grep '^FIGURE' $< || true
+	tail -1 $< | grep -qx 'REPAIR PASS' || (grep -m 10 '^FAILED\|BENCH FAIL' $<; tail -1 $<; false)
+	touch $@

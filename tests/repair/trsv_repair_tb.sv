@@ -1,0 +1,432 @@
+// ============================================================================
+// trsv_repair_tb.sv : throughput and dependency-hop testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module trsv_repair_tb #(
+  parameter int LANES = 4
+);
+
+  import trsv_tb_pkg::*;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  localparam real        RESET_NS       = 40.0;
+  localparam real        POWER_ON_NS    = 0.1;
+  localparam real        RING_PERIOD_NS = 10.0;
+  localparam longint     IDLE_LIMIT     = 20000;
+  localparam int         MAX_GROUPS     = 16;
+
+  localparam real        PEAK_PCT       = 85.0;
+  localparam int         HOP_LIMIT      = 24;
+  localparam int         FIRST_RESULT   = 11;
+  localparam int         LAST_RESULT    = 116;
+  localparam int         ANSWER_DELAY   = 300;
+
+  localparam int         ASCENDING      = 0;
+  localparam int         DESCENDING     = 1;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real    period_ns = 1.25;
+  real    ring_phase_ns = 3.3;
+  int     core_reset_cycles;
+  bit     clocks_running = 0;
+  logic   core_clk   = 0;
+  logic   ring_clk   = 0;
+  logic   core_rst_n = 1;
+  logic   ring_rst_n = 1;
+  longint cycle      = 0;
+
+  logic         hdr_valid;
+  logic         hdr_ready;
+  logic [127:0] hdr_data;
+  logic         nz_valid;
+  logic         nz_ready;
+  logic [255:0] nz_data;
+  logic         sol_valid;
+  logic         sol_ready;
+  logic [63:0]  sol_data;
+  logic         miss_req_valid;
+  logic         miss_req_ready;
+  logic [31:0]  miss_req_data;
+  logic         miss_rsp_valid;
+  logic         miss_rsp_ready;
+  logic [63:0]  miss_rsp_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en   = 0;
+  logic         test_mode = 0;
+  logic [7:0]   scan_in   = 0;
+  logic [7:0]   scan_out;
+
+  int           solutions;
+  int           misses_open;
+
+  // ==========================================================================
+  // Tile and partner models
+  // ==========================================================================
+
+  trsv_tile #(.LANES(LANES)) dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_data       (hdr_data),
+    .nz_valid       (nz_valid),
+    .nz_ready       (nz_ready),
+    .nz_data        (nz_data),
+    .sol_valid      (sol_valid),
+    .sol_ready      (sol_ready),
+    .sol_data       (sol_data),
+    .miss_req_valid (miss_req_valid),
+    .miss_req_ready (miss_req_ready),
+    .miss_req_data  (miss_req_data),
+    .miss_rsp_valid (miss_rsp_valid),
+    .miss_rsp_ready (miss_rsp_ready),
+    .miss_rsp_data  (miss_rsp_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  trsv_row_driver driver (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .cycle       (cycle),
+    .solutions   (solutions),
+    .misses_open (misses_open),
+    .hdr_valid   (hdr_valid),
+    .hdr_ready   (hdr_ready),
+    .hdr_data    (hdr_data),
+    .nz_valid    (nz_valid),
+    .nz_ready    (nz_ready),
+    .nz_data     (nz_data)
+  );
+
+  trsv_sol_sink sink (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .cycle       (cycle),
+    .sol_valid   (sol_valid),
+    .sol_ready   (sol_ready),
+    .sol_data    (sol_data),
+    .solutions   (solutions)
+  );
+
+  trsv_fabric fabric (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .cycle          (cycle),
+    .miss_req_valid (miss_req_valid),
+    .miss_req_ready (miss_req_ready),
+    .miss_req_data  (miss_req_data),
+    .miss_rsp_valid (miss_rsp_valid),
+    .miss_rsp_ready (miss_rsp_ready),
+    .miss_rsp_data  (miss_rsp_data),
+    .sol_valid      (sol_valid),
+    .sol_ready      (sol_ready),
+    .sol_data       (sol_data),
+    .misses_open    (misses_open)
+  );
+
+  trsv_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  string first_failed = "";
+  int    checks_failed = 0;
+
+  // Only the first failures are printed in full, to keep the log short
+  function automatic void check_failed(input string check, input string message);
+    if (checks_failed < 20)
+      $display("FAILED %s: %s", check, message);
+    if (checks_failed == 0)
+      first_failed = check;
+    checks_failed++;
+  endfunction
+
+  function automatic void figure(input string name, input string value);
+    $display("FIGURE %s %s", name, value);
+  endfunction
+
+  task automatic finish_run();
+    if (failures > 0 && checks_failed == 0)
+      first_failed = "bench";
+    if (failures == 0 && checks_failed == 0)
+      $display("REPAIR PASS");
+    else
+      $display("REPAIR FAIL %s", first_failed);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case
+  // ==========================================================================
+
+  string       test_name = "stride";
+  string       case_name;
+  logic [31:0] config_word [MAX_CONFIG];
+  logic [31:0] group_word  [4 * MAX_GROUPS + 1];
+  int          header_total;
+  int          beat_total;
+  int          memory_total;
+  int          request_total;
+  int          group_total;
+
+  // The partner models read from tests/cases, so a generated case is named
+  // by its path from there.
+  task automatic load_case();
+    string path;
+    path = {"../../build/repair/cases/", case_name};
+    $readmemh({CASE_DIR, path, ".cfg.hex"}, config_word);
+    $readmemh({CASE_DIR, path, ".grp.hex"}, group_word);
+    header_total  = config_word[0];
+    beat_total    = config_word[1];
+    memory_total  = config_word[2];
+    request_total = config_word[3];
+    group_total   = group_word[0];
+    if (header_total == 0 || group_total == 0 || group_total > MAX_GROUPS)
+      fail("bench", $sformatf("case %s not found or out of the bench limits", case_name));
+    driver.load(path, header_total, beat_total);
+    sink.load(path, header_total);
+    fabric.load(path, memory_total, request_total);
+  endtask
+
+  function automatic int group_first(input int group);
+    return int'(group_word[1 + 4 * group]);
+  endfunction
+
+  function automatic int group_rows(input int group);
+    return int'(group_word[2 + 4 * group]);
+  endfunction
+
+  function automatic int group_kind(input int group);
+    return int'(group_word[3 + 4 * group]);
+  endfunction
+
+  function automatic int group_size(input int group);
+    return int'(group_word[4 + 4 * group]);
+  endfunction
+
+  function automatic bit case_done();
+    return sink.received == header_total && driver.finished() && fabric.idle()
+           && fabric.request_count == request_total;
+  endfunction
+
+  task automatic wait_for_case();
+    while (!case_done())
+      @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Edge of a row's first sol_valid, counted in core_clk cycles
+  function automatic longint valid_edge(input int ordinal);
+    return sink.valid_edge[ordinal];
+  endfunction
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint last_progress = 0;
+  longint cycle_limit   = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if ((hdr_valid && hdr_ready) || (nz_valid && nz_ready) || (sol_valid && sol_ready)
+        || (miss_req_valid && miss_req_ready) || (miss_rsp_valid && miss_rsp_ready)
+        || ring_in_valid || ring_out_valid || !core_rst_n || !ring_rst_n || fabric.hold_answers)
+      last_progress = cycle;
+    if (cycle - last_progress > IDLE_LIMIT || (cycle_limit > 0 && cycle > cycle_limit)) begin
+      check_failed("watchdog", $sformatf("stopped at cycle %0d: headers %0d/%0d beats %0d/%0d solutions %0d/%0d",
+                                         cycle, driver.header_index, header_total, driver.beat_index,
+                                         beat_total, sink.received, header_total));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Stride throughput
+  // ==========================================================================
+
+  // Nonzeros of the results after the 11th up to the 116th of each group,
+  // over LANES nonzeros a cycle between those two results
+  task automatic run_stride();
+    longint cycles;
+    real    percent;
+    string  name;
+    wait_for_case();
+    for (int group = 0; group < group_total; group++) begin
+      cycles  = valid_edge(group_first(group) + LAST_RESULT - 1)
+              - valid_edge(group_first(group) + FIRST_RESULT - 1);
+      percent = 100.0 * real'((LAST_RESULT - FIRST_RESULT) * group_size(group))
+              / (real'(LANES) * real'(cycles));
+      name = $sformatf("stride_%0d_%0d", group_kind(group), group_size(group));
+      $display("GROUP %s: %0d rows of %0d nonzeros, results %0d to %0d in %0d cycles at %0d lanes",
+               name, group_rows(group), group_size(group), FIRST_RESULT, LAST_RESULT, cycles, LANES);
+      figure({name, "_pct"}, $sformatf("%.2f", percent));
+      if (percent < PEAK_PCT)
+        check_failed(name, $sformatf("%.2f%% of peak, below %.0f%%", percent, PEAK_PCT));
+    end
+  endtask
+
+  // ==========================================================================
+  // Dependency hops
+  // ==========================================================================
+
+  // A hop is the distance between the first sol_valid of two rows in
+  // sequence, each reading the row before it.
+  function automatic string hop_list(input int first, input int last, output longint worst);
+    string  text;
+    longint hop;
+    text  = "";
+    worst = 0;
+    for (int ordinal = first; ordinal <= last; ordinal++) begin
+      hop  = valid_edge(ordinal) - valid_edge(ordinal - 1);
+      text = {text, $sformatf(" %0d", hop)};
+      if (hop > worst)
+        worst = hop;
+    end
+    return text;
+  endfunction
+
+  // Each chain's miss is held until every beat of the window has been taken
+  // and then for ANSWER_DELAY cycles, so all its groups are stored first.
+  task automatic run_chain();
+    int     last_header;
+    longint worst;
+    string  name;
+    string  hops;
+    fabric.hold_answers = 1;
+    for (int group = 0; group < group_total; group++) begin
+      last_header = group_first(group) + group_rows(group) - 1;
+      while (driver.beat_index <= driver.last_beat(last_header))
+        @(posedge core_clk);
+      repeat (ANSWER_DELAY) @(posedge core_clk);
+      fabric.hold_answers = 0;
+      while (fabric.answer_count < group + 1)
+        @(posedge core_clk);
+      fabric.hold_answers = 1;
+    end
+    fabric.hold_answers = 0;
+    wait_for_case();
+
+    for (int group = 0; group < group_total; group++) begin
+      name = $sformatf("hop_%s_%0d", group_kind(group) == ASCENDING ? "ascending" : "descending",
+                       group_size(group));
+      hops = hop_list(group_first(group), group_first(group) + group_rows(group) - 1, worst);
+      $display("GROUP %s: %0d beats a row, hops%s", name, group_size(group), hops);
+      figure({name, "_cycles"}, $sformatf("%0d", worst));
+      if (worst > HOP_LIMIT)
+        check_failed(name, $sformatf("worst hop %0d cycles, above %0d", worst, HOP_LIMIT));
+    end
+  endtask
+
+  // Banded rows run at full rate. Every hop between two banded rows is
+  // judged, and the mean cycles a row are reported with them.
+  task automatic run_band();
+    longint worst;
+    int     first;
+    int     last;
+    real    per_row;
+    string  name;
+    string  hops;
+    wait_for_case();
+    for (int group = 0; group < group_total; group++) begin
+      first   = group_first(group);
+      last    = first + group_rows(group) - 1;
+      name    = $sformatf("hop_band_%0d", group_size(group));
+      hops    = hop_list(first + 1, last, worst);
+      per_row = real'(valid_edge(last) - valid_edge(first)) / real'(last - first);
+      $display("GROUP %s: %0d rows, %.2f cycles a row, hops%s", name, group_rows(group), per_row, hops);
+      figure({name, "_row_cycles"}, $sformatf("%.2f", per_row));
+      figure({name, "_cycles"}, $sformatf("%0d", worst));
+      if (worst > HOP_LIMIT)
+        check_failed(name, $sformatf("worst hop %0d cycles, above %0d", worst, HOP_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    wait (clocks_running);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "stride": case_name = "repair_stride16";
+      "chain":  case_name = "repair_chain";
+      "band":   case_name = "repair_band";
+      default:  fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    core_reset_cycles = int'($ceil(RESET_NS / period_ns));
+    load_case();
+    $display("REPAIR test %s case %s lanes %0d: %0d rows, %0d beats, %0d misses, %0d groups",
+             test_name, case_name, LANES, header_total, beat_total, request_total, group_total);
+
+    // Full rate on every port
+    driver.configure(0, 8, 1);
+    sink.configure(100, 0, 1);
+    fabric.configure(1, 3, 100, 1);
+    ring.configure(0, 1);
+    cycle_limit = 200000 + 40 * (longint'(header_total) + longint'(beat_total));
+
+    clocks_running = 1;
+
+    // Power-on reset at the minimum length
+    #(POWER_ON_NS);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(RESET_NS);
+    core_rst_n = 1;
+    ring_rst_n = 1;
+
+    case (test_name)
+      "stride": run_stride();
+      "chain":  run_chain();
+      "band":   run_band();
+      default:  ;
+    endcase
+    $display("SUMMARY test %s case %s lanes %0d: rows checked %0d of %0d, misses %0d",
+             test_name, case_name, LANES, sink.checked_total, header_total, fabric.request_count);
+    if (sink.received != header_total)
+      check_failed("solutions", $sformatf("%0d of %0d rows received", sink.received, header_total));
+    finish_run();
+  end
+
+endmodule
