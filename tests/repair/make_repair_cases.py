@@ -139,6 +139,19 @@ def case_band():
 
 
 # =============================================================================
+# Reset of the valid outputs
+# =============================================================================
+
+# Row s has no nonzeros and row s + 1 misses on column s - 1, so with both
+# East and North held the tile offers a solution and a request at once.
+def case_reset():
+    case = Case("repair_reset", 303)
+    case.add_row(1000, [])
+    case.add_next([(matrix_value(case.rng, 1), 999)])
+    return case, [[0, 2, 0, 1]]
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -151,6 +164,7 @@ def main():
         lambda: case_strides("repair_strides", 202, [(46, 16), (77, 16), (108, 16), (46, 32)]),
         case_chain,
         case_band,
+        case_reset,
     ]
     for builder in builders:
         case, groups = builder()

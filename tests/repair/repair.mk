@@ -11,7 +11,7 @@ REPAIR_BENCH   = tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/
 REPAIR_TIMEOUT = 600
 
 # A run is named TEST-LANES
-REPAIR_RUNS    = stride16-4 strides-4 stride16-2 chain-4 chain-2 band-4 band-2
+REPAIR_RUNS    = stride16-4 strides-4 stride16-2 chain-4 chain-2 band-4 band-2 reset-4
 
 repair_test    = $(if $(filter stride%,$(1)),stride,$(1))
 repair_args    = +test=$(call repair_test,$(firstword $(subst -, ,$(1)))) \
@@ -30,7 +30,7 @@ repair-cases: $(REPAIR_CASES)
 $(REPAIR_CASES): tests/repair/make_repair_cases.py $(wildcard model/*.py)
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 tests/repair/make_repair_cases.py $(@D)
-	python3 model/trsv_model.py $(addprefix $(@D)/,repair_stride16 repair_strides repair_chain repair_band)
+	python3 model/trsv_model.py $(addprefix $(@D)/,repair_stride16 repair_strides repair_chain repair_band repair_reset)
 	touch $@
 
 # ============================================================================

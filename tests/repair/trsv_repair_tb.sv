@@ -1,5 +1,5 @@
 // ============================================================================
-// trsv_repair_tb.sv : throughput and dependency-hop testbench
+// trsv_repair_tb.sv : throughput, hop and reset-output testbench
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -13,6 +13,8 @@ module trsv_repair_tb #(
   // ==========================================================================
   // Limits
   // ==========================================================================
+
+  localparam logic [7:0] REG_SCRATCH   = 8'h01;
 
   localparam real        RESET_NS       = 40.0;
   localparam real        POWER_ON_NS    = 0.1;
@@ -28,6 +30,14 @@ module trsv_repair_tb #(
 
   localparam int         ASCENDING      = 0;
   localparam int         DESCENDING     = 1;
+
+  // Core reset assertions after a rising edge, in ps
+  localparam int         CORE_OFFSETS [5] = '{100, 350, 600, 850, 1100};
+
+  // Ring reset assertions after a rising edge, in ns, and hop counts of the
+  // forwarded frame
+  localparam real        RING_OFFSETS [3] = '{0.1, 5.0, 9.9};
+  localparam int         RING_HOPS    [2] = '{1, 100};
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -371,6 +381,136 @@ module trsv_repair_tb #(
   endtask
 
   // ==========================================================================
+  // Valid and ready outputs in reset
+  // ==========================================================================
+
+  // Outputs that the core reset holds low, and how often each was not low
+  localparam string CORE_OUTPUTS [5] = '{"hdr_ready", "nz_ready", "miss_rsp_ready", "sol_valid", "miss_req_valid"};
+
+  int core_high [5] = '{default: 0};
+  int ring_high = 0;
+
+  function automatic void check_core_outputs(input string when, input int offset);
+    logic [4:0] outputs;
+    outputs = {hdr_ready, nz_ready, miss_rsp_ready, sol_valid, miss_req_valid};
+    for (int index = 0; index < 5; index++)
+      if (outputs[4 - index] !== 1'b0) begin
+        core_high[index]++;
+        check_failed({CORE_OUTPUTS[index], "_in_reset"},
+                     offset < 0 ? $sformatf("%b %s core_rst_n is low", outputs[4 - index], when)
+                                : $sformatf("%b %s core_rst_n fell %0d ps after a core_clk edge",
+                                            outputs[4 - index], when, offset));
+      end
+  endfunction
+
+  // The same outputs at every edge while their reset is low, from the
+  // second edge on, because the first edge samples the values from before
+  // it.
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_reset_edges = core_rst_n === 1'b0 ? core_reset_edges + 1 : 0;
+    if (test_name == "reset" && core_reset_edges > 1)
+      check_core_outputs("at an edge while", -1);
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_edges = ring_rst_n === 1'b0 ? ring_reset_edges + 1 : 0;
+    if (test_name == "reset" && ring_reset_edges > 1 && ring_out_valid !== 1'b0) begin
+      ring_high++;
+      check_failed("ring_out_valid_in_reset", $sformatf("%b at a ring_clk edge while ring_rst_n is low", ring_out_valid));
+    end
+  end
+
+  // Row s is held on East and row s + 1's request on North. Five cycles
+  // after both are offered the core reset falls between two edges.
+  task automatic core_reset_at(input int offset);
+    while (!(sol_valid === 1'b1 && miss_req_valid === 1'b1))
+      @(posedge core_clk);
+    repeat (5) @(posedge core_clk);
+    #(offset / 1000.0);
+    $display("CORE reset %0d ps after an edge: hdr_ready %b nz_ready %b miss_rsp_ready %b sol_valid %b miss_req_valid %b before it",
+             offset, hdr_ready, nz_ready, miss_rsp_ready, sol_valid, miss_req_valid);
+    core_rst_n = 0;
+    #0.001;
+    check_core_outputs("1 ps after", offset);
+    #(period_ns - offset / 1000.0 - 0.051);
+    check_core_outputs("50 ps before the next edge after", offset);
+    #(RESET_NS - period_ns + 0.05);
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  // A forwarded command frame is cut by the ring reset after its byte
+  // carries ring_out_valid at edge number position.
+  task automatic ring_reset_at(input int hop_count, input int position, input real offset);
+    frame_t frame;
+    bit     lost;
+    int     seen;
+    frame = '{{1'b0, 7'(hop_count)}, 8'h00, REG_SCRATCH, 8'h11, 8'h22, 8'h33, 8'h44};
+    seen  = 0;
+    fork
+      ring.send_frame(frame, FRAME_BYTES, 0, lost);
+      begin
+        while (seen <= position) begin
+          @(posedge ring_clk);
+          #0.01;
+          if (ring_out_valid === 1'b1)
+            seen++;
+        end
+        #(offset - 0.01);
+        ring_rst_n = 0;
+        #0.001;
+        if (ring_out_valid !== 1'b0) begin
+          ring_high++;
+          check_failed("ring_out_valid_in_reset",
+                       $sformatf("%b 1 ps after ring_rst_n fell %.1f ns after the edge of byte %0d, hop count %0d",
+                                 ring_out_valid, offset, position, hop_count));
+        end
+        #(RING_PERIOD_NS - offset - 0.051);
+        if (ring_out_valid !== 1'b0) begin
+          ring_high++;
+          check_failed("ring_out_valid_in_reset",
+                       $sformatf("%b 50 ps before the next edge after ring_rst_n fell %.1f ns after the edge of byte %0d, hop count %0d",
+                                 ring_out_valid, offset, position, hop_count));
+        end
+        #(RESET_NS - RING_PERIOD_NS + offset + 0.05);
+        ring_rst_n = 1;
+      end
+    join
+    ring.read_expect(REG_SCRATCH, 32'h0, "SCRATCH after a ring reset");
+  endtask
+
+  task automatic run_reset();
+    frame_t frame;
+
+    // East and North held, case started over by each core reset
+    sink.ready_percent  = 0;
+    fabric.ready_percent = 0;
+    foreach (CORE_OFFSETS[index])
+      core_reset_at(CORE_OFFSETS[index]);
+    foreach (CORE_OUTPUTS[index])
+      figure({CORE_OUTPUTS[index], "_high_in_reset"}, $sformatf("%0d", core_high[index]));
+
+    // Frames for other tiles pass on, then are cut by ring resets
+    foreach (RING_HOPS[index]) begin
+      frame = '{{1'b0, 7'(RING_HOPS[index])}, 8'h00, REG_SCRATCH, 8'h11, 8'h22, 8'h33, 8'h44};
+      ring.forward_expect(frame);
+    end
+    foreach (RING_HOPS[hop])
+      for (int position = 0; position < FRAME_BYTES; position++)
+        foreach (RING_OFFSETS[offset])
+          ring_reset_at(RING_HOPS[hop], position, RING_OFFSETS[offset]);
+    figure("ring_out_valid_high_in_reset", $sformatf("%0d", ring_high));
+
+    // The case finishes with both ports open
+    sink.ready_percent   = 100;
+    fabric.ready_percent = 100;
+    wait_for_case();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -391,6 +531,7 @@ module trsv_repair_tb #(
       "stride": case_name = "repair_stride16";
       "chain":  case_name = "repair_chain";
       "band":   case_name = "repair_band";
+      "reset":  case_name = "repair_reset";
       default:  fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -420,6 +561,7 @@ module trsv_repair_tb #(
       "stride": run_stride();
       "chain":  run_chain();
       "band":   run_band();
+      "reset":  run_reset();
       default:  ;
     endcase
     $display("SUMMARY test %s case %s lanes %0d: rows checked %0d of %0d, misses %0d",
