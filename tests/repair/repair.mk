@@ -7,16 +7,19 @@
 REPAIR_DIR     = build/repair
 REPAIR_CASES   = $(REPAIR_DIR)/cases/generated
 REPAIR_BENCH   = tb/trsv_tb_pkg.sv tb/trsv_row_driver.sv tb/trsv_sol_sink.sv tb/trsv_fabric.sv \
-                 tb/trsv_ring_master.sv tests/repair/trsv_repair_tb.sv
+                 tb/trsv_ring_master.sv tests/repair/trsv_repair_tb.sv tests/repair/trsv_ring_pair_tb.sv
 REPAIR_TIMEOUT = 600
 
-# A run is named TEST-LANES
-REPAIR_RUNS    = stride16-4 strides-4 stride16-2 chain-4 chain-2 band-4 band-2 reset-4
+# A run is named TEST-LANES, and the ring run ring-EDGE, with EDGE the
+# ring_clk edge after the master's release that takes the first byte
+REPAIR_RUNS    = stride16-4 strides-4 stride16-2 chain-4 chain-2 band-4 band-2 reset-4 ring-4
 
 repair_test    = $(if $(filter stride%,$(1)),stride,$(1))
-repair_args    = +test=$(call repair_test,$(firstword $(subst -, ,$(1)))) \
+repair_top     = $(if $(filter ring-%,$(1)),trsv_ring_pair_tb,trsv_repair_tb)
+repair_args    = $(if $(filter ring-%,$(1)),+first_edge=$(lastword $(subst -, ,$(1))), \
+                 +test=$(call repair_test,$(firstword $(subst -, ,$(1)))) \
                  $(if $(filter strides-%,$(1)),+case=repair_strides) \
-                 -G LANES=$(lastword $(subst -, ,$(1)))
+                 -G LANES=$(lastword $(subst -, ,$(1))))
 
 .PRECIOUS: $(REPAIR_DIR)/runs/%.log
 
@@ -47,7 +50,7 @@ $(REPAIR_DIR)/sources.f: $(RTL_FILES) $(wildcard sim/*.v) $(REPAIR_BENCH)
 # ran out of time has no last line and fails at the pass step.
 $(REPAIR_DIR)/runs/%.log: $(REPAIR_DIR)/sources.f $(REPAIR_CASES)
 	mkdir -p $(@D)
-	timeout $(REPAIR_TIMEOUT) $(call run_top_sim,$<,trsv_repair_tb,$(call repair_args,$*),$@.part) || true
+	timeout $(REPAIR_TIMEOUT) $(call run_top_sim,$<,$(call repair_top,$*),$(call repair_args,$*),$@.part) || true
 	mv $@.part $@
 
 $(REPAIR_DIR)/runs/%.pass: $(REPAIR_DIR)/runs/%.log
