@@ -426,6 +426,7 @@ module trsv_repair_tb #(
   // Row s is held on East and row s + 1's request on North. Five cycles
   // after both are offered the core reset falls between two edges.
   task automatic core_reset_at(input int offset);
+    realtime asserted;
     while (!(sol_valid === 1'b1 && miss_req_valid === 1'b1))
       @(posedge core_clk);
     repeat (5) @(posedge core_clk);
@@ -433,11 +434,12 @@ module trsv_repair_tb #(
     $display("CORE reset %0d ps after an edge: hdr_ready %b nz_ready %b miss_rsp_ready %b sol_valid %b miss_req_valid %b before it",
              offset, hdr_ready, nz_ready, miss_rsp_ready, sol_valid, miss_req_valid);
     core_rst_n = 0;
+    asserted   = $realtime;
     #0.001;
     check_core_outputs("1 ps after", offset);
     #(period_ns - offset / 1000.0 - 0.051);
     check_core_outputs("50 ps before the next edge after", offset);
-    #(RESET_NS - period_ns + 0.05);
+    #(RESET_NS - ($realtime - asserted));
     @(negedge core_clk);
     core_rst_n = 1;
   endtask
@@ -445,9 +447,10 @@ module trsv_repair_tb #(
   // A forwarded command frame is cut by the ring reset after its byte
   // carries ring_out_valid at edge number position.
   task automatic ring_reset_at(input int hop_count, input int position, input real offset);
-    frame_t frame;
-    bit     lost;
-    int     seen;
+    frame_t  frame;
+    bit      lost;
+    int      seen;
+    realtime asserted;
     frame = '{{1'b0, 7'(hop_count)}, 8'h00, REG_SCRATCH, 8'h11, 8'h22, 8'h33, 8'h44};
     seen  = 0;
     fork
@@ -461,6 +464,7 @@ module trsv_repair_tb #(
         end
         #(offset - 0.01);
         ring_rst_n = 0;
+        asserted   = $realtime;
         #0.001;
         if (ring_out_valid !== 1'b0) begin
           ring_high++;
@@ -475,7 +479,7 @@ module trsv_repair_tb #(
                        $sformatf("%b 50 ps before the next edge after ring_rst_n fell %.1f ns after the edge of byte %0d, hop count %0d",
                                  ring_out_valid, offset, position, hop_count));
         end
-        #(RESET_NS - RING_PERIOD_NS + offset + 0.05);
+        #(RESET_NS - ($realtime - asserted));
         ring_rst_n = 1;
       end
     join
