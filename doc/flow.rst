@@ -23,7 +23,8 @@ written under ``build/trsv_tile/``.
 Stage           Scripts                         Result
 ==============  ==============================  ===============================
 technology      flow/tech/make_tech.tcl         build/tech/ (section 2)
-synthesis       tools/synth.tcl                 synth/trsv_tile.v, unit counts
+synthesis       tools/synth.tcl,                synth/trsv_tile.v, unit counts,
+                flow/synth_slack.tcl            synth.endpoints.txt
 floorplan       flow/floorplan.tcl,             floorplan/2_floorplan.odb and
                 macros.tcl, pdn.tcl, pins.tcl,  .def, outline.txt, macros.txt
                 scan_swap.tcl
@@ -167,16 +168,20 @@ own values for those layers.
 ===============
 
 Each stage's worst setup slack is held within a margin of the extracted
-post-route slack on the worst 200 endpoints. The margins and their basis are
-given in the next table.
+post-route slack on the worst 200 endpoints. Synthesis, placement, the
+tree and the global routes are held to the route stage, which the flow
+times on its own extraction, and the route stage is held to sign-off,
+which extracts the layout again. The margins and their basis are given
+in the next table.
 
 =========  ======  ==========================================================
 Stage      Margin  Basis
 =========  ======  ==========================================================
-synth      150 ps  Ideal clocks, fan-out wires and no scan mux. Twelve
-                   percent of the period covers the tree's skew (80 ps
-                   allowed), the scan mux (about 18 ps a path) and wire
-                   length beyond the estimate.
+synth      150 ps  Ideal clocks, no wires, no scan mux, and high-fanout
+                   nets as synthesis leaves them for placement to buffer.
+                   Twelve percent of the period covers the tree's skew
+                   (80 ps allowed), the scan mux (about 18 ps a path), the
+                   wires and the buffers that placement adds.
 place      60 ps   Five percent of the period. Placement still lacks the
                    tree (skew and its buffers) and hold buffers; legalizing
                    a block that meets timing has cost no slack.
@@ -864,12 +869,39 @@ the sum of the net's resistors. A least-squares fit of the extracted values
 on the per-layer lengths gives each layer's scale. The estimated totals must
 lie within 5% of the extracted ones.
 
-Each stage writes the setup slack of every endpoint at SS
-(STAGE.endpoints.txt), the final stage from the extracted parasitics. The
-script takes the worst 200 endpoints of the final stage, and holds each
-stage's worst slack on them within its margin of section 3. Synthesis is
-not compared, and the route margin is not checked because the final stage
-is the reference.
+The layout stages write the setup slack of every endpoint at SS
+(STAGE.endpoints.txt), and the final stage writes the route stage's
+(route.endpoints.txt) from the extracted parasitics. The synthesis stage's slack comes from
+OpenROAD, which times the synthesized netlist at SS with the functional
+constraints before placement (flow/synth_slack.tcl, written to
+synth/synth.endpoints.txt when the check asks for it). Sign-off's slack is
+the list of endpoint slacks that its slack check writes for the
+functional mode at SS from its own extraction (timing/func/SS/sta.tsv in
+the run's folder). The check reads the folder of the sign-off run of
+``make signoff``, or the one given as ``SIGNOFF_SLACK_OUT`` (such as
+build/trsv_tile/so_timing after ``make signoff-timing``), and fails if
+that list is older than the routed DEF.
+
+Synthesis, placement, the tree and the global routes are compared on the
+worst 200 endpoints of the route stage, and the route stage on the worst
+200 endpoints of sign-off. On those endpoints each stage's worst slack
+must lie within its margin (section 3) of the reference's worst slack. A
+missing file, a reference with fewer than 200 endpoints and an endpoint
+that a stage does not time each fail the check.
+
+The figures of a build of commit 5009267 are given in the next table.
+That build repeats the stage figures of section 9.3 and sign-off's
++64.9 ps of release 1.4, second build.
+
+=====  ========  ========  =========  ==========  ======
+Stage  Against   Worst     Reference  Difference  Margin
+=====  ========  ========  =========  ==========  ======
+synth  route     -28.6 ps  +56.2 ps   -84.8 ps    150 ps
+place  route     +40.7 ps  +56.2 ps   -15.5 ps    60 ps
+cts    route     +45.0 ps  +56.2 ps   -11.2 ps    40 ps
+grt    route     +44.0 ps  +56.2 ps   -12.2 ps    45 ps
+route  sign-off  +56.2 ps  +64.9 ps   -8.7 ps     15 ps
+=====  ========  ========  =========  ==========  ======
 
 ``make check-vt-share`` counts the final netlist's cells by flavour,
 without tap, fill and decap cells and without macros. Tie cells count as
@@ -877,5 +909,8 @@ logic.
 
 Each script was seen to fail on a bad input: a copy of rc.tcl with every
 capacitance raised by 10% (C 10.5% over), stage margins lowered to 5 ps,
-a limit of 3% for the SLVT share, and a netlist with its RVT logic renamed
-to SLVT (64.2%).
+a synthesis slack file with every endpoint 300 ps lower (synth -384.8 ps
+against 150), sign-off's slack list with every endpoint 30 ps higher
+(route -38.7 ps against 15), no sign-off run and one older than the
+routed DEF, a limit of 3% for the SLVT share, and a netlist with its RVT
+logic renamed to SLVT (64.2%).

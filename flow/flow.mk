@@ -51,6 +51,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(TECH_DIR)/tech.tcl
 	$(call run_synth,$(SYNTH_DIR)/sources.f,$(SDC_FILE),$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/unit_counts.txt
 
+# Setup slack of every endpoint of the synthesized netlist at SS, the
+# synthesis stage's figure in the stage correlation. It is written only
+# when that check asks for it, to keep it out of CI.
+SYNTH_SLACK = $(SYNTH_DIR)/synth.endpoints.txt
+
+$(SYNTH_SLACK): $(SYNTH_NETLIST) flow/synth_slack.tcl flow/endpoints.tcl
+	SLACK_FILE=$@.tmp openroad -exit -no_init flow/synth_slack.tcl > $(SYNTH_DIR)/synth_slack.log 2>&1 \
+		|| (tail -20 $(SYNTH_DIR)/synth_slack.log; false)
+	mv $@.tmp $@
+	wc -l $@
+
 # ============================================================================
 # Floorplan and placement
 # ============================================================================

@@ -368,46 +368,70 @@ puts ""
 # Stage slack on the worst endpoints
 # ============================================================================
 
+# Escapes are taken out of the names, since the writers of the files
+# differ in where they put them. A pin listed twice keeps its worst slack.
 proc read_slacks {file_name} {
     set slacks [dict create]
     set channel [open $file_name r]
     while {[gets $channel line] >= 0} {
-        dict set slacks [lindex $line 1] [lindex $line 0]
+        if {![regexp {^\s*(\S+)\s+(\S+)} $line -> slack name]} {
+            continue
+        }
+        set name [string map {\\ ""} $name]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+            dict set slacks $name $slack
+        }
     }
     close $channel
     return $slacks
 }
 
+# Synthesis, placement, the tree and the global routes are held to the
+# route stage's extracted slack, and the route stage to sign-off's own
+# extraction. Each stage is compared on the worst endpoints of its
+# reference.
 source $::env(MARGINS_FILE)
-set final [read_slacks [file join $slack_dir final.slack]]
-set ordered {}
-dict for {name slack} $final {
-    lappend ordered [list $slack $name]
-}
-set worst_ends [lrange [lsort -real -index 0 $ordered] 0 [expr {$endpoints - 1}]]
-if {[llength $worst_ends] < $endpoints} {
-    lappend faults "only [llength $worst_ends] endpoints at the final stage"
-}
-set final_worst [lindex $worst_ends 0 0]
-set final_last [lindex $worst_ends end 0]
+set references {synth route place route cts route grt route route signoff}
+set worst_ends [dict create]
 
-puts [format "Setup slack at SS on the worst %d endpoints (final %.1f to %.1f ps)" \
-    [llength $worst_ends] $final_worst $final_last]
+puts [format "Setup slack at SS on the worst %d endpoints of each reference" $endpoints]
 puts ""
-puts [format "%-6s %10s %10s %10s %10s %10s %10s" stage worst_ps final_ps diff_ps margin_ps mean_diff max_diff]
-foreach stage {place cts grt} {
+puts [format "%-6s %-8s %10s %10s %10s %10s %10s %10s" \
+    stage against worst_ps ref_ps diff_ps margin_ps mean_diff max_diff]
+foreach {stage reference} $references {
     set slack_file [file join $slack_dir $stage.slack]
-    if {![file exists $slack_file]} {
+    set reference_file [file join $slack_dir $reference.slack]
+    if {![file exists $slack_file] || [file size $slack_file] == 0} {
         lappend faults "no slack from the $stage stage"
+        puts [format "%-6s %-8s %10s" $stage $reference "missing"]
         continue
     }
+    if {![file exists $reference_file] || [file size $reference_file] == 0} {
+        lappend faults "no $reference slack for the $stage stage"
+        puts [format "%-6s %-8s %10s" $stage $reference "no reference"]
+        continue
+    }
+    if {![dict exists $worst_ends $reference]} {
+        set ordered {}
+        dict for {name slack} [read_slacks $reference_file] {
+            lappend ordered [list $slack $name]
+        }
+        set ends [lrange [lsort -real -index 0 $ordered] 0 [expr {$endpoints - 1}]]
+        if {[llength $ends] < $endpoints} {
+            lappend faults "only [llength $ends] endpoints from $reference"
+        }
+        dict set worst_ends $reference $ends
+    }
+    set ends [dict get $worst_ends $reference]
+    set reference_worst [lindex $ends 0 0]
+
     set slacks [read_slacks $slack_file]
     set stage_worst ""
     set found 0
     set diff_sum 0.0
     set diff_max 0.0
-    foreach end $worst_ends {
-        lassign $end final_slack name
+    foreach end $ends {
+        lassign $end reference_slack name
         if {![dict exists $slacks $name]} {
             continue
         }
@@ -416,24 +440,26 @@ foreach stage {place cts grt} {
         if {$stage_worst eq "" || $slack < $stage_worst} {
             set stage_worst $slack
         }
-        set diff [expr {$slack - $final_slack}]
+        set diff [expr {$slack - $reference_slack}]
         set diff_sum [expr {$diff_sum + $diff}]
         if {abs($diff) > abs($diff_max)} {
             set diff_max $diff
         }
     }
-    if {$found < [llength $worst_ends]} {
-        lappend faults "[expr {[llength $worst_ends] - $found}] of the worst endpoints are not timed at $stage"
+    if {$found < [llength $ends]} {
+        lappend faults "[expr {[llength $ends] - $found}] of the worst endpoints of $reference are not timed at $stage"
     }
     if {$found == 0} {
+        puts [format "%-6s %-8s %10s" $stage $reference "unmatched"]
         continue
     }
     set margin $stage_margin($stage)
-    set diff [expr {$stage_worst - $final_worst}]
-    puts [format "%-6s %10.1f %10.1f %+10.1f %10s %+10.1f %+10.1f" $stage $stage_worst $final_worst \
-        $diff $margin [expr {$diff_sum / $found}] $diff_max]
+    set diff [expr {$stage_worst - $reference_worst}]
+    puts [format "%-6s %-8s %10.1f %10.1f %+10.1f %10s %+10.1f %+10.1f" $stage $reference $stage_worst \
+        $reference_worst $diff $margin [expr {$diff_sum / $found}] $diff_max]
     if {abs($diff) > $margin} {
-        lappend faults [format "%s worst slack differs by %+.1f ps, margin %s ps" $stage $diff $margin]
+        lappend faults [format "%s worst slack differs from %s by %+.1f ps, margin %s ps" \
+            $stage $reference $diff $margin]
     }
 }
 puts ""

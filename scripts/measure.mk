@@ -13,17 +13,29 @@ MEASURE_DIR   ?= $(MEASURE_BUILD)/measure
 # ============================================================================
 
 # Each stage of the flow writes the setup slack of every endpoint at SS,
-# the final stage from the extracted parasitics.
-CORRELATION_DIR    = $(MEASURE_DIR)/correlation
-CORRELATION_RC     ?= $(TECH_DIR)/rc.tcl
-CORRELATION_MARGIN ?= $(TECH_DIR)/margins.tcl
+# the route stage from the extracted parasitics. Synthesis gets its own
+# from OpenROAD on demand. The route stage is held to sign-off's own
+# extraction, read from the endpoint slacks of the functional mode at SS
+# that a sign-off run with the slack check writes. That run must be newer
+# than the routed DEF, or it judged another layout.
+CORRELATION_DIR         = $(MEASURE_DIR)/correlation
+CORRELATION_RC         ?= $(TECH_DIR)/rc.tcl
+CORRELATION_MARGIN     ?= $(TECH_DIR)/margins.tcl
+CORRELATION_SYNTH      ?= $(MEASURE_BUILD)/synth/synth.endpoints.txt
+SIGNOFF_SLACK_OUT      ?= build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_SLACK_FACTS     = $(SIGNOFF_SLACK_OUT)/timing/func/SS/sta.tsv
 
-check-correlation: $(MEASURE_BUILD)/final/6_final.def $(MEASURE_BUILD)/final/6_final.spef
+check-correlation: $(MEASURE_BUILD)/final/6_final.def $(MEASURE_BUILD)/final/6_final.spef $(CORRELATION_SYNTH)
 	rm -rf $(CORRELATION_DIR) && mkdir -p $(CORRELATION_DIR)
+	cp $(CORRELATION_SYNTH) $(CORRELATION_DIR)/synth.slack
 	cp $(MEASURE_BUILD)/place/place.endpoints.txt $(CORRELATION_DIR)/place.slack
 	cp $(MEASURE_BUILD)/cts/cts.endpoints.txt $(CORRELATION_DIR)/cts.slack
 	cp $(MEASURE_BUILD)/grt/grt.endpoints.txt $(CORRELATION_DIR)/grt.slack
-	cp $(MEASURE_BUILD)/final/route.endpoints.txt $(CORRELATION_DIR)/final.slack
+	cp $(MEASURE_BUILD)/final/route.endpoints.txt $(CORRELATION_DIR)/route.slack
+	test -s $(SIGNOFF_SLACK_FACTS) && test $(SIGNOFF_SLACK_FACTS) -nt $(MEASURE_BUILD)/final/6_final.def \
+		&& awk -F'\t' '$$1 == "slack" && $$2 == "max" {printf "%.3f %s\n", $$5 * 1000, $$6}' $(SIGNOFF_SLACK_FACTS) \
+		> $(CORRELATION_DIR)/signoff.slack \
+		|| echo "check-correlation: no sign-off slack newer than the routed DEF in $(SIGNOFF_SLACK_FACTS)"
 	LAYOUT_BUILD_DIR=$(MEASURE_BUILD) SLACK_DIR=$(CORRELATION_DIR) RC_FILE=$(CORRELATION_RC) \
 		MARGINS_FILE=$(CORRELATION_MARGIN) \
 		openroad -exit -no_init scripts/check_correlation.tcl > $(CORRELATION_DIR)/check_correlation.log 2>&1 \
