@@ -12,6 +12,8 @@ module trsv_cache
   input  logic [7:0]  cache_read_enable,
   input  logic [6:0]  cache_read_word [8],
   output logic [63:0] cache_read_data [8],
+  input  logic [2:0]  replay_word_bank,
+  output logic [63:0] replay_word,
 
   // Result bus and row allocation. Only the ROB slot bits of the tag and
   // the row index are used here.
@@ -67,6 +69,9 @@ module trsv_cache
       .write_mask    (write_mask)
     );
   end
+
+  // Word of a replay read, whose two values can serve two slots
+  assign replay_word = cache_read_data[replay_word_bank];
 
   // ==========================================================================
   // Done bits

@@ -35,6 +35,7 @@ module trsv_issue
   input  logic [7:0]       store_state_address [2],
   input  logic             store_space,
   input  logic [1:0]       state_write_soon,
+  input  logic             replay_store_wait,
 
   // Stream sums owed to the ROB by rows with stored groups
   input  logic             stream_sum_full,
@@ -160,8 +161,9 @@ module trsv_issue
   // The stalls do not look at the beat, so that head_pop depends only on
   // registers and head_valid. A beat may then stall without need while
   // a state write is due, the store is nearly full or two stream sums
-  // are owed, which are all rare.
-  assign stall = !store_space | (|state_write_soon) | stream_sum_full;
+  // are owed, which are all rare. A beat also waits a cycle after a
+  // replay read was refused, so that the replay gets the store.
+  assign stall = !store_space | (|state_write_soon) | stream_sum_full | replay_store_wait;
 
   assign boundary     = !phase;
   assign replay_start = boundary & replay_valid;

@@ -14,6 +14,7 @@ module trsv_replay
   input  logic        store_head_group,
   output logic        store_read_request,
   input  logic        store_read_grant,
+  output logic        store_read_refused,
   input  logic [63:0] store_read_word [4],
   input  logic        store_read_state,
   input  logic [1:0]  store_read_halves,
@@ -39,7 +40,8 @@ module trsv_replay
   input  logic [31:0] result_value,
   output logic        replay_read_valid,
   output logic [10:0] replay_read_column,
-  input  logic [31:0] replay_read_data,
+  output logic [2:0]  replay_word_bank,
+  input  logic [63:0] replay_word,
   output logic [3:0]  miss_lookup_index,
   input  logic        miss_lookup_present,
   input  logic [31:0] miss_lookup_value,
@@ -82,22 +84,35 @@ module trsv_replay
   // Store reads
   // ==========================================================================
 
-  logic staging_valid;
-  logic staging_ready;
-  logic read_pending;
-  logic want_state;
-  logic want_group;
+  // Groups of the row wait in a queue, so that a group is read from the
+  // store and its operands are fetched while older groups still wait
+  localparam int QUEUE = 4;
 
-  // The next group is read while the staged one issues
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic       read_pending;
+  logic       want_state;
+  logic       want_group;
+
+  // A read is started only while the queue has room for it and for the
+  // read before it, whatever issues, so that the request does not wait
+  // for the issue stage
   assign want_state         = !row_active & !read_pending & store_head_state & !replay_set_busy[next_set];
-  assign want_group         = row_active & (!staging_valid | (staging_ready & beat_issue)) & !read_pending & store_head_group;
+  assign want_group         = row_active & store_head_group
+                            & ({1'b0, queue_count} + {3'd0, read_pending} < 4'(QUEUE));
   assign store_read_request = want_state | want_group;
 
+  // Stream group writes take the store before replay reads. A refused read
+  // holds the stream back for a cycle, so that a stream that stores every
+  // beat cannot keep the replay from the store.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
+      read_pending       <= 1'b0;
+      store_read_refused <= 1'b0;
     end else begin
-      read_pending <= store_read_grant;
+      read_pending       <= store_read_grant;
+      store_read_refused <= store_read_request & !store_read_grant;
     end
   end
 
@@ -122,16 +137,17 @@ module trsv_replay
   assign restore_a1_present = state_flags[8];
 
   // ==========================================================================
-  // Staging register
+  // Group queue
   // ==========================================================================
 
-  logic [3:0]  slot_present;
-  logic [3:0]  slot_pending;
-  logic [3:0]  slot_reading;
-  logic [3:0]  slot_miss;
-  logic [10:0] slot_ref [4];
-  logic [31:0] slot_value [4];
-  logic [31:0] slot_operand [4];
+  logic [QUEUE-1:0] entry_valid;
+  logic [3:0]       slot_present [QUEUE];
+  logic [3:0]       slot_pending [QUEUE];
+  logic [3:0]       slot_reading [QUEUE];
+  logic [3:0]       slot_miss [QUEUE];
+  logic [10:0]      slot_ref [QUEUE][4];
+  logic [31:0]      slot_value [QUEUE][4];
+  logic [31:0]      slot_operand [QUEUE][4];
 
   // Decode of the words coming out of the store
   logic [3:0]  word_present;
@@ -181,31 +197,75 @@ module trsv_replay
 
   // A producer on the result bus is not yet done, so a slot never takes
   // the bus and a cache read in the same cycle
-  logic [3:0] bus_hit;
-  logic [3:0] producer_ready;
-  logic [3:0] miss_wait;
+  logic [3:0] bus_hit [QUEUE];
+  logic [3:0] producer_ready [QUEUE];
+  logic [2:0] return_valid;
+  logic [3:0] miss_wait [QUEUE];
 
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      bus_hit[k]        = slot_pending[k] & !slot_miss[k] & result_valid & (result_row_index == slot_ref[k]);
-      producer_ready[k] = slot_pending[k] & !slot_miss[k] & producer_done(slot_ref[k][6:0], oldest_tag, done_bits);
-      miss_wait[k]      = slot_pending[k] & slot_miss[k];
+    for (int e = 0; e < QUEUE; e++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        bus_hit[e][k]        = slot_pending[e][k] & !slot_miss[e][k] & result_valid & (result_row_index == slot_ref[e][k]);
+        producer_ready[e][k] = slot_pending[e][k] & !slot_miss[e][k]
+                             & producer_done(slot_ref[e][k][6:0], oldest_tag, done_bits);
+        miss_wait[e][k]      = slot_pending[e][k] & slot_miss[e][k];
+      end
     end
   end
 
-  // One cache read and one miss lookup a cycle, lowest slot first
+  // A returning word also resolves every pending slot of the other value
+  // of its word, or of the same column, and such slots wait for it rather
+  // than read again. It was read before the result of the cycle before its
+  // return was written, so a result of that word on the bus then keeps the
+  // slots waiting for their own reads.
+  logic        pair_block;
+  logic [10:0] return_column [2:1];
+  logic [2:0]  return_bank [2:1];
+  logic [3:0]  pair_hit [QUEUE];
+  logic [3:0]  read_wanted [QUEUE];
+
+  always_comb begin
+    for (int e = 0; e < QUEUE; e++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        pair_hit[e][k]    = return_valid[2] & !pair_block & producer_ready[e][k]
+                          & (slot_ref[e][k][10:1] == return_column[2][10:1]);
+        read_wanted[e][k] = producer_ready[e][k] & !pair_hit[e][k]
+                          & !(return_valid[0] & (slot_ref[e][k][10:1] == replay_read_column[10:1]))
+                          & !(return_valid[1] & (slot_ref[e][k][10:1] == return_column[1][10:1]));
+      end
+    end
+  end
+
+  assign replay_word_bank = return_bank[2];
+
+  // One cache read and one miss lookup a cycle, oldest group and lowest
+  // slot first
+  logic       read_choice;
+  logic [1:0] read_entry;
   logic [1:0] read_slot;
+  logic       miss_choice;
+  logic [1:0] miss_entry;
   logic [1:0] miss_slot;
 
   always_comb begin
-    read_slot = 2'd0;
-    miss_slot = 2'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (producer_ready[k]) begin
-        read_slot = 2'(k);
-      end
-      if (miss_wait[k]) begin
-        miss_slot = 2'(k);
+    read_choice = 1'b0;
+    read_entry  = queue_head;
+    read_slot   = 2'd0;
+    miss_choice = 1'b0;
+    miss_entry  = queue_head;
+    miss_slot   = 2'd0;
+    for (int i = 0; i < QUEUE; i++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (!read_choice && read_wanted[queue_head + 2'(i)][k]) begin
+          read_choice = 1'b1;
+          read_entry  = queue_head + 2'(i);
+          read_slot   = 2'(k);
+        end
+        if (!miss_choice && miss_wait[queue_head + 2'(i)][k]) begin
+          miss_choice = 1'b1;
+          miss_entry  = queue_head + 2'(i);
+          miss_slot   = 2'(k);
+        end
       end
     end
   end
@@ -213,16 +273,14 @@ module trsv_replay
   // The cache read leaves from a register, so the bank arbiter sees it
   // early in the cycle. Its data returns three cycles after the choice, or
   // four when the read is held.
-  logic       read_choice;
   logic       read_launch;
   logic       read_hold;
+  logic [1:0] return_entry [3];
   logic [1:0] return_slot [3];
-  logic [2:0] return_valid;
 
-  assign read_choice       = |producer_ready;
-  assign miss_lookup_index = slot_ref[miss_slot][3:0];
-  assign miss_take         = (|miss_wait) & miss_lookup_present;
-  assign miss_take_index   = slot_ref[miss_slot][3:0];
+  assign miss_lookup_index = slot_ref[miss_entry][miss_slot][3:0];
+  assign miss_take         = miss_choice & miss_lookup_present;
+  assign miss_take_index   = slot_ref[miss_entry][miss_slot][3:0];
 
   // The cache writes the word of the result on the bus at the edge where a
   // read granted now reaches the macro. A read of that word stays in its
@@ -242,28 +300,41 @@ module trsv_replay
 
   always_ff @(posedge clk) begin
     if (!read_hold) begin
-      replay_read_column <= slot_ref[read_slot];
+      replay_read_column <= slot_ref[read_entry][read_slot];
+      return_entry[0]    <= read_entry;
       return_slot[0]     <= read_slot;
     end
-    return_slot[1] <= return_slot[0];
-    return_slot[2] <= return_slot[1];
+    return_entry[1] <= return_entry[0];
+    return_entry[2] <= return_entry[1];
+    return_slot[1]  <= return_slot[0];
+    return_slot[2]  <= return_slot[1];
+    return_column[1] <= replay_read_column;
+    return_column[2] <= return_column[1];
+    return_bank[1]   <= cache_bank(replay_read_column);
+    return_bank[2]   <= return_bank[1];
+    pair_block       <= result_valid & (result_row_index[10:1] == return_column[1][10:1]);
   end
 
   // ==========================================================================
   // Replay beat
   // ==========================================================================
 
+  logic head_ready;
+  logic head_issue;
   logic row_done;
   logic marker_ready;
   logic marker_next;
 
-  // The row ends when nothing of it is left in the store and its stream
-  // part has ended. Any later entry starts another row with its state.
-  // A row without a group left ends with an empty marker beat, offered
-  // from a register because the condition looks at the store's flags.
-  assign staging_ready = staging_valid & (slot_pending == 4'd0) & (slot_reading == 4'd0);
-  assign row_done      = stream_ended & (store_empty | !store_head_group);
-  assign marker_next   = row_active & !staging_valid & !read_pending & row_done & !beat_issue;
+  // The row ends when nothing of it is left in the queue or the store and
+  // its stream part has ended. Any later entry starts another row with its
+  // state. A row without a group left ends with an empty marker beat,
+  // offered from a register because the condition looks at the store's
+  // flags.
+  assign head_ready  = entry_valid[queue_head] & (slot_pending[queue_head] == 4'd0)
+                     & (slot_reading[queue_head] == 4'd0);
+  assign head_issue  = beat_issue & head_ready;
+  assign row_done    = stream_ended & (store_empty | !store_head_group);
+  assign marker_next = row_active & (queue_count == 3'd0) & !read_pending & row_done & !beat_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,14 +344,14 @@ module trsv_replay
     end
   end
 
-  assign beat_valid   = staging_ready | marker_ready;
-  assign beat_end     = staging_ready ? row_done : 1'b1;
+  assign beat_valid   = head_ready | marker_ready;
+  assign beat_end     = head_ready ? (row_done & (queue_count == 3'd1) & !read_pending) : 1'b1;
   assign beat_set     = row_set;
   assign beat_parity  = row_parity;
   assign beat_tag     = row_tag;
-  assign beat_present = staging_ready ? slot_present : 4'd0;
-  assign beat_value   = slot_value;
-  assign beat_operand = slot_operand;
+  assign beat_present = head_ready ? slot_present[queue_head] : 4'd0;
+  assign beat_value   = slot_value[queue_head];
+  assign beat_operand = slot_operand[queue_head];
 
   // ==========================================================================
   // Registers
@@ -288,12 +359,15 @@ module trsv_replay
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_active     <= 1'b0;
-      row_number     <= 8'd0;
-      next_set       <= 1'b0;
-      staging_valid  <= 1'b0;
-      slot_pending   <= 4'd0;
-      slot_reading   <= 4'd0;
+      row_active   <= 1'b0;
+      row_number   <= 8'd0;
+      next_set     <= 1'b0;
+      queue_head   <= 2'd0;
+      queue_tail   <= 2'd0;
+      queue_count  <= 3'd0;
+      entry_valid  <= '0;
+      slot_pending <= '{default: 4'd0};
+      slot_reading <= '{default: 4'd0};
     end else begin
       if (load_state) begin
         row_active <= 1'b1;
@@ -305,29 +379,39 @@ module trsv_replay
       end
 
       if (load_group) begin
-        staging_valid <= 1'b1;
+        queue_tail <= queue_tail + 2'd1;
       end
-      if (beat_issue && staging_ready) begin
-        staging_valid <= 1'b0;
+      if (head_issue) begin
+        queue_head <= queue_head + 2'd1;
       end
+      queue_count <= queue_count + {2'd0, load_group} - {2'd0, head_issue};
 
-      for (int k = 0; k < SLOTS; k++) begin
-        if (load_group) begin
-          slot_pending[k] <= word_pending[k];
-          slot_reading[k] <= 1'b0;
+      for (int e = 0; e < QUEUE; e++) begin
+        if (head_issue && queue_head == 2'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (load_group && queue_tail == 2'(e)) begin
+          entry_valid[e]  <= 1'b1;
+          slot_pending[e] <= word_pending;
+          slot_reading[e] <= 4'd0;
         end else begin
-          if (bus_hit[k]) begin
-            slot_pending[k] <= 1'b0;
-          end
-          if (read_launch && read_slot == 2'(k)) begin
-            slot_pending[k] <= 1'b0;
-            slot_reading[k] <= 1'b1;
-          end
-          if (miss_take && miss_slot == 2'(k)) begin
-            slot_pending[k] <= 1'b0;
-          end
-          if (return_valid[2] && return_slot[2] == 2'(k)) begin
-            slot_reading[k] <= 1'b0;
+          for (int k = 0; k < SLOTS; k++) begin
+            if (bus_hit[e][k]) begin
+              slot_pending[e][k] <= 1'b0;
+            end
+            if (read_launch && read_entry == 2'(e) && read_slot == 2'(k)) begin
+              slot_pending[e][k] <= 1'b0;
+              slot_reading[e][k] <= 1'b1;
+            end
+            if (miss_take && miss_entry == 2'(e) && miss_slot == 2'(k)) begin
+              slot_pending[e][k] <= 1'b0;
+            end
+            if (return_valid[2] && return_entry[2] == 2'(e) && return_slot[2] == 2'(k)) begin
+              slot_reading[e][k] <= 1'b0;
+            end
+            if (pair_hit[e][k]) begin
+              slot_pending[e][k] <= 1'b0;
+            end
           end
         end
       end
@@ -340,26 +424,28 @@ module trsv_replay
       row_tag    <= state_flags[6:0];
       row_parity <= state_flags[9];
     end
-    if (beat_issue && staging_ready) begin
+    if (head_issue) begin
       row_parity <= !row_parity;
     end
 
-    for (int k = 0; k < SLOTS; k++) begin
-      if (load_group) begin
-        slot_present[k] <= word_present[k];
-        slot_miss[k]    <= word_miss[k];
-        slot_ref[k]     <= store_read_word[k][10:0];
-        slot_value[k]   <= word_value[k];
-        slot_operand[k] <= word_operand[k];
-      end else begin
-        if (bus_hit[k]) begin
-          slot_operand[k] <= result_value;
-        end
-        if (miss_take && miss_slot == 2'(k)) begin
-          slot_operand[k] <= miss_lookup_value;
-        end
-        if (return_valid[2] && return_slot[2] == 2'(k)) begin
-          slot_operand[k] <= replay_read_data;
+    for (int e = 0; e < QUEUE; e++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (load_group && queue_tail == 2'(e)) begin
+          slot_present[e][k] <= word_present[k];
+          slot_miss[e][k]    <= word_miss[k];
+          slot_ref[e][k]     <= store_read_word[k][10:0];
+          slot_value[e][k]   <= word_value[k];
+          slot_operand[e][k] <= word_operand[k];
+        end else begin
+          if (bus_hit[e][k]) begin
+            slot_operand[e][k] <= result_value;
+          end
+          if (miss_take && miss_entry == 2'(e) && miss_slot == 2'(k)) begin
+            slot_operand[e][k] <= miss_lookup_value;
+          end
+          if (pair_hit[e][k] || (return_valid[2] && return_entry[2] == 2'(e) && return_slot[2] == 2'(k))) begin
+            slot_operand[e][k] <= slot_ref[e][k][0] ? replay_word[63:32] : replay_word[31:0];
+          end
         end
       end
     end

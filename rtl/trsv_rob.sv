@@ -29,7 +29,8 @@ module trsv_rob
   // Replay operand sources
   output logic             replay_read_valid,
   output logic [10:0]      replay_read_column,
-  input  logic [31:0]      replay_read_data,
+  output logic [2:0]       replay_word_bank,
+  input  logic [63:0]      replay_word,
   output logic [3:0]       miss_lookup_index,
   input  logic             miss_lookup_present,
   input  logic [31:0]      miss_lookup_value,
@@ -123,6 +124,7 @@ module trsv_rob
 
   logic        stream_sum_full;
   logic        stream_sum_owed;
+  logic        store_read_refused;
 
   trsv_issue #(
     .LANES (LANES)
@@ -149,6 +151,7 @@ module trsv_rob
     .store_state_address (store_state_address),
     .store_space         (store_space),
     .state_write_soon    (state_write_soon),
+    .replay_store_wait   (store_read_refused),
     .stream_sum_full     (stream_sum_full),
     .stream_sum_owed     (stream_sum_owed),
     .lane_value          (lane_value),
@@ -224,6 +227,7 @@ module trsv_rob
     .store_head_group    (store_head_group),
     .store_read_request  (store_read_request),
     .store_read_grant    (store_read_grant),
+    .store_read_refused  (store_read_refused),
     .store_read_word     (store_read_word),
     .store_read_state    (store_read_state),
     .store_read_halves   (store_read_halves),
@@ -243,7 +247,8 @@ module trsv_rob
     .result_value        (result.value),
     .replay_read_valid   (replay_read_valid),
     .replay_read_column  (replay_read_column),
-    .replay_read_data    (replay_read_data),
+    .replay_word_bank    (replay_word_bank),
+    .replay_word         (replay_word),
     .miss_lookup_index   (miss_lookup_index),
     .miss_lookup_present (miss_lookup_present),
     .miss_lookup_value   (miss_lookup_value),

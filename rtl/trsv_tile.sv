@@ -140,7 +140,8 @@ module trsv_tile
 
   logic         replay_read_valid;
   logic [10:0]  replay_read_column;
-  logic [31:0]  replay_read_data;
+  logic [2:0]   replay_word_bank;
+  logic [63:0]  replay_word;
 
   logic [7:0]   cache_read_enable;
   logic [6:0]   cache_read_word [8];
@@ -161,6 +162,9 @@ module trsv_tile
   logic         err_miss_stray;
   logic         kept_words_off;
 
+  // The replay sequencer takes whole words from the cache instead of the
+  // value that the fetch unit selects
+  /* verilator lint_off PINCONNECTEMPTY */
   trsv_fetch u_fetch (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
@@ -176,7 +180,7 @@ module trsv_tile
     .head_pop            (head_pop),
     .replay_read_valid   (replay_read_valid),
     .replay_read_column  (replay_read_column),
-    .replay_read_data    (replay_read_data),
+    .replay_read_data    (),
     .cache_read_enable   (cache_read_enable),
     .cache_read_word     (cache_read_word),
     .cache_read_data     (cache_read_data),
@@ -189,6 +193,7 @@ module trsv_tile
     .miss_fill_index     (miss_fill_index),
     .miss_fill_value     (miss_fill_value)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   trsv_cache u_cache (
     .clk               (core_clk),
@@ -196,6 +201,8 @@ module trsv_tile
     .cache_read_enable (cache_read_enable),
     .cache_read_word   (cache_read_word),
     .cache_read_data   (cache_read_data),
+    .replay_word_bank  (replay_word_bank),
+    .replay_word       (replay_word),
     .result            (result),
     .alloc_valid       (alloc_valid),
     .alloc_row         (alloc_row),
@@ -303,7 +310,8 @@ module trsv_tile
     .head_pop            (head_pop),
     .replay_read_valid   (replay_read_valid),
     .replay_read_column  (replay_read_column),
-    .replay_read_data    (replay_read_data),
+    .replay_word_bank    (replay_word_bank),
+    .replay_word         (replay_word),
     .miss_lookup_index   (miss_lookup_index[4]),
     .miss_lookup_present (miss_lookup_present[4]),
     .miss_lookup_value   (miss_lookup_value[4]),
