@@ -11,7 +11,7 @@ module trsv_bank_arbiter
   input  logic [1:0]  candidate_valid [4],
   input  logic [2:0]  candidate_bank  [4][2],
   input  logic [6:0]  candidate_word  [4][2],
-  input  logic [5:0]  candidate_age   [4][2],
+  input  logic [7:0]  candidate_age   [4][2],
   output logic [1:0]  candidate_grant [4],
 
   input  logic        replay_read_valid,
@@ -29,7 +29,7 @@ module trsv_bank_arbiter
   logic [7:0] valid;
   logic [2:0] bank [8];
   logic [6:0] word [8];
-  logic [5:0] age  [8];
+  logic [7:0] age  [8];
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -84,7 +84,7 @@ module trsv_bank_arbiter
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] request;
-      logic [5:0] level_hit;
+      logic [7:0] level_hit;
       logic [7:0] oldest;
       logic [3:0] lane_oldest;
       logic       found;
@@ -93,7 +93,7 @@ module trsv_bank_arbiter
         request[n] = valid[n] & (bank[n] == 3'(b));
       end
 
-      for (int level = 0; level < 6; level++) begin
+      for (int level = 0; level < 8; level++) begin
         level_hit[level] = 1'b0;
         for (int n = 0; n < 8; n++) begin
           level_hit[level] = level_hit[level] | (request[n] & age[n][level]);
@@ -101,7 +101,7 @@ module trsv_bank_arbiter
       end
 
       for (int n = 0; n < 8; n++) begin
-        oldest[n] = request[n] & ((level_hit & ~age[n]) == 6'd0);
+        oldest[n] = request[n] & ((level_hit & ~age[n]) == 8'd0);
       end
       for (int k = 0; k < 4; k++) begin
         lane_oldest[k] = oldest[2*k] | oldest[2*k+1];

@@ -57,7 +57,7 @@ module trsv_fetch
   logic [3:0]  stage_take;
 
   logic [1:0]  candidate_valid [4];
-  logic [5:0]  candidate_age   [4][2];
+  logic [7:0]  candidate_age   [4][2];
   logic [2:0]  candidate_bank  [4][2];
   logic [6:0]  candidate_word  [4][2];
   logic [1:0]  candidate_grant [4];

@@ -1,5 +1,5 @@
 // ============================================================================
-// trsv_operand_buffer.sv : six in-order entries of one lane
+// trsv_operand_buffer.sv : eight in-order entries of one lane
 // ============================================================================
 
 module trsv_operand_buffer
@@ -31,7 +31,7 @@ module trsv_operand_buffer
   output logic [1:0]  candidate_valid,
   output logic [2:0]  candidate_bank [2],
   output logic [6:0]  candidate_word [2],
-  output logic [5:0]  candidate_age  [2],
+  output logic [7:0]  candidate_age  [2],
   input  logic [1:0]  candidate_grant,
   input  logic [63:0] cache_read_data [8],
 
@@ -51,7 +51,7 @@ module trsv_operand_buffer
   input  logic        head_pop
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH     = 8;
   localparam int KEPT      = 8;
   localparam int KEPT_BITS = $clog2(KEPT);
 
@@ -81,7 +81,7 @@ module trsv_operand_buffer
   logic         slot_half    [DEPTH];
 
   logic [2:0] head_slot;
-  logic [2:0] count;
+  logic [3:0] count;
   logic       pop;
   logic [2:0] slot_of [DEPTH];
 
@@ -96,7 +96,7 @@ module trsv_operand_buffer
   end
 
   assign pop     = head_pop & head_valid;
-  assign in_take = in_valid & ((count != 3'(DEPTH)) | pop);
+  assign in_take = in_valid & ((count != 4'(DEPTH)) | pop);
 
   // ==========================================================================
   // Cache read candidates
@@ -374,8 +374,8 @@ module trsv_operand_buffer
 
   assign in_result   = (in_entry.cls == CLASS_NEAR) & result.valid
                      & (result.row_index == in_entry.ref_index);
-  assign in_position = count - {2'd0, pop};
-  assign in_slot     = wrap({1'b0, head_slot} + {1'b0, count});
+  assign in_position = 3'(count - {3'd0, pop});
+  assign in_slot     = wrap({1'b0, head_slot} + count);
 
   always_comb begin
     case (in_entry.cls)
@@ -432,12 +432,12 @@ module trsv_operand_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_slot <= 3'd0;
-      count     <= 3'd0;
+      count     <= 4'd0;
       for (int p = 0; p < DEPTH; p++) begin
         state[p] <= READY;
       end
     end else begin
-      count <= count + {2'd0, in_take} - {2'd0, pop};
+      count <= count + {3'd0, in_take} - {3'd0, pop};
       if (pop) begin
         head_slot <= wrap({1'b0, head_slot} + 4'd1);
       end
@@ -529,22 +529,16 @@ module trsv_operand_buffer
   // Head
   // ==========================================================================
 
-  // Slots 6 and 7 never hold the head. Their codes read slots 4 and 5, so
-  // that every state of head_slot selects a stored slot.
-  logic [2:0] head_read_slot;
-
-  assign head_read_slot = head_slot[2] ? {2'b10, head_slot[0]} : {1'b0, head_slot[1:0]};
-
-  assign head_valid = (count != 3'd0)
+  assign head_valid = (count != 4'd0)
                     & ((state[0] == READY) | (state[0] == WAIT_RESULT)
                        | (state[0] == WAIT_MISS));
 
   assign head.entry.spare     = 6'd0;
-  assign head.entry.meta      = slot_meta[head_read_slot];
-  assign head.entry.cls       = slot_class[head_read_slot];
+  assign head.entry.meta      = slot_meta[head_slot];
+  assign head.entry.cls       = slot_class[head_slot];
   assign head.entry.ref_index = ref_index[0];
-  assign head.entry.value     = slot_value[head_read_slot];
+  assign head.entry.value     = slot_value[head_slot];
   assign head.resolved        = state[0] == READY;
-  assign head.operand         = slot_operand[head_read_slot];
+  assign head.operand         = slot_operand[head_slot];
 
 endmodule

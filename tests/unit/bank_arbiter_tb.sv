@@ -9,7 +9,7 @@ module bank_arbiter_tb;
   localparam int LANES          = 4;
   localparam int CANDIDATES     = 8;
   localparam int BANKS          = 8;
-  localparam int DEPTH          = 6;
+  localparam int DEPTH          = 8;
   localparam int RANDOM_CYCLES  = 20000;
   localparam int SEQUENCE_SIZE  = 64;
   localparam int RESET_ROUNDS   = 24;
@@ -26,7 +26,7 @@ module bank_arbiter_tb;
   logic [1:0]  candidate_valid [LANES];
   logic [2:0]  candidate_bank  [LANES][2];
   logic [6:0]  candidate_word  [LANES][2];
-  logic [5:0]  candidate_age   [LANES][2];
+  logic [7:0]  candidate_age   [LANES][2];
   logic [1:0]  candidate_grant [LANES];
   logic        replay_read_valid;
   logic [10:0] replay_read_column;
@@ -54,14 +54,14 @@ module bank_arbiter_tb;
   // ==========================================================================
 
   // One cycle of requests. Distance is the number of entries between a
-  // candidate and its lane head, 0 to 5. Invalid candidates carry random
+  // candidate and its lane head, 0 to 7. Invalid candidates carry random
   // fields, which must be ignored.
   typedef struct {
     bit          valid    [CANDIDATES];
     int          distance [CANDIDATES];
     logic [2:0]  bank     [CANDIDATES];
     logic [6:0]  word     [CANDIDATES];
-    logic [5:0]  garbage  [CANDIDATES];
+    logic [7:0]  garbage  [CANDIDATES];
     bit          replay;
     logic [10:0] column;
   } request_t;
@@ -84,8 +84,8 @@ module bank_arbiter_tb;
     return column[3:1] + column[8:6];
   endfunction
 
-  function automatic logic [5:0] age_code(input int distance);
-    return 6'h3F << distance;
+  function automatic logic [7:0] age_code(input int distance);
+    return 8'hFF << distance;
   endfunction
 
   function automatic void idle(output request_t request);
@@ -119,7 +119,7 @@ module bank_arbiter_tb;
         request.distance[n] = (k == 0) ? first : $urandom_range(DEPTH - 1, first + 1);
         request.bank[n]     = 3'($urandom_range(banks - 1));
         request.word[n]     = 7'($urandom_range(words - 1));
-        request.garbage[n]  = 6'($urandom);
+        request.garbage[n]  = 8'($urandom);
         if (!request.valid[n]) begin
           request.bank[n] = 3'($urandom);
           request.word[n] = 7'($urandom);

@@ -8,7 +8,7 @@ module operand_buffer_tb;
 
   import trsv_pkg::*;
 
-  localparam int DEPTH         = 6;
+  localparam int DEPTH         = 8;
   localparam int KEPT          = 8;
   localparam int BANKS         = 8;
   localparam int POOL_WORDS    = 12;
@@ -36,7 +36,7 @@ module operand_buffer_tb;
   logic [1:0]  candidate_valid;
   logic [2:0]  candidate_bank  [2];
   logic [6:0]  candidate_word  [2];
-  logic [5:0]  candidate_age   [2];
+  logic [7:0]  candidate_age   [2];
   logic [1:0]  candidate_grant;
   logic [63:0] cache_read_data [BANKS];
   logic [3:0]  miss_lookup_index;
@@ -222,8 +222,8 @@ module operand_buffer_tb;
     return '1;
   endfunction
 
-  function automatic logic [5:0] age_code(input int position);
-    return 6'h3F << position;
+  function automatic logic [7:0] age_code(input int position);
+    return 8'hFF << position;
   endfunction
 
   function automatic logic [6:0] distance(input logic [10:0] column);
@@ -1411,11 +1411,11 @@ module operand_buffer_tb;
     column = pending_column();
     script.push_back(new_record(make_entry(CLASS_ABSENT, 11'd0)));
     script.push_back(new_record(make_entry(CLASS_NEAR, column)));
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < DEPTH - 2; k++) begin
       ids[k] = far_entry(fresh_column());
       script.push_back(ids[k]);
     end
-    run(8);
+    run(DEPTH + 2);
     expect_fact(count == DEPTH, "the buffer does not fill");
     grant_plan[cycle_count] = 2'b10;
     run(1);
