@@ -29,7 +29,6 @@ module trsv_fetch
   // Replay read port
   input  logic        replay_read_valid,
   input  logic [10:0] replay_read_column,
-  output logic [31:0] replay_read_data,
 
   // Cache banks
   output logic [7:0]  cache_read_enable,
@@ -155,23 +154,5 @@ module trsv_fetch
     .cache_read_enable  (cache_read_enable),
     .cache_read_word    (cache_read_word)
   );
-
-  // ==========================================================================
-  // Replay return
-  // ==========================================================================
-
-  logic [2:0]  replay_bank [2];
-  logic        replay_half [2];
-  logic [63:0] replay_word;
-
-  always_ff @(posedge clk) begin
-    replay_bank[0] <= cache_bank(replay_read_column);
-    replay_half[0] <= replay_read_column[0];
-    replay_bank[1] <= replay_bank[0];
-    replay_half[1] <= replay_half[0];
-  end
-
-  assign replay_word      = cache_read_data[replay_bank[1]];
-  assign replay_read_data = replay_half[1] ? replay_word[63:32] : replay_word[31:0];
 
 endmodule

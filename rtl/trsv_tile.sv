@@ -180,7 +180,6 @@ module trsv_tile
     .head_pop            (head_pop),
     .replay_read_valid   (replay_read_valid),
     .replay_read_column  (replay_read_column),
-    .replay_read_data    (),
     .cache_read_enable   (cache_read_enable),
     .cache_read_word     (cache_read_word),
     .cache_read_data     (cache_read_data),
