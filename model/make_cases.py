@@ -960,13 +960,13 @@ STRIDE_ROWS = 300
 DENIED_ROWS = 120
 LEAD_BEATS = 192
 
-# A lane keeps the words of its last eight cache returns, and up to five
-# older entries of its six-entry operand buffer can still be waiting for
+# A lane keeps the words of its last eight cache returns, and up to seven
+# older entries of its eight-entry operand buffer can still be waiting for
 # theirs. Since a younger entry can return first, a word read up to
-# 8 + 2 * 5 beats back may still be kept, and entries inside that span can
+# 8 + 2 * 7 beats back may still be kept, and entries inside that span can
 # also share a bank read or a returning word.
 KEPT_WORDS = 8
-BUFFER_ENTRIES = 6
+BUFFER_ENTRIES = 8
 KEPT_REACH_BEATS = KEPT_WORDS + 2 * (BUFFER_ENTRIES - 1)
 
 # Case arrays of the testbench
