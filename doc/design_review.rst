@@ -100,10 +100,11 @@ T1    Row r (odd) writes x(r) into half 1 of      serious   The cache writes fro
       model kept the unwritten half on its read             column with the same c[10:1] as     models, make bench-sim
       port. With models that give an undefined              the row on the bus is held one
       word, 10 of 12 runs failed.                           cycle (section 7.9).
-T2    The operand buffer indexed six-entry        moderate  Codes 6 and 7 of the head pointer   synthesis log (no
-      arrays with a 3-bit head pointer: x in                read slots 4 and 5, so no state     SV-276), make equiv and
-      simulation, and the equivalence job took x            selects past an array. The          equiv-final
-      as don't care.                                        equivalence job has no golden_x.
+T2    The operand buffer indexed six-entry        moderate  Every code of the 3-bit head        synthesis log (no
+      arrays with a 3-bit head pointer: x in                pointer names one of the eight      SV-276), make equiv and
+      simulation, and the equivalence job took x            entries, so no state selects past   equiv-final
+      as don't care.                                        an array. The equivalence job has
+                                                            no golden_x.
 T3    Sign-off's register comparison paired 856   serious   The operand buffer's return_*       sign-off rtl
       registers wrongly: its RTL reader names a             register arrays are declared as
       two-dimensional unpacked array as one flat            one-dimensional arrays of packed

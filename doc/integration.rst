@@ -817,7 +817,7 @@ throughput below 85% at some strides       listed misses, given in
                                            Hapuku-TRSV tile specification,
                                            section 7.4 (Bank arbiter)
 ``reuse_off`` at 1                         strides phases 19 and 21 stay
-                                           3.99 and 14.58 points above their
+                                           6.08 and 16.45 points above their
                                            bound, served by returning words
                                            and merged reads, and no kept
                                            word is used in any lane (``make

@@ -297,7 +297,7 @@ rows read the words of the rows before them. With the bit at 1, 16 of the
 their phase bound, which is computed from the phase's own rows as for the
 denied phases of the strides table (specification, section 7.4). At
 strides 101 and 124 with rows of 16, a returning word and merged reads
-still serve many entries, and those phases measure 61.13% and 40.17%
+still serve many entries, and those phases measure 63.22% and 42.05%
 against phase bounds of 57.14% and 25.60%.
 
 The bit may be written at any time, also while rows are in flight. A row

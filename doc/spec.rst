@@ -353,11 +353,31 @@ total, against the bound of 24              20 to 22
 
 F + P is skipped when only one kind exists. A dependency hop, from a
 producer on the result bus to a dependent row on the result bus with the
-dependent's groups already stored, takes the bypass into the replay
-staging register (1), the multiply (2), the tree (4), the accumulate (2),
-pass combine and F + P (4), b - S and scale (4) and the result register (1),
-18 cycles. At ``LANES`` = 2 a hop takes 19 cycles. A hop to a dependent with
-several stored groups also waits for their replay (section 7.6).
+dependent's groups already stored, takes the bypass into the replay queue
+(1), the multiply (2), the tree (4), the accumulate (2), pass combine and
+F + P (4), b - S and scale (4) and the result register (1), 18 cycles. At
+``LANES`` = 2 a hop takes 19 cycles. The stored groups of a dependent
+issue one a cycle once their operands are present (section 7.6), so each
+group that waits on the producer behind the first adds a cycle. The
+repair test (``make repair-test``, tests/repair) measures the hops below
+at ``LANES`` = 4, in cycles.
+
+==============================================  =====================
+Rows                                            Worst hop
+==============================================  =====================
+G = 1 to 4 stored groups, last beat reads the   18, 18, 18, 18
+producer (ascending columns)
+G = 1 to 4 stored groups, first beat reads the  18, 19, 20, 21
+producer (descending columns)
+banded rows of width 1 to 12, and 48            18
+banded rows of width 16, 24 and 32              21, 24, 26
+==============================================  =====================
+
+Banded rows of width 32 exceed the bound by two cycles. Each such row
+makes about ten replay cache reads, at one a cycle, shares the store's
+single port with the stream's writes, and starts its replay only when the
+previous row's last group has issued. At ``LANES`` = 2 the hops are one to
+four cycles longer, and descending rows of four stored groups take 25.
 
 7.2 Ingress
 -----------
@@ -383,7 +403,7 @@ beat of its own with an empty first half.
 
 Lane k holds slot k of every beat: one ``sram_2p_64x64`` of 64 entries per
 lane, with a write-through path when the FIFO and its read register are
-empty. Each lane moves entries into an operand buffer of six entries, in
+empty. Each lane moves entries into an operand buffer of eight entries, in
 order. An entry is resolved when its operand value is present. Far entries
 and done near entries read the cache. The done rule is applied once, as a
 near entry enters the buffer, while the result bus of that cycle is also
@@ -418,8 +438,9 @@ shares the word of an even c). The rules are these:
 
 A kept word therefore always equals the cache bank's word, and an entry
 resolved from it gets the value that a bank read in that cycle would give.
-A core reset empties the kept words. No read of the cache is saved for the
-replay sequencer.
+A core reset empties the kept words. The kept words do not serve the
+replay sequencer, which shares its own returning words among its queued
+groups (section 7.6).
 
 CONTROL bit 2 (``reuse_off``, interface section 5.2) turns the kept words
 off. Its effective value is ``reuse_off`` and not ``test_mode``. While that
@@ -472,37 +493,37 @@ The strides case of the testbench measures each point twice. In the first
 phase every row takes a worst base of its busiest bank and, where it can,
 shares no word with the two rows before, but most rows still read words
 that the rows before them read. In the second every row also avoids the
-words of all rows that started in the last 18 beats, the farthest that a
+words of all rows that started in the last 22 beats, the farthest that a
 lane's kept words, a shared return or a merged bank read can reach (eight
-kept words and twice five older entries of the operand buffer). Those rows
+kept words and twice seven older entries of the operand buffer). Those rows
 take the worst base that this leaves, so the second phase has a bound of
 its own, computed by ``model/bank_map.py --case`` from the case. The
 figures of both phases come from the strides run (``+test=strides
-+seed=1``) on the case of commit d526c06, in the four-state simulator
-(``make bench-sim``) and in Verilator (``make bench-verilator``), which
-gave the same figures. The 18 points are listed in the table below.
++seed=1``) on the case and RTL of release 1.5, in the four-state
+simulator (``make bench-sim``). The 18 points are listed in the table
+below.
 
 ======  =======  ====  ======  ==========  ======  ===========
 Stride  Rows of  L     Bound   With reuse  Denied  Phase bound
 ======  =======  ====  ======  ==========  ======  ===========
-26      16       5     80.0%   81.63%      80.00%  80.00%
-31      16       16    25.0%   28.52%      25.08%  25.00%
-39      16       5     80.0%   80.81%      79.60%  80.00%
-47      16       5     80.0%   78.28%      77.05%  80.00%
-57      16       5     80.0%   81.47%      80.00%  80.00%
-62      16       16    25.0%   28.66%      25.59%  25.61%
-70      16       6     66.7%   70.09%      67.70%  67.23%
-75      16       6     66.7%   71.30%      69.97%  69.67%
-78      16       5     80.0%   75.90%      76.31%  80.00%
-88      16       6     66.7%   70.92%      66.67%  66.67%
-93      16       14    28.6%   38.33%      29.27%  29.27%
-101     16       7     57.1%   72.46%      62.99%  63.16%
-109     16       6     66.7%   68.77%      66.48%  66.67%
-119     16       6     66.7%   93.02%      72.51%  72.18%
-124     16       16    25.0%   96.77%      30.34%  30.34%
-31      32       32    25.0%   33.78%      32.93%  34.04%
-62      32       32    25.0%   95.88%      33.01%  33.59%
-31      64       48    33.3%   33.58%      37.12%  43.61%
+26      16       5     80.0%   82.70%      80.13%  80.00%
+31      16       16    25.0%   29.33%      27.92%  27.92%
+39      16       5     80.0%   81.91%      80.13%  80.00%
+47      16       5     80.0%   82.70%      79.73%  80.00%
+57      16       5     80.0%   82.42%      80.27%  80.00%
+62      16       16    25.0%   29.15%      29.06%  29.63%
+70      16       6     66.7%   73.94%      68.97%  68.87%
+75      16       6     66.7%   73.85%      73.17%  72.95%
+78      16       5     80.0%   80.21%      80.00%  80.00%
+88      16       6     66.7%   72.20%      66.85%  66.67%
+93      16       14    28.6%   39.92%      32.39%  32.50%
+101     16       7     57.1%   77.87%      63.49%  63.66%
+109     16       6     66.7%   71.13%      66.57%  66.67%
+119     16       6     66.7%   95.09%      73.73%  73.28%
+124     16       16    25.0%   97.24%      32.09%  32.21%
+31      32       32    25.0%   34.72%      33.06%  34.04%
+62      32       32    25.0%   96.27%      33.01%  33.59%
+31      64       48    33.3%   40.49%      37.91%  43.61%
 ======  =======  ====  ======  ==========  ======  ===========
 
 Every point in the table is limited by its busiest bank, which reads one
@@ -518,51 +539,40 @@ have room, about 70 beats ahead of its reads. Strides 119 and 124 at 16
 nonzeros and 62 at 32 reach 85% only through that reuse. The phase bound
 of stride 31 at 64 lies well above the point's bound, because a row at a
 worst base puts 48 words into a bank of 128, and three rows in sequence
-that share no word cannot all do so. All 18 points measure below 85% with the kept words
-denied, 15 of them also with reuse, and they are known misses of the
-throughput requirement. The worst, stride 31 at 16 nonzeros, puts all 16
-columns of a row into one bank at a quarter of the bases and at least 8 at
-every base. The seven other points of the case (strides 10, 12, 20, 45,
-121 and 125 at 16 nonzeros and 20 at 32) stay at 91.25% or more in both
-phases.
+that share no word cannot all do so. All 18 points measure below 85% with
+the kept words denied, 15 of them also with reuse, and they are known
+misses of the throughput requirement. The worst, stride 31 at 16
+nonzeros, puts all 16 columns of a row into one bank at a quarter of the
+bases and at least 8 at every base. The seven other points of the case
+(strides 10, 12, 20, 45, 121 and 125 at 16 nonzeros and 20 at 32) stay at
+99.83% or more in both phases.
 
-Rows whose busiest bank holds a quarter of their words can still miss
-85%, because each lane offers only its two oldest unfetched entries to the
-arbiter (below), so the lanes cannot reach past a beat whose entries wait
-on one bank. The points below, each with a bound of 100%, were measured
-in the strides run of the testbench on cases built for the purpose in the
-manner of the strides case (192 lead beats, then 300 measured rows, or
-120 where the kept words are denied). The cases are not kept in
-tests/cases.
-
-======  =======  ==================================  ========
-Stride  Rows of  Rows                                Measured
-======  =======  ==================================  ========
-16      16       base with bits 5:4 at 0, so that    79.95%
-                 the four words of each beat share
-                 one bank
-16      32       the same                            81.60%
-108     16       worst bases, kept words denied      81.91%
-46      32       worst bases, kept words denied      70.69%
-======  =======  ==================================  ========
+Rows whose busiest bank holds a quarter of their words reach 85% because
+each lane's operand buffer holds eight entries. A granted entry leaves its
+buffer three cycles after its grant, so when one bank serves all four
+words of a beat, a new beat enters only as the beat eight back leaves. The
+repair test measures such rows (``make repair-test``, tests/repair): at
+stride 16 with the four words of every beat in one bank, 93.33% on rows of
+16 and 96.44% on rows of 32, and at the worst bases of strides 46, 77 and
+108 on rows of 16 and 46 on rows of 32, 97.00 to 99.76%.
 
 At ``LANES`` = 2 a row is bounded by N / (2 L) of its peak of two
 nonzeros a cycle, so only seven of the 18 points stay below 85%. ``make
 strides-two-lanes`` runs the strides case with the tile at two lanes and
 gives each phase as a share of the two-lane peak. The seven are listed
-below, and every other point of the case measures 100.00 to 100.31% in
-both phases.
+below with the figures of the RTL of release 1.5, and every other point of
+the case measures 100.00 to 100.31% in both phases.
 
 ======  =======  ====  ======  ==========  ======
 Stride  Rows of  L     Bound   With reuse  Denied
 ======  =======  ====  ======  ==========  ======
-31      16       16    50.0%   56.64%      50.16%
-62      16       16    50.0%   56.99%      51.25%
-93      16       14    57.1%   73.64%      58.54%
-124     16       16    50.0%   99.59%      60.80%
-31      32       32    50.0%   64.94%      65.80%
-62      32       32    50.0%   99.21%      66.02%
-31      64       48    66.7%   67.17%      74.19%
+31      16       16    50.0%   58.42%      55.85%
+62      16       16    50.0%   58.27%      58.32%
+93      16       14    57.1%   77.34%      64.91%
+124     16       16    50.0%   100.00%     64.43%
+31      32       32    50.0%   68.50%      66.14%
+62      32       32    50.0%   99.59%      66.05%
+31      64       48    66.7%   75.60%      75.81%
 ======  =======  ====  ======  ==========  ======
 
 Each lane offers its two oldest unfetched entries that need the cache. Each
@@ -629,19 +639,25 @@ stored row can be restored while the previous row's end is still in the
 accumulate stage.
 
 The replay sequencer reads the state entry at the head, then the row's
-group entries, into a staging register. Pending slots are resolved by the
-done rule, the cache, the result bus and the miss table, as in the lanes.
-A replay cache read is offered to the arbiter from a register. When its
-column shares a cache word with the row on the result bus, the read is not
-offered in that cycle and stays in the register for one more, no other read
-is chosen meanwhile, and its data arrives one cycle later. A resolved group
-is issued. Once their operands are present, a row's stored groups after the
-first issue up to about six cycles apart, because the next group is read
-from the store only when the staged group issues, and each pending near
-operand of the staged group takes a cache read whose data returns three
-cycles after the choice. The row's replay ends when its next entry belongs
-to another row, or the store is empty, and the row's stream part has ended.
-F then comes from the ROB.
+group entries, into a queue of four groups. A group is read from the store
+in every cycle in which the queue has room for it. Pending slots of every
+queued group are resolved by the done rule, the cache, the result bus and
+the miss table, as in the lanes, and the oldest resolved group is issued,
+so once their operands are present a row's stored groups issue one a
+cycle (one every second cycle at ``LANES`` = 2, the issue rate). A replay
+cache read is offered to the arbiter from a register, oldest pending slot
+first, and returns its whole word, which also resolves every queued slot
+of either value of that word. A slot whose word is already being read
+waits for it. When the read's column shares a cache word with the row on
+the result bus, the read is not offered in that cycle and stays in the
+register for one more, no other read is chosen meanwhile, and its data
+arrives one cycle later. A returning word that meets a result of its own
+word in the cycle before resolves only its own slot. When the stream's
+group writes refuse a replay read of the store, the stream waits for one
+cycle, so a stream that stores every beat cannot keep the replay from the
+store. The row's replay ends when its next entry belongs to another row,
+or the store is empty, and the row's stream part has ended. F then comes
+from the ROB.
 
 7.7 Accumulate and finish
 -------------------------
@@ -664,7 +680,7 @@ two-entry queue.
 -----------------------------
 
 The result bus carries {row, x} for one completed row a cycle. It sets the
-row's done bit and reaches the operand buffers, the replay staging register
+row's done bit and reaches the operand buffers, the replay queue
 and the ROB. The cache takes the row into a write register and writes it
 in the next cycle, as a half-word masked write. The ROB writes x
 into its {F, x} macro and retires rows in order into the East output

@@ -1,5 +1,5 @@
 // ============================================================================
-// trsv_replay.sv : replay sequencer and staging register
+// trsv_replay.sv : replay sequencer and group queue
 // ============================================================================
 
 module trsv_replay
