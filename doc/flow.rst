@@ -651,20 +651,20 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage of the layout of release 1.4, second build (run
-record Release 1.4, second build), are given in the next table, from the
-summary that each stage writes. Placement is timed with ideal clocks, the
-later stages with the tree. Stages up to the global route are timed on
-estimated wires, the final stage on extracted ones. Figures at the macro
-pins rest on the typical-only macro views and are estimates.
+The figures of each stage of the layout of release 1.5 (run record Release
+1.5) are given in the next table, from the summary that each stage writes.
+Placement is timed with ideal clocks, the later stages with the tree.
+Stages up to the global route are timed on estimated wires, the final
+stage on extracted ones. Figures at the macro pins rest on the
+typical-only macro views and are estimates.
 
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +40.7 ps    0           -8.7 ps    not timed  not timed
-clock tree   +44.9 ps    0           +23.2 ps   +303.8 ps  +10.1 ps
-global       +44.0 ps    0           +32.6 ps   +314.6 ps  +10.9 ps
-final        +56.2 ps    0           +34.4 ps   +309.2 ps  +9.8 ps    0
+placement    +41.1 ps    0           -9.5 ps    not timed  not timed
+clock tree   +33.1 ps    0           +30.0 ps   +296.5 ps  +10.1 ps
+global       +25.3 ps    0           +32.5 ps   +297.0 ps  +10.8 ps
+final        +39.6 ps    0           +30.2 ps   +312.3 ps  +6.2 ps    0
 ===========  ==========  ==========  =========  =========  =========  ======
 
 The clock tree of the final database against its targets is given below,
@@ -673,42 +673,38 @@ at SS (``make check-clock-tree``).
 ==================  ==========  ======
 Figure              Final       Limit
 ==================  ==========  ======
-insertion delay     315.3 ps    350 ps
-skew (all sinks)    69.0 ps     80 ps
+insertion delay     307.5 ps    350 ps
+skew (all sinks)    55.9 ps     80 ps
 ==================  ==========  ======
 
-The latest sink is the write clock pin of lane FIFO 0, whose BUFx8 hangs
-on the parent net of a register leaf 44.6 um from its clock pins
-(``cts/macro_clocks.txt``). Register-to-register paths keep +9.9 ps of
-hold at FF (``make check-hold``). Sign-off of the release read +64.9 ps
-of setup at SS and +10.1 ps of hold at FF, 8.7 ps more and 0.3 ps more
-than the flow's final stage, with its worst hold path between two
-registers of a lane's slot metadata. The first build of release 1.4 read
-+66.4 and +9.9 ps, and release 1.2 +49.5 and +8.0 ps.
+The latest sink is the write clock pin of lane FIFO 0 and the earliest a
+register of the parked store's write pointer. Register-to-register paths
+keep +8.6 ps of hold at FF (``make check-hold``). Sign-off of the layout
+read +56.3 ps of setup at SS, on the West beat buffer's output registers,
+and +8.2 ps of hold at FF, on a scan shift path into the replay queue,
+16.7 ps and 2.0 ps more than the flow's final stage.
 
 Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
-cell-classes``; the first build's figures are given beside them.
+cell-classes``.
 
-=====================================  ========================  ========================
-Figure                                 Second build              First build
-=====================================  ========================  ========================
-register bits behind a clock gate      8,911 of 13,714 (65.0%)   6,991 of 13,714 (51.0%)
-clock gates (ICGx1)                    492, of which 412         436, of which 420
-                                       inferred                  inferred
-enable multiplexers                    2,307                     3,132
-polarity inverters                     4,806                     5,986
-=====================================  ========================  ========================
+=====================================  ==========================
+Figure                                 Final netlist
+=====================================  ==========================
+register bits behind a clock gate      10,487 of 15,425 (68.0%)
+clock gates (ICGx1)                    596
+enable multiplexers                    1,990
+polarity inverters                     5,948
+=====================================  ==========================
 
-The final design has 81,608 logic cells, 16.8% of them LVT, 79.5% RVT and
-3.7% SLVT, and 19,526 um2 of cell and macro area, as the final stage
-counts them in the database, where the 141 tie cells (13 of the logic,
-128 of the spare groups) are left out. ``make check-vt-share``, which
-counts the cells of the final netlist with the ties, gives 81,749 cells
-and 3.7% SLVT, as sign-off's placed_cells does. Synthesis gave 72,843
-cells, and the scan netlist fills the frozen outline to 57.4% at the
-floorplan. Global routing left 42 gcell edges over the reduced capacity
-and none short of tracks, and detailed routing ended with no violation.
+``make check-vt-share``, which counts the cells of the final netlist with
+the ties, gives 92,084 cells, as sign-off's placed_cells does, 19.9% of
+them LVT, 73.9% RVT and 6.2% SLVT. The final stage counts 91,943 logic
+cells, leaving out the 141 tie cells (13 of the logic, 128 of the spare
+groups). Synthesis gave 81,327 cells, and the scan netlist fills the frozen
+outline to 58.3% at the floorplan. Global routing left 21 gcell edges over
+the reduced capacity and none short of tracks, and detailed routing ended
+with no violation.
 
 9.4 Hand-off views
 ------------------
@@ -889,18 +885,20 @@ must lie within its margin (section 3) of the reference's worst slack. A
 missing file, a reference with fewer than 200 endpoints and an endpoint
 that a stage does not time each fail the check.
 
-The figures of a build of commit 5009267 are given in the next table.
-That build repeats the stage figures of section 9.3 and sign-off's
-+64.9 ps of release 1.4, second build.
+The figures of the layout of release 1.5 are given in the next table, with
+sign-off's slack from a run of its slack item on that layout (run record
+Release 1.5). The route stage lies 1.6 ps outside its margin, a listed
+miss whose cause is not isolated. Its largest differences are on the West
+beat buffer's output registers and the replay read column.
 
 =====  ========  ========  =========  ==========  ======
 Stage  Against   Worst     Reference  Difference  Margin
 =====  ========  ========  =========  ==========  ======
-synth  route     -28.6 ps  +56.2 ps   -84.8 ps    150 ps
-place  route     +40.7 ps  +56.2 ps   -15.5 ps    60 ps
-cts    route     +45.0 ps  +56.2 ps   -11.2 ps    40 ps
-grt    route     +44.0 ps  +56.2 ps   -12.2 ps    45 ps
-route  sign-off  +56.2 ps  +64.9 ps   -8.7 ps     15 ps
+synth  route     -27.9 ps  +39.6 ps   -67.6 ps    150 ps
+place  route     +41.1 ps  +39.6 ps   +1.5 ps     60 ps
+cts    route     +46.2 ps  +39.6 ps   +6.5 ps     40 ps
+grt    route     +25.4 ps  +39.6 ps   -14.2 ps    45 ps
+route  sign-off  +39.6 ps  +56.3 ps   -16.6 ps    15 ps
 =====  ========  ========  =========  ==========  ======
 
 ``make check-vt-share`` counts the final netlist's cells by flavour,
