@@ -194,8 +194,8 @@ three flavours have the same functions.
 5.1 Final netlist
 -----------------
 
-The results on the final netlist of release 1.5 (commit 9698f50, the
-netlist of the clean ``make signoff`` run) are given in the next table.
+The results of ``make signoff`` on the final netlist of release 1.5
+(clean checkout of commit 9698f50) are given in the next table.
 
 ============  ======  =========================================================
 Target        Result  Detail

@@ -26,11 +26,12 @@ wrote the same final DEF and netlist. Port slacks, clock arrivals
 and the view comparison were measured on that layout by ``make
 check-views`` (section 11.3), the insertion delay by ``make
 check-clock-tree``, hold between registers by ``make check-hold`` and the
-scan chains by ``make scan-shift``, all on that layout. The sign-off figures
+scan chains by ``make scan-shift``, all in that run. The sign-off figures
 (IR drop, power, DRC and the worst hold path) come from its sign-off
 report. Sign-off passed every check but its goals, where the project's
 own goals for placed cells and power stay open (section 13), so release
-1.5 is not signed off.
+1.5 is not signed off. Of the project's own scripts in that run, only
+``make check-correlation`` failed, on the route stage (section 13).
 
 2 Outline and pins
 ==================
