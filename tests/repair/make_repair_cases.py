@@ -15,12 +15,19 @@ from trsv_model import FAR_LIMIT, NEAR_LIMIT  # noqa: E402
 
 GROUP_ROWS = 120
 CHAIN_ROWS = 10
+CHAIN_BEATS = range(1, 9)
+HELD_BAND_ROWS = 44
+HELD_DESCENDING_ROWS = 24
+HELD_BAND_WIDTHS = [16, 24, 32]
 BAND_ROWS = 120
 BAND_WIDTHS = [1, 2, 4, 8, 12, 16, 24, 32, 48]
 
 ASCENDING = 0
 DESCENDING = 1
 BAND = 2
+PRODUCER = 3
+BAND_DESCENDING = 4
+BAND_DESCENDING_SLOT2 = 5
 
 
 # Each group is listed by its first ordinal, row count, stride or order,
@@ -93,31 +100,59 @@ def case_strides(name, seed, points):
 # =============================================================================
 
 # Row p waits on a held miss. Each of the rows after it has G beats, and
-# beat b holds one near column on a row of the chain and three far columns.
-def chain_window(case, start, beats, order):
+# beat b holds one near column on a row of the chain and the far columns
+# r - 64 - 4b to r - 66 - 4b. The near column of every beat is r - 1 in
+# order PRODUCER.
+def held_window(case, start, count=4):
     solved_lead(case, start, 100)
     row = case.next_index
-    case.add_next([(matrix_value(case.rng, 4), start - 1 - case.rng.randrange(start // 2))]
-                  + case.random_row(row, 3))
-    first = len(case.rows)
+    case.add_next([(matrix_value(case.rng, count), start - 5)] + case.random_row(row, count - 1))
+    return len(case.rows)
+
+
+def chain_window(case, start, beats, order):
+    first = held_window(case, start)
     for _ in range(CHAIN_ROWS):
         row = case.next_index
         nonzeros = []
         for beat in range(beats):
-            near = row - beats + beat if order == ASCENDING else row - 1 - beat
-            nonzeros += [(matrix_value(case.rng, 4 * beats), near)] + case.random_row(row, 3)
+            near = {ASCENDING: row - beats + beat, DESCENDING: row - 1 - beat, PRODUCER: row - 1}[order]
+            nonzeros += [(matrix_value(case.rng, 4 * beats), near)]
+            nonzeros += [(matrix_value(case.rng, 4 * beats), row - 64 - 4 * beat - slot) for slot in range(3)]
         case.add_next(nonzeros)
     return [first, CHAIN_ROWS, order, beats]
+
+
+# Banded rows behind a held miss, row r reading r - w to r - 1 in
+# ascending order, or r - 1 down to r - w. Descending rows store every
+# group, so their count stays within the store's 256 entries until the
+# miss is answered. In order BAND_DESCENDING_SLOT2 row p has two nonzeros,
+# so every banded row starts in slot 2 and a row of 32 spans nine beats.
+def held_band_window(case, start, width, order, rows):
+    first = held_window(case, start, 2 if order == BAND_DESCENDING_SLOT2 else 4)
+    for _ in range(rows):
+        row = case.next_index
+        columns = [row - width + position for position in range(width)]
+        if order in (BAND_DESCENDING, BAND_DESCENDING_SLOT2):
+            columns.reverse()
+        case.add_next([(matrix_value(case.rng, width), column) for column in columns])
+    return [first, rows, order, width]
 
 
 def case_chain():
     case = Case("repair_chain", 301)
     groups = []
     start = 4096
-    for order in (ASCENDING, DESCENDING):
-        for beats in range(1, 5):
+    for order in (ASCENDING, DESCENDING, PRODUCER):
+        for beats in CHAIN_BEATS:
             groups.append(chain_window(case, start, beats, order))
             start += 1024
+    for width in HELD_BAND_WIDTHS:
+        groups.append(held_band_window(case, start, width, BAND, HELD_BAND_ROWS))
+        start += 1024
+    for order in (BAND_DESCENDING, BAND_DESCENDING_SLOT2):
+        groups.append(held_band_window(case, start, 32, order, HELD_DESCENDING_ROWS))
+        start += 1024
     return case, groups
 
 

@@ -20,7 +20,7 @@ module trsv_repair_tb #(
   localparam real        POWER_ON_NS    = 0.1;
   localparam real        RING_PERIOD_NS = 10.0;
   localparam longint     IDLE_LIMIT     = 20000;
-  localparam int         MAX_GROUPS     = 16;
+  localparam int         MAX_GROUPS     = 32;
 
   localparam real        PEAK_PCT       = 85.0;
   localparam int         HOP_LIMIT      = 24;
@@ -28,8 +28,11 @@ module trsv_repair_tb #(
   localparam int         LAST_RESULT    = 116;
   localparam int         ANSWER_DELAY   = 300;
 
-  localparam int         ASCENDING      = 0;
-  localparam int         DESCENDING     = 1;
+  localparam int         ASCENDING       = 0;
+  localparam int         DESCENDING      = 1;
+  localparam int         BAND            = 2;
+  localparam int         PRODUCER        = 3;
+  localparam int         BAND_DESCENDING = 4;
 
   // Core reset assertions after a rising edge, in ps
   localparam int         CORE_OFFSETS [5] = '{100, 350, 600, 850, 1100};
@@ -346,10 +349,17 @@ module trsv_repair_tb #(
     wait_for_case();
 
     for (int group = 0; group < group_total; group++) begin
-      name = $sformatf("hop_%s_%0d", group_kind(group) == ASCENDING ? "ascending" : "descending",
-                       group_size(group));
+      case (group_kind(group))
+        ASCENDING:  name = $sformatf("hop_ascending_%0d", group_size(group));
+        DESCENDING: name = $sformatf("hop_descending_%0d", group_size(group));
+        PRODUCER:   name = $sformatf("hop_producer_%0d", group_size(group));
+        BAND:       name = $sformatf("hop_held_band_%0d", group_size(group));
+        BAND_DESCENDING:
+                    name = $sformatf("hop_held_band_descending_%0d", group_size(group));
+        default:    name = $sformatf("hop_held_band_slot2_descending_%0d", group_size(group));
+      endcase
       hops = hop_list(group_first(group), group_first(group) + group_rows(group) - 1, worst);
-      $display("GROUP %s: %0d beats a row, hops%s", name, group_size(group), hops);
+      $display("GROUP %s: %0d rows, hops%s", name, group_rows(group), hops);
       figure({name, "_cycles"}, $sformatf("%0d", worst));
       if (worst > HOP_LIMIT)
         check_failed(name, $sformatf("worst hop %0d cycles, above %0d", worst, HOP_LIMIT));
