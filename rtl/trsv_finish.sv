@@ -22,7 +22,11 @@ module trsv_finish
   // Oldest row not yet sent East, for the row index
   input  logic [10:0] base_row,
 
-  output result_t     result
+  output result_t     result,
+
+  // Row on the result bus in the next cycle
+  output logic        result_next_valid,
+  output logic [6:0]  result_next_tag
 );
 
   // ==========================================================================
@@ -195,5 +199,8 @@ module trsv_finish
   assign result.row_tag   = result_tag[1];
   assign result.row_index = row_index;
   assign result.value     = solution;
+
+  assign result_next_valid = result_valid[0];
+  assign result_next_tag   = result_tag[0];
 
 endmodule

@@ -38,6 +38,8 @@ module trsv_replay
   input  logic        result_valid,
   input  logic [10:0] result_row_index,
   input  logic [31:0] result_value,
+  input  logic        result_next_valid,
+  input  logic [6:0]  result_next_tag,
   output logic        replay_read_valid,
   output logic [10:0] replay_read_column,
   output logic [2:0]  replay_word_bank,
@@ -66,7 +68,7 @@ module trsv_replay
 
   logic       row_active;
   logic       row_set;
-  logic       row_parity;
+  logic       load_parity;
   logic [6:0] row_tag;
   logic [7:0] row_number;
   logic       next_set;
@@ -85,12 +87,13 @@ module trsv_replay
   // ==========================================================================
 
   // Groups of the row wait in a queue, so that a group is read from the
-  // store and its operands are fetched while older groups still wait
-  localparam int QUEUE = 4;
+  // store and its operands are fetched while older groups still wait. The
+  // queue holds the eight groups of a row of 32 nonzeros.
+  localparam int QUEUE = 8;
 
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
   logic       read_pending;
   logic       want_state;
   logic       want_group;
@@ -100,7 +103,7 @@ module trsv_replay
   // for the issue stage
   assign want_state         = !row_active & !read_pending & store_head_state & !replay_set_busy[next_set];
   assign want_group         = row_active & store_head_group
-                            & ({1'b0, queue_count} + {3'd0, read_pending} < 4'(QUEUE));
+                            & ({1'b0, queue_count} + {4'd0, read_pending} < 5'(QUEUE));
   assign store_read_request = want_state | want_group;
 
   // Stream group writes take the store before replay reads. A refused read
@@ -141,6 +144,7 @@ module trsv_replay
   // ==========================================================================
 
   logic [QUEUE-1:0] entry_valid;
+  logic [QUEUE-1:0] entry_parity;
   logic [3:0]       slot_present [QUEUE];
   logic [3:0]       slot_pending [QUEUE];
   logic [3:0]       slot_reading [QUEUE];
@@ -196,8 +200,13 @@ module trsv_replay
   // ==========================================================================
 
   // A producer on the result bus is not yet done, so a slot never takes
-  // the bus and a cache read in the same cycle
+  // the bus and a cache read in the same cycle. A slot whose producer is
+  // announced for the next cycle takes the bus value then, and its group
+  // may issue with it in that cycle. Rows in flight span fewer than 64
+  // rows, so the tag names the producer of a pending near slot.
   logic [3:0] bus_hit [QUEUE];
+  logic [3:0] next_hit [QUEUE];
+  logic [3:0] slot_bypass [QUEUE];
   logic [3:0] producer_ready [QUEUE];
   logic [2:0] return_valid;
   logic [3:0] miss_wait [QUEUE];
@@ -206,6 +215,8 @@ module trsv_replay
     for (int e = 0; e < QUEUE; e++) begin
       for (int k = 0; k < SLOTS; k++) begin
         bus_hit[e][k]        = slot_pending[e][k] & !slot_miss[e][k] & result_valid & (result_row_index == slot_ref[e][k]);
+        next_hit[e][k]       = slot_pending[e][k] & !slot_miss[e][k] & result_next_valid
+                             & (result_next_tag == slot_ref[e][k][6:0]);
         producer_ready[e][k] = slot_pending[e][k] & !slot_miss[e][k]
                              & producer_done(slot_ref[e][k][6:0], oldest_tag, done_bits);
         miss_wait[e][k]      = slot_pending[e][k] & slot_miss[e][k];
@@ -241,10 +252,10 @@ module trsv_replay
   // One cache read and one miss lookup a cycle, oldest group and lowest
   // slot first
   logic       read_choice;
-  logic [1:0] read_entry;
+  logic [2:0] read_entry;
   logic [1:0] read_slot;
   logic       miss_choice;
-  logic [1:0] miss_entry;
+  logic [2:0] miss_entry;
   logic [1:0] miss_slot;
 
   always_comb begin
@@ -256,14 +267,14 @@ module trsv_replay
     miss_slot   = 2'd0;
     for (int i = 0; i < QUEUE; i++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        if (!read_choice && read_wanted[queue_head + 2'(i)][k]) begin
+        if (!read_choice && read_wanted[queue_head + 3'(i)][k]) begin
           read_choice = 1'b1;
-          read_entry  = queue_head + 2'(i);
+          read_entry  = queue_head + 3'(i);
           read_slot   = 2'(k);
         end
-        if (!miss_choice && miss_wait[queue_head + 2'(i)][k]) begin
+        if (!miss_choice && miss_wait[queue_head + 3'(i)][k]) begin
           miss_choice = 1'b1;
-          miss_entry  = queue_head + 2'(i);
+          miss_entry  = queue_head + 3'(i);
           miss_slot   = 2'(k);
         end
       end
@@ -275,7 +286,7 @@ module trsv_replay
   // four when the read is held.
   logic       read_launch;
   logic       read_hold;
-  logic [1:0] return_entry [3];
+  logic [2:0] return_entry [3];
   logic [1:0] return_slot [3];
 
   assign miss_lookup_index = slot_ref[miss_entry][miss_slot][3:0];
@@ -319,22 +330,52 @@ module trsv_replay
   // Replay beat
   // ==========================================================================
 
-  logic head_ready;
-  logic head_issue;
-  logic row_done;
-  logic marker_ready;
-  logic marker_next;
+  // Each accumulator of the row takes its groups in stream order, so the
+  // sums do not change, but a group may pass a waiting group of the other
+  // accumulator. The loop adder needs two cycles between two groups of one
+  // accumulator.
+  logic             group_choice;
+  logic [2:0]       group_entry;
+  logic             group_issue;
+  logic             prev_issue;
+  logic             prev_parity;
+  logic             others_waiting;
+  logic             row_done;
+  logic             marker_ready;
+  logic             marker_next;
+
+  always_comb begin
+    logic [1:0] parity_waiting;
+    logic       ready;
+    logic [2:0] e;
+    group_choice   = 1'b0;
+    group_entry    = queue_head;
+    parity_waiting = 2'b00;
+    for (int i = 0; i < QUEUE; i++) begin
+      e     = queue_head + 3'(i);
+      ready = entry_valid[e] & (slot_pending[e] == 4'd0) & (slot_reading[e] == 4'd0)
+            & !parity_waiting[entry_parity[e]]
+            & !(prev_issue & (prev_parity == entry_parity[e]));
+      if (!group_choice && ready) begin
+        group_choice = 1'b1;
+        group_entry  = e;
+      end
+      if (entry_valid[e]) begin
+        parity_waiting[entry_parity[e]] = 1'b1;
+      end
+    end
+  end
+
+  assign others_waiting = |(entry_valid & ~(QUEUE'(1) << group_entry));
 
   // The row ends when nothing of it is left in the queue or the store and
   // its stream part has ended. Any later entry starts another row with its
   // state. A row without a group left ends with an empty marker beat,
   // offered from a register because the condition looks at the store's
   // flags.
-  assign head_ready  = entry_valid[queue_head] & (slot_pending[queue_head] == 4'd0)
-                     & (slot_reading[queue_head] == 4'd0);
-  assign head_issue  = beat_issue & head_ready;
+  assign group_issue = beat_issue & group_choice;
   assign row_done    = stream_ended & (store_empty | !store_head_group);
-  assign marker_next = row_active & (queue_count == 3'd0) & !read_pending & row_done & !beat_issue;
+  assign marker_next = row_active & (entry_valid == '0) & !read_pending & row_done & !beat_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,14 +385,38 @@ module trsv_replay
     end
   end
 
-  assign beat_valid   = head_ready | marker_ready;
-  assign beat_end     = head_ready ? (row_done & (queue_count == 3'd1) & !read_pending) : 1'b1;
+  assign beat_valid   = group_choice | marker_ready;
+  assign beat_end     = group_choice ? (row_done & !others_waiting & !read_pending) : 1'b1;
   assign beat_set     = row_set;
-  assign beat_parity  = row_parity;
+  assign beat_parity  = entry_parity[group_entry];
   assign beat_tag     = row_tag;
-  assign beat_present = head_ready ? slot_present[queue_head] : 4'd0;
-  assign beat_value   = slot_value[queue_head];
-  assign beat_operand = slot_operand[queue_head];
+  assign beat_present = group_choice ? slot_present[group_entry] : 4'd0;
+  assign beat_value   = slot_value[group_entry];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      beat_operand[k] = slot_bypass[group_entry][k] ? result_value : slot_operand[group_entry][k];
+    end
+  end
+
+  // Entries leave the queue in order, each once it has issued, so the head
+  // moves past every issued entry in front of it
+  logic [3:0] head_free;
+
+  always_comb begin
+    logic       stop;
+    logic [2:0] e;
+    head_free = 4'd0;
+    stop      = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      e = queue_head + 3'(i);
+      if (!stop && (4'(i) < queue_count) && (!entry_valid[e] || (group_issue && group_entry == e))) begin
+        head_free = head_free + 4'd1;
+      end else begin
+        stop = 1'b1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Registers
@@ -362,12 +427,14 @@ module trsv_replay
       row_active   <= 1'b0;
       row_number   <= 8'd0;
       next_set     <= 1'b0;
-      queue_head   <= 2'd0;
-      queue_tail   <= 2'd0;
-      queue_count  <= 3'd0;
+      queue_head   <= 3'd0;
+      queue_tail   <= 3'd0;
+      queue_count  <= 4'd0;
       entry_valid  <= '0;
+      prev_issue   <= 1'b0;
       slot_pending <= '{default: 4'd0};
       slot_reading <= '{default: 4'd0};
+      slot_bypass  <= '{default: 4'd0};
     end else begin
       if (load_state) begin
         row_active <= 1'b1;
@@ -379,34 +446,35 @@ module trsv_replay
       end
 
       if (load_group) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
-      if (head_issue) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {2'd0, load_group} - {2'd0, head_issue};
+      queue_head  <= queue_head + head_free[2:0];
+      queue_count <= queue_count + {3'd0, load_group} - head_free;
+      prev_issue  <= group_issue & !beat_end;
 
       for (int e = 0; e < QUEUE; e++) begin
-        if (head_issue && queue_head == 2'(e)) begin
+        if (group_issue && group_entry == 3'(e)) begin
           entry_valid[e] <= 1'b0;
         end
-        if (load_group && queue_tail == 2'(e)) begin
+        if (load_group && queue_tail == 3'(e)) begin
           entry_valid[e]  <= 1'b1;
           slot_pending[e] <= word_pending;
           slot_reading[e] <= 4'd0;
+          slot_bypass[e]  <= 4'd0;
         end else begin
+          slot_bypass[e] <= next_hit[e];
           for (int k = 0; k < SLOTS; k++) begin
-            if (bus_hit[e][k]) begin
+            if (bus_hit[e][k] || next_hit[e][k]) begin
               slot_pending[e][k] <= 1'b0;
             end
-            if (read_launch && read_entry == 2'(e) && read_slot == 2'(k)) begin
+            if (read_launch && read_entry == 3'(e) && read_slot == 2'(k)) begin
               slot_pending[e][k] <= 1'b0;
               slot_reading[e][k] <= 1'b1;
             end
-            if (miss_take && miss_entry == 2'(e) && miss_slot == 2'(k)) begin
+            if (miss_take && miss_entry == 3'(e) && miss_slot == 2'(k)) begin
               slot_pending[e][k] <= 1'b0;
             end
-            if (return_valid[2] && return_entry[2] == 2'(e) && return_slot[2] == 2'(k)) begin
+            if (return_valid[2] && return_entry[2] == 3'(e) && return_slot[2] == 2'(k)) begin
               slot_reading[e][k] <= 1'b0;
             end
             if (pair_hit[e][k]) begin
@@ -420,30 +488,32 @@ module trsv_replay
 
   always_ff @(posedge clk) begin
     if (load_state) begin
-      row_set    <= next_set;
-      row_tag    <= state_flags[6:0];
-      row_parity <= state_flags[9];
+      row_set     <= next_set;
+      row_tag     <= state_flags[6:0];
+      load_parity <= state_flags[9];
     end
-    if (head_issue) begin
-      row_parity <= !row_parity;
+    if (load_group) begin
+      load_parity <= !load_parity;
     end
+    prev_parity <= entry_parity[group_entry];
 
     for (int e = 0; e < QUEUE; e++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        if (load_group && queue_tail == 2'(e)) begin
+        if (load_group && queue_tail == 3'(e)) begin
+          entry_parity[e]    <= load_parity;
           slot_present[e][k] <= word_present[k];
           slot_miss[e][k]    <= word_miss[k];
           slot_ref[e][k]     <= store_read_word[k][10:0];
           slot_value[e][k]   <= word_value[k];
           slot_operand[e][k] <= word_operand[k];
         end else begin
-          if (bus_hit[e][k]) begin
+          if (bus_hit[e][k] || slot_bypass[e][k]) begin
             slot_operand[e][k] <= result_value;
           end
-          if (miss_take && miss_entry == 2'(e) && miss_slot == 2'(k)) begin
+          if (miss_take && miss_entry == 3'(e) && miss_slot == 2'(k)) begin
             slot_operand[e][k] <= miss_lookup_value;
           end
-          if (pair_hit[e][k] || (return_valid[2] && return_entry[2] == 2'(e) && return_slot[2] == 2'(k))) begin
+          if (pair_hit[e][k] || (return_valid[2] && return_entry[2] == 3'(e) && return_slot[2] == 2'(k))) begin
             slot_operand[e][k] <= slot_ref[e][k][0] ? replay_word[63:32] : replay_word[31:0];
           end
         end

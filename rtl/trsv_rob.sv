@@ -38,6 +38,8 @@ module trsv_rob
   output logic [3:0]       miss_take_index,
 
   input  result_t          result,
+  input  logic             result_next_valid,
+  input  logic [6:0]       result_next_tag,
 
   // Multipliers and tree
   output logic [31:0]      lane_value [LANES],
@@ -245,6 +247,8 @@ module trsv_rob
     .result_valid        (result.valid),
     .result_row_index    (result.row_index),
     .result_value        (result.value),
+    .result_next_valid   (result_next_valid),
+    .result_next_tag     (result_next_tag),
     .replay_read_valid   (replay_read_valid),
     .replay_read_column  (replay_read_column),
     .replay_word_bank    (replay_word_bank),

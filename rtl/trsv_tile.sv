@@ -133,6 +133,8 @@ module trsv_tile
   logic [6:0]   oldest_tag;
   logic [63:0]  done_bits;
   result_t      result;
+  logic         result_next_valid;
+  logic [6:0]   result_next_tag;
 
   logic [3:0]   head_valid;
   lane_head_t   head [4];
@@ -317,6 +319,8 @@ module trsv_tile
     .miss_take           (miss_take[4]),
     .miss_take_index     (miss_take_index[4]),
     .result              (result),
+    .result_next_valid   (result_next_valid),
+    .result_next_tag     (result_next_tag),
     .lane_value          (lane_value),
     .lane_operand        (lane_operand),
     .lane_present        (lane_present),
@@ -513,7 +517,9 @@ module trsv_tile
     .row_parked_present (row_parked_present),
     .bd_data            (bd_read_data),
     .base_row           (base_row),
-    .result             (result)
+    .result             (result),
+    .result_next_valid  (result_next_valid),
+    .result_next_tag    (result_next_tag)
   );
 
   // ==========================================================================
