@@ -166,8 +166,8 @@ signoff-early: early
 # Continuous integration
 # ============================================================================
 
-ci: cases-check unit unit-mutants bench-sim bench ci-flow reuse-off-test reuse-off-mutants repair-test
-	@echo "ci: 9 passed, 0 failed"
+ci: cases-check unit unit-mutants bench-sim bench ci-flow reuse-off-test reuse-off-mutants repair-test repair-mutants
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf build/*

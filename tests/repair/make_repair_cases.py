@@ -28,6 +28,8 @@ BAND = 2
 PRODUCER = 3
 BAND_DESCENDING = 4
 BAND_DESCENDING_SLOT2 = 5
+SLOT = 6
+SLOT_ROWS = 16
 
 
 # Each group is listed by its first ordinal, row count, stride or order,
@@ -139,6 +141,19 @@ def held_band_window(case, start, width, order, rows):
     return [first, rows, order, width]
 
 
+# Rows p + 1 to p + 16 of one beat, whose slot k reads r - 1 and whose other
+# slots hold far columns. Each row stores one group, so the sixteen rows
+# put the waiting slot k into every entry of the replay queue twice.
+def slot_window(case, start, slot):
+    first = held_window(case, start)
+    for _ in range(SLOT_ROWS):
+        row = case.next_index
+        columns = [row - 64 - position for position in range(4)]
+        columns[slot] = row - 1
+        case.add_next([(matrix_value(case.rng, 4), column) for column in columns])
+    return [first, SLOT_ROWS, SLOT, slot]
+
+
 def case_chain():
     case = Case("repair_chain", 301)
     groups = []
@@ -152,6 +167,9 @@ def case_chain():
         start += 1024
     for order in (BAND_DESCENDING, BAND_DESCENDING_SLOT2):
         groups.append(held_band_window(case, start, 32, order, HELD_DESCENDING_ROWS))
+        start += 1024
+    for slot in range(4):
+        groups.append(slot_window(case, start, slot))
         start += 1024
     return case, groups
 

@@ -2,7 +2,7 @@
 # repair.mk : repair testbench runs
 # ============================================================================
 
-.PHONY: repair-test repair-cases
+.PHONY: repair-test repair-cases repair-mutants
 
 REPAIR_DIR     = build/repair
 REPAIR_CASES   = $(REPAIR_DIR)/cases/generated
@@ -73,4 +73,30 @@ $(REPAIR_DIR)/runs/%.pass: $(REPAIR_DIR)/runs/%.log
 		grep -m 10 '^FAILED\|BENCH FAIL' $< || true; \
 		echo "$*: failed checks '$$failed', listed '$$listed'"; false; \
 	fi
+	touch $@
+
+# ============================================================================
+# Deliberate faults
+# ============================================================================
+
+# Each fault in tests/repair/mutants is applied to a copy of the RTL. A
+# fault named RUN_N.patch must make run RUN fail a check that is not listed
+# for it. A copy that does not patch, or a run without a verdict, fails the
+# target.
+REPAIR_MUTANTS = $(basename $(notdir $(wildcard tests/repair/mutants/*.patch)))
+repair_mutant  = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+
+repair-mutants: $(foreach mutant,$(REPAIR_MUTANTS),$(REPAIR_DIR)/mutants/$(mutant).caught)
+
+$(REPAIR_DIR)/mutants/%.caught: tests/repair/mutants/%.patch $(REPAIR_DIR)/sources.f $(REPAIR_CASES)
+	rm -rf $(REPAIR_DIR)/mutants/$* && mkdir -p $(REPAIR_DIR)/mutants/$*
+	cp -r rtl $(REPAIR_DIR)/mutants/$*/rtl
+	patch -s -p1 -d $(REPAIR_DIR)/mutants/$* < $<
+	sed 's|^rtl/|$(REPAIR_DIR)/mutants/$*/rtl/|' $(REPAIR_DIR)/sources.f > $(REPAIR_DIR)/mutants/$*/sources.f
+	timeout $(REPAIR_TIMEOUT) $(call run_top_sim,$(REPAIR_DIR)/mutants/$*/sources.f,$(call repair_top,$(call repair_mutant,$*)),$(call repair_args,$(call repair_mutant,$*)),$(REPAIR_DIR)/mutants/$*/run.log) || true
+	tail -1 $(REPAIR_DIR)/mutants/$*/run.log | grep -q '^REPAIR FAIL' || (tail -5 $(REPAIR_DIR)/mutants/$*/run.log; echo "$*: not caught"; false)
+	unlisted="$$(sed -n 's/^FAILED \([^:]*\):.*/\1/p' $(REPAIR_DIR)/mutants/$*/run.log | sort -u \
+		| grep -v -x -F $(foreach check,$(call repair_listed,$(call repair_mutant,$*)),-e $(check)) -e '' | xargs)"; \
+	if [ -z "$$unlisted" ]; then echo "$*: only listed checks failed"; exit 1; fi; \
+	echo "$*: caught by $$unlisted"
 	touch $@

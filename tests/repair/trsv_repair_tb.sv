@@ -20,7 +20,7 @@ module trsv_repair_tb #(
   localparam real        POWER_ON_NS    = 0.1;
   localparam real        RING_PERIOD_NS = 10.0;
   localparam longint     IDLE_LIMIT     = 20000;
-  localparam int         MAX_GROUPS     = 32;
+  localparam int         MAX_GROUPS     = 48;
 
   localparam real        PEAK_PCT       = 85.0;
   localparam int         HOP_LIMIT      = 24;
@@ -33,6 +33,10 @@ module trsv_repair_tb #(
   localparam int         BAND            = 2;
   localparam int         PRODUCER        = 3;
   localparam int         BAND_DESCENDING = 4;
+  localparam int         SLOT            = 6;
+
+  // Hop of a row of one stored group, tile specification, section 7.1
+  localparam int         HOP_CYCLES     = (LANES == 4) ? 17 : 18;
 
   // Core reset assertions after a rising edge, in ps
   localparam int         CORE_OFFSETS [5] = '{100, 350, 600, 850, 1100};
@@ -313,16 +317,19 @@ module trsv_repair_tb #(
 
   // A hop is the distance between the first sol_valid of two rows in
   // sequence, each reading the row before it.
-  function automatic string hop_list(input int first, input int last, output longint worst);
+  function automatic string hop_list(input int first, input int last, output longint worst, output longint least);
     string  text;
     longint hop;
     text  = "";
     worst = 0;
+    least = 0;
     for (int ordinal = first; ordinal <= last; ordinal++) begin
       hop  = valid_edge(ordinal) - valid_edge(ordinal - 1);
       text = {text, $sformatf(" %0d", hop)};
       if (hop > worst)
         worst = hop;
+      if (least == 0 || hop < least)
+        least = hop;
     end
     return text;
   endfunction
@@ -332,6 +339,7 @@ module trsv_repair_tb #(
   task automatic run_chain();
     int     last_header;
     longint worst;
+    longint least;
     string  name;
     string  hops;
     fabric.hold_answers = 1;
@@ -356,13 +364,18 @@ module trsv_repair_tb #(
         BAND:       name = $sformatf("hop_held_band_%0d", group_size(group));
         BAND_DESCENDING:
                     name = $sformatf("hop_held_band_descending_%0d", group_size(group));
+        SLOT:       name = $sformatf("hop_slot_%0d", group_size(group));
         default:    name = $sformatf("hop_held_band_slot2_descending_%0d", group_size(group));
       endcase
-      hops = hop_list(group_first(group), group_first(group) + group_rows(group) - 1, worst);
+      hops = hop_list(group_first(group), group_first(group) + group_rows(group) - 1, worst, least);
       $display("GROUP %s: %0d rows, hops%s", name, group_rows(group), hops);
       figure({name, "_cycles"}, $sformatf("%0d", worst));
       if (worst > HOP_LIMIT)
         check_failed(name, $sformatf("worst hop %0d cycles, above %0d", worst, HOP_LIMIT));
+      // A row of one stored group takes the specified hop exactly, with its
+      // waiting slot in any entry of the replay queue
+      if (group_kind(group) == SLOT && (worst != HOP_CYCLES || least != HOP_CYCLES))
+        check_failed({name, "_exact"}, $sformatf("hops %0d to %0d cycles, specified %0d", least, worst, HOP_CYCLES));
     end
   endtask
 
@@ -370,6 +383,7 @@ module trsv_repair_tb #(
   // judged, and the mean cycles a row are reported with them.
   task automatic run_band();
     longint worst;
+    longint least;
     int     first;
     int     last;
     real    per_row;
@@ -380,7 +394,7 @@ module trsv_repair_tb #(
       first   = group_first(group);
       last    = first + group_rows(group) - 1;
       name    = $sformatf("hop_band_%0d", group_size(group));
-      hops    = hop_list(first + 1, last, worst);
+      hops    = hop_list(first + 1, last, worst, least);
       per_row = real'(valid_edge(last) - valid_edge(first)) / real'(last - first);
       $display("GROUP %s: %0d rows, %.2f cycles a row, hops%s", name, group_rows(group), per_row, hops);
       figure({name, "_row_cycles"}, $sformatf("%.2f", per_row));
