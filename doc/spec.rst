@@ -208,8 +208,11 @@ the row continue in the stream.
 
 The parked-group store is a first-in first-out queue of 256 beats. The
 replay sequencer takes stored rows oldest first, one row at a time, restores
-the row's parked-loop state, and issues the row's stored groups in their
-stream order, each once all its operands are present. A row whose stored
+the row's parked-loop state, and issues the row's stored groups, each once
+all its operands are present. The groups of each accumulator of the parked
+loop (section 2.2) issue in their stream order, and a group may pass a
+waiting group of the other accumulator, so P is that of stream order. A
+row whose stored
 groups are all issued, and whose stream part has ended, completes with
 S = F + P. Replay groups enter the multipliers at a beat boundary with
 priority over the stream.
@@ -353,31 +356,57 @@ total, against the bound of 24              20 to 22
 
 F + P is skipped when only one kind exists. A dependency hop, from a
 producer on the result bus to a dependent row on the result bus with the
-dependent's groups already stored, takes the bypass into the replay queue
-(1), the multiply (2), the tree (4), the accumulate (2), pass combine and
-F + P (4), b - S and scale (4) and the result register (1), 18 cycles. At
-``LANES`` = 2 a hop takes 19 cycles. The stored groups of a dependent
-issue one a cycle once their operands are present (section 7.6), so each
-group that waits on the producer behind the first adds a cycle. The
-repair test (``make repair-test``, tests/repair) measures the hops below
-at ``LANES`` = 4, in cycles.
+dependent's groups already stored, takes the multiply (2), the tree (4),
+the accumulate (2), pass combine and F + P (4), b - S and scale (4) and the
+result register (1), 17 cycles. The finish stage names the next cycle's
+result one cycle ahead, so a stored group whose last missing operand is
+that result issues in the cycle the result is on the bus, with the bus
+value (section 7.6). At ``LANES`` = 2 a hop takes 18 cycles.
 
-==============================================  =====================
-Rows                                            Worst hop
-==============================================  =====================
-G = 1 to 4 stored groups, last beat reads the   18, 18, 18, 18
-producer (ascending columns)
-G = 1 to 4 stored groups, first beat reads the  18, 19, 20, 21
-producer (descending columns)
-banded rows of width 1 to 12, and 48            18
-banded rows of width 16, 24 and 32              21, 24, 26
-==============================================  =====================
+After the producer's result, each accumulator of the dependent takes its
+remaining stored groups in stream order, one every second cycle, and the
+issue stage takes one group a cycle (one every second cycle at ``LANES`` =
+2). The groups that wait on the producer and the later groups of their
+accumulators issue after the result; the others issue before it once their
+operands are present. When n groups issue after the result, k of them of
+one accumulator, the hop is therefore at least 17 + max(n - 1, 2(k - 1))
+cycles at ``LANES`` = 4. With the first stored group waiting, eight stored
+groups give k = 4 and nine give k = 5.
 
-Banded rows of width 32 exceed the bound by two cycles. Each such row
-makes about ten replay cache reads, at one a cycle, shares the store's
-single port with the stream's writes, and starts its replay only when the
-previous row's last group has issued. At ``LANES`` = 2 the hops are one to
-four cycles longer, and descending rows of four stored groups take 25.
+The repair test (``make repair-test``, tests/repair) measures the hops
+below, in cycles. Each row has G stored groups behind a row whose miss is
+held until all are stored; beat b holds one near column in slot 0 and three
+far columns. Banded rows read r - w to r - 1, at full rate after rows of no
+nonzeros or behind a held miss.
+
+==============================================  ==================  ==================
+Rows                                            ``LANES`` = 4       ``LANES`` = 2
+==============================================  ==================  ==================
+G = 1 to 8, last beat reads the producer        17 each             18, 18, 18, 18,
+(ascending columns)                                                 18, 19, 21, 23
+G = 1 to 8, first beat reads the producer       17, 17, 19, 19,     18, 18, 20, 20,
+(descending columns)                            21, 21, 23, 23      22, 22, 24, 24
+G = 1 to 8, every beat reads the producer       17 to 24, one more  18 to 32, two more
+                                                a group             a group
+banded at full rate, width 1 to 12, and 48      17                  18, 18, 18, 18,
+                                                                    19; 24
+banded at full rate, width 16, 24 and 32        21, 24, 23          19, 18, 19
+banded behind a held miss, width 16, 24, 32     17, 21, 24          18, 21, 25
+width 32 behind a held miss, descending         23                  28
+width 32 behind a held miss, descending, each   25                  30
+row starting in slot 2 (nine stored groups)
+==============================================  ==================  ==================
+
+Every hop of rows of up to eight stored groups is within 24 cycles at
+``LANES`` = 4. A row whose stored groups span nine beats or more, such as a
+row of 31 or 32 nonzeros that starts in slot 2, with its first group
+waiting on the producer, gives k = 5 and takes 25 cycles or more: the
+accumulator's adds are serial at two cycles each, and section 2.2 fixes
+their order. Banded rows of width 24 and 32 reach 24 cycles because each
+row makes up to sixteen replay cache reads, one a cycle, and starts its
+replay only when the previous row's last group has issued. At ``LANES`` =
+2 the latency bound does not hold (section 7.5); there hops above 24
+cycles come from the issue rate of one beat every second cycle.
 
 7.2 Ingress
 -----------
@@ -639,12 +668,25 @@ stored row can be restored while the previous row's end is still in the
 accumulate stage.
 
 The replay sequencer reads the state entry at the head, then the row's
-group entries, into a queue of four groups. A group is read from the store
-in every cycle in which the queue has room for it. Pending slots of every
-queued group are resolved by the done rule, the cache, the result bus and
-the miss table, as in the lanes, and the oldest resolved group is issued,
-so once their operands are present a row's stored groups issue one a
-cycle (one every second cycle at ``LANES`` = 2, the issue rate). A replay
+group entries, into a queue of eight groups, the stored groups of a row of
+32 nonzeros that starts in slot 0. A group is read from the store in every
+cycle in which the queue has room for it. Pending slots of every queued
+group are resolved by the done rule, the cache, the result bus and the miss
+table, as in the lanes. Each queued group carries its accumulator, and the
+oldest group whose operands are present issues, unless an older group of
+its accumulator still waits or a group of its accumulator issued in the
+cycle before, which the two-cycle loop adder needs. Once their operands are
+present a row's stored groups therefore issue one a cycle (one every second
+cycle at ``LANES`` = 2, the issue rate), and each accumulator's in stream
+order. A group leaves the queue when it and every older group have issued.
+
+The finish stage gives the tag of the row that will be on the result bus in
+the next cycle. A pending near slot whose producer has that tag is resolved
+at the edge before, and in the result's cycle its group may issue with the
+bus value, which the slot also keeps. Rows in flight span fewer than 64
+rows, so the seven-bit tag names the producer of a pending near slot. A
+group read from the store in the cycle before the result takes the result
+from the bus, one cycle later. A replay
 cache read is offered to the arbiter from a register, oldest pending slot
 first, and returns its whole word, which also resolves every queued slot
 of either value of that word. A slot whose word is already being read
@@ -681,7 +723,8 @@ two-entry queue.
 
 The result bus carries {row, x} for one completed row a cycle. It sets the
 row's done bit and reaches the operand buffers, the replay queue
-and the ROB. The cache takes the row into a write register and writes it
+and the ROB. The replay queue also receives the tag of the next cycle's
+row one cycle ahead (section 7.6). The cache takes the row into a write register and writes it
 in the next cycle, as a half-word masked write. The ROB writes x
 into its {F, x} macro and retires rows in order into the East output
 register.
