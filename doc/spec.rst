@@ -397,16 +397,17 @@ width 32 behind a held miss, descending, each   25                  30
 row starting in slot 2 (nine stored groups)
 ==============================================  ==================  ==================
 
-Every hop of rows of up to eight stored groups is within 24 cycles at
-``LANES`` = 4. A row whose stored groups span nine beats or more, such as a
-row of 31 or 32 nonzeros that starts in slot 2, with its first group
-waiting on the producer, gives k = 5 and takes 25 cycles or more: the
-accumulator's adds are serial at two cycles each, and section 2.2 fixes
-their order. Banded rows of width 24 and 32 reach 24 cycles because each
-row makes up to sixteen replay cache reads, one a cycle, and starts its
-replay only when the previous row's last group has issued. At ``LANES`` =
-2 the latency bound does not hold (section 7.5); there hops above 24
-cycles come from the issue rate of one beat every second cycle.
+Every hop that the repair test measures on rows of up to eight stored
+groups is within 24 cycles at ``LANES`` = 4. A row whose stored groups
+span nine beats or more, such as a row of 31 or 32 nonzeros that starts in
+slot 2, with its first group waiting on the producer, gives k = 5 and
+takes 25 cycles or more, because the accumulator's adds are serial at two
+cycles each and section 2.2 fixes their order. Banded rows of width 24 and
+32 reach 24 cycles because each row makes up to sixteen replay cache
+reads, one a cycle, and starts its replay only when the previous row's
+last group has issued. At ``LANES`` = 2 the latency bound does not hold
+(section 7.5), and hops above 24 cycles there come from the issue rate of
+one beat every second cycle.
 
 7.2 Ingress
 -----------
@@ -528,7 +529,7 @@ kept words and twice seven older entries of the operand buffer). Those rows
 take the worst base that this leaves, so the second phase has a bound of
 its own, computed by ``model/bank_map.py --case`` from the case. The
 figures of both phases come from the strides run (``+test=strides
-+seed=1``) on the case and RTL of release 1.5, in the four-state
++seed=1``) on the case and RTL of release 1.6, in the four-state
 simulator (``make bench-sim``). The 18 points are listed in the table
 below.
 
@@ -589,7 +590,7 @@ At ``LANES`` = 2 a row is bounded by N / (2 L) of its peak of two
 nonzeros a cycle, so only seven of the 18 points stay below 85%. ``make
 strides-two-lanes`` runs the strides case with the tile at two lanes and
 gives each phase as a share of the two-lane peak. The seven are listed
-below with the figures of the RTL of release 1.5, and every other point of
+below with the figures of the RTL of release 1.6, and every other point of
 the case measures 100.00 to 100.31% in both phases.
 
 ======  =======  ====  ======  ==========  ======
