@@ -651,20 +651,20 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage of the layout of release 1.5 (run record Release
-1.5) are given in the next table, from the summary that each stage writes.
-Placement is timed with ideal clocks, the later stages with the tree.
-Stages up to the global route are timed on estimated wires, the final
-stage on extracted ones. Figures at the macro pins rest on the
-typical-only macro views and are estimates.
+The figures of each stage of the layout of release 1.6 are given in the
+next table, from the summary that each stage writes. Placement is timed
+with ideal clocks, the later stages with the tree. Stages up to the global
+route are timed on estimated wires, the final stage on extracted ones.
+Figures at the macro pins rest on the typical-only macro views and are
+estimates.
 
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +41.1 ps    0           -9.5 ps    not timed  not timed
-clock tree   +33.1 ps    0           +30.0 ps   +296.5 ps  +10.1 ps
-global       +25.3 ps    0           +32.5 ps   +297.0 ps  +10.8 ps
-final        +39.6 ps    0           +30.2 ps   +312.3 ps  +6.2 ps    0
+placement    +20.0 ps    0           -8.7 ps    not timed  not timed
+clock tree   +25.6 ps    0           +27.8 ps   +324.2 ps  +10.0 ps
+global       +35.3 ps    0           +35.5 ps   +307.7 ps  +11.1 ps
+final        +50.7 ps    0           +35.6 ps   +300.4 ps  +9.7 ps    0
 ===========  ==========  ==========  =========  =========  =========  ======
 
 The clock tree of the final database against its targets is given below,
@@ -673,16 +673,17 @@ at SS (``make check-clock-tree``).
 ==================  ==========  ======
 Figure              Final       Limit
 ==================  ==========  ======
-insertion delay     307.5 ps    350 ps
-skew (all sinks)    55.9 ps     80 ps
+insertion delay     321.5 ps    350 ps
+skew (all sinks)    53.8 ps     80 ps
 ==================  ==========  ======
 
 The latest sink is the write clock pin of lane FIFO 0 and the earliest a
-register of the parked store's write pointer. Register-to-register paths
-keep +8.6 ps of hold at FF (``make check-hold``). Sign-off of the layout
-read +56.3 ps of setup at SS, on the West beat buffer's output registers,
-and +8.2 ps of hold at FF, on a scan shift path into the replay queue,
-16.7 ps and 2.0 ps more than the flow's final stage.
+kept-word tag register of lane 2's operand buffer. Register-to-register
+paths keep +9.7 ps of hold at FF (``make check-hold``). Sign-off of the
+layout read +71.3 ps of setup at SS, on the reorder buffer's load row
+counter, and +9.1 ps of hold at FF, on a scan shift path from lane 0's FIFO
+output register into its operand buffer. That is 20.6 ps more setup and
+0.6 ps less hold than the flow's final stage.
 
 Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
@@ -691,18 +692,18 @@ cell-classes``.
 =====================================  ==========================
 Figure                                 Final netlist
 =====================================  ==========================
-register bits behind a clock gate      10,487 of 15,425 (68.0%)
-clock gates (ICGx1)                    596
-enable multiplexers                    1,990
-polarity inverters                     5,948
+register bits behind a clock gate      11,535 of 16,741 (68.9%)
+clock gates (ICGx1)                    664
+enable multiplexers                    1,623
+polarity inverters                     5,921
 =====================================  ==========================
 
 ``make check-vt-share``, which counts the cells of the final netlist with
-the ties, gives 92,084 cells, as sign-off's placed_cells does, 19.9% of
-them LVT, 73.9% RVT and 6.2% SLVT. The final stage counts 91,943 logic
+the ties, gives 106,732 cells, as sign-off's placed_cells does, 20.3% of
+them LVT, 72.8% RVT and 7.0% SLVT. The final stage counts 106,591 logic
 cells, leaving out the 141 tie cells (13 of the logic, 128 of the spare
 groups). Synthesis gave 81,327 cells, and the scan netlist fills the frozen
-outline to 58.3% at the floorplan. Global routing left 21 gcell edges over
+outline to 66.5% at the floorplan. Global routing left 126 gcell edges over
 the reduced capacity and none short of tracks, and detailed routing ended
 with no violation.
 
@@ -885,20 +886,20 @@ must lie within its margin (section 3) of the reference's worst slack. A
 missing file, a reference with fewer than 200 endpoints and an endpoint
 that a stage does not time each fail the check.
 
-The figures of the layout of release 1.5 are given in the next table, with
-sign-off's slack from a run of its slack item on that layout (run record
-Release 1.5). The route stage lies 1.6 ps outside its margin, a listed
-miss whose cause is not isolated. Its largest differences are on the West
-beat buffer's output registers and the replay read column.
+The figures of the layout of release 1.6 are given in the next table, with
+sign-off's slack from a run of its slack item on that layout. The route
+stage lies 5.6 ps outside its margin, a listed miss whose cause is not
+isolated. Its largest differences are on the product registers of the lane
+multipliers and the replay read column.
 
 =====  ========  ========  =========  ==========  ======
 Stage  Against   Worst     Reference  Difference  Margin
 =====  ========  ========  =========  ==========  ======
-synth  route     -27.9 ps  +39.6 ps   -67.6 ps    150 ps
-place  route     +41.1 ps  +39.6 ps   +1.5 ps     60 ps
-cts    route     +46.2 ps  +39.6 ps   +6.5 ps     40 ps
-grt    route     +25.4 ps  +39.6 ps   -14.2 ps    45 ps
-route  sign-off  +39.6 ps  +56.3 ps   -16.6 ps    15 ps
+synth  route     -75.3 ps  +50.7 ps   -126.0 ps   150 ps
+place  route     +20.1 ps  +50.7 ps   -30.7 ps    60 ps
+cts    route     +62.6 ps  +50.7 ps   +11.9 ps    40 ps
+grt    route     +35.3 ps  +50.7 ps   -15.4 ps    45 ps
+route  sign-off  +50.7 ps  +71.3 ps   -20.6 ps    15 ps
 =====  ========  ========  =========  ==========  ======
 
 ``make check-vt-share`` counts the final netlist's cells by flavour,
