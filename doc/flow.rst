@@ -702,7 +702,7 @@ polarity inverters                     5,921
 the ties, gives 106,732 cells, as sign-off's placed_cells does, 20.3% of
 them LVT, 72.8% RVT and 7.0% SLVT. The final stage counts 106,591 logic
 cells, leaving out the 141 tie cells (13 of the logic, 128 of the spare
-groups). Synthesis gave 81,327 cells, and the scan netlist fills the frozen
+groups). Synthesis gave 92,201 cells, and the scan netlist fills the frozen
 outline to 66.5% at the floorplan. Global routing left 126 gcell edges over
 the reduced capacity and none short of tracks, and detailed routing ended
 with no violation.
@@ -886,11 +886,11 @@ must lie within its margin (section 3) of the reference's worst slack. A
 missing file, a reference with fewer than 200 endpoints and an endpoint
 that a stage does not time each fail the check.
 
-The figures of the layout of release 1.6 are given in the next table, with
-sign-off's slack from a run of its slack item on that layout. The route
-stage lies 5.6 ps outside its margin, a listed miss whose cause is not
-isolated. Its largest differences are on the product registers of the lane
-multipliers and the replay read column.
+The figures of the layout of release 1.6 are given in the next table, as
+the clean ``make signoff`` run of commit 695fe42 measured them against its
+own sign-off. The route stage lies 5.6 ps outside its margin, a listed
+miss whose cause is not isolated. Its largest differences are on the
+product registers of the lane multipliers and the replay read column.
 
 =====  ========  ========  =========  ==========  ======
 Stage  Against   Worst     Reference  Difference  Margin

@@ -213,8 +213,8 @@ of 2% per rail.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.82%         1.56%         sign-off ir, release 1.5
-                         (11.5 mV)     (9.82 mV)
+tile, measured           1.88%         1.64%         sign-off ir, release 1.6
+                         (11.8 mV)     (10.3 mV)
 tile share               2%            2%            sign-off limit
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
@@ -790,13 +790,13 @@ with the spares and no setting for them (run record Spare cells). The
 spare outputs drive no net, so the structure check finds no constant
 output among them. It rejects an allow-list entry that matches no finding,
 so the spares are not listed. Both comparisons leave the spare flops out,
-because they reach no output. On release 1.5 the equiv item proved all
-15,425 registers and 2,332 macro inputs equal to the synthesized netlist.
-The rtl item proved the next states of 14,602 of the 14,913 registers
-that it compares and 2,295 macro inputs equal to the RTL and left the
-other 348 compare points to its
+because they reach no output. On release 1.6 the equiv item proved all
+16,741 registers and 2,332 macro inputs equal to the synthesized netlist.
+The rtl item proved the next states of 15,944 of the 16,229 registers
+that it compares and 2,288 macro inputs equal to the RTL and left the
+other 329 compare points to its
 random runs, which found no difference. The clocks check counts the 128
-spare flops among its 15,571 clock pins.
+spare flops among its 16,887 clock pins.
 
 12.5 Release 1.3
 ----------------
@@ -849,14 +849,14 @@ hold between registers at FF               +9.7 ps (``make check-hold``),
                                            3.7 ps above its limit, and
                                            +9.1 ps in sign-off on the same
                                            path
-placed cells                               92,084 in sign-off, 91,943 in
-                                           the flow without tie cells, 67%
+placed cells                               106,732 in sign-off, 106,591 in
+                                           the flow without tie cells, 94%
                                            over the upper end of the
                                            specification's estimate (55,000
                                            at four lanes) and above the
                                            project's goal of 80,000 (open
                                            in sign-off)
-power at the workload                      54.227 mW in sign-off, above the
+power at the workload                      55.384 mW in sign-off, above the
                                            project's goal of 54.0 mW (open
                                            in sign-off)
 stage correlation after routing            the route stage's worst slack
