@@ -827,7 +827,7 @@ points of section 4.6 and the hand-off views (section 9.4), and runs the full si
 ``signoff/trsv_tile.toml`` on 4 cores with ``--record``. It then runs the
 project's own scripts, listed below. Every step runs even when an earlier
 one fails, and the target fails if any of them did. A full sign-off takes
-about 50 minutes and up to 36 GB at this size, so only one runs at a time.
+about 65 minutes and up to 36 GB at this size, so only one runs at a time.
 Between layouts, ``make signoff-timing`` runs the slack, electrical and
 clock checks alone.
 
