@@ -16,11 +16,16 @@ from trsv_model import FAR_LIMIT, NEAR_LIMIT  # noqa: E402
 GROUP_ROWS = 120
 CHAIN_ROWS = 10
 CHAIN_BEATS = range(1, 9)
+LONG_CHAIN_BEATS = [9, 12, 16]
+LONG_CHAIN_LEAD = 200
+LONG_CHAIN_JUDGED = 5
 HELD_BAND_ROWS = 44
 HELD_DESCENDING_ROWS = 24
+HELD_WIDE_ROWS = 18
 HELD_BAND_WIDTHS = [16, 24, 32]
 BAND_ROWS = 120
 BAND_WIDTHS = [1, 2, 4, 8, 12, 16, 24, 32, 48]
+BAND_DESCENDING_WIDTHS = [32, 48]
 
 ASCENDING = 0
 DESCENDING = 1
@@ -112,8 +117,7 @@ def held_window(case, start, count=4):
     return len(case.rows)
 
 
-def chain_window(case, start, beats, order):
-    first = held_window(case, start)
+def chain_rows(case, beats, order):
     for _ in range(CHAIN_ROWS):
         row = case.next_index
         nonzeros = []
@@ -122,7 +126,27 @@ def chain_window(case, start, beats, order):
             nonzeros += [(matrix_value(case.rng, 4 * beats), near)]
             nonzeros += [(matrix_value(case.rng, 4 * beats), row - 64 - 4 * beat - slot) for slot in range(3)]
         case.add_next(nonzeros)
+
+
+def chain_window(case, start, beats, order):
+    first = held_window(case, start)
+    chain_rows(case, beats, order)
     return [first, CHAIN_ROWS, order, beats]
+
+
+# Rows of nine or more beats read far columns down to r - 126, so the
+# window opens with 200 rows of no nonzeros, and row p reads p - 70 to
+# p - 72 beside its miss. In ascending order the stored groups of a row
+# grow over the first rows after p, so only the hops from row p + 5 to
+# row p + 10 are measured.
+def long_chain_window(case, start, beats, order):
+    solved_lead(case, start, LONG_CHAIN_LEAD)
+    row = case.next_index
+    columns = [start - 5, row - 70, row - 71, row - 72]
+    case.add_next([(matrix_value(case.rng, 4), column) for column in columns])
+    first = len(case.rows)
+    chain_rows(case, beats, order)
+    return [first + CHAIN_ROWS - LONG_CHAIN_JUDGED, LONG_CHAIN_JUDGED, order, beats]
 
 
 # Banded rows behind a held miss, row r reading r - w to r - 1 in
@@ -171,22 +195,38 @@ def case_chain():
     for slot in range(4):
         groups.append(slot_window(case, start, slot))
         start += 1024
+    groups.append(held_band_window(case, start, 48, BAND_DESCENDING, HELD_WIDE_ROWS))
+    start += 1024
+    for order in (ASCENDING, DESCENDING):
+        for beats in LONG_CHAIN_BEATS:
+            groups.append(long_chain_window(case, start, beats, order))
+            start += 1024
     return case, groups
 
 
-# Banded rows, row r reading r - w to r - 1 in ascending order
+# Banded rows, row r reading r - w to r - 1 in ascending order, and then
+# r - 1 down to r - w
+def band_window(case, start, width, order):
+    solved_lead(case, start, 64)
+    first = len(case.rows)
+    for _ in range(BAND_ROWS):
+        row = case.next_index
+        columns = [row - width + position for position in range(width)]
+        if order == BAND_DESCENDING:
+            columns.reverse()
+        case.add_next([(matrix_value(case.rng, width), column) for column in columns])
+    return [first, BAND_ROWS, order, width]
+
+
 def case_band():
     case = Case("repair_band", 302)
     groups = []
     start = 4096
     for width in BAND_WIDTHS:
-        solved_lead(case, start, 64)
-        first = len(case.rows)
-        for _ in range(BAND_ROWS):
-            row = case.next_index
-            case.add_next([(matrix_value(case.rng, width), row - width + position)
-                           for position in range(width)])
-        groups.append([first, BAND_ROWS, BAND, width])
+        groups.append(band_window(case, start, width, BAND))
+        start += 1024
+    for width in BAND_DESCENDING_WIDTHS:
+        groups.append(band_window(case, start, width, BAND_DESCENDING))
         start += 1024
     return case, groups
 

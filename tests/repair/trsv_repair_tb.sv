@@ -393,7 +393,10 @@ module trsv_repair_tb #(
     for (int group = 0; group < group_total; group++) begin
       first   = group_first(group);
       last    = first + group_rows(group) - 1;
-      name    = $sformatf("hop_band_%0d", group_size(group));
+      if (group_kind(group) == BAND_DESCENDING)
+        name  = $sformatf("hop_band_descending_%0d", group_size(group));
+      else
+        name  = $sformatf("hop_band_%0d", group_size(group));
       hops    = hop_list(first + 1, last, worst, least);
       per_row = real'(valid_edge(last) - valid_edge(first)) / real'(last - first);
       $display("GROUP %s: %0d rows, %.2f cycles a row, hops%s", name, group_rows(group), per_row, hops);
