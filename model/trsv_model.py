@@ -17,6 +17,8 @@ UNSOLVED = 0x7FBADBAD
 
 FAR_LIMIT = 2048
 NEAR_LIMIT = 63
+# Key of a parked group with no near nonzero, above every near distance
+PARKED_KEY_NONE = 64
 
 FAR = "far"
 NEAR = "near"
@@ -148,6 +150,26 @@ def group_sum(products):
     return present_sum(low, high)
 
 
+# Parked groups in their order of adds: the group with the nearest
+# producer is held and added last. A later group whose key is at most the
+# held group's key takes its place, and the group it replaces is added
+# there.
+def parked_order(sums, keys):
+    order = []
+    held = None
+    for value, key in zip(sums, keys):
+        if held is None:
+            held = (value, key)
+        elif key <= held[1]:
+            order.append(held[0])
+            held = (value, key)
+        else:
+            order.append(value)
+    if held is not None:
+        order.append(held[0])
+    return order
+
+
 # Even-numbered groups go to A0, odd-numbered to A1, each accumulator
 # starting from its first group rather than from +0.
 def pass_sum(sums):
@@ -178,6 +200,7 @@ def solve(headers, beats, memory, available):
         # Products per beat
         groups = {}
         parked_beats = set()
+        keys = {}
         for nonzero in row.nonzeros:
             kind = classify(row.index, nonzero.column, row.window_start)
             counts[kind] += 1
@@ -195,19 +218,25 @@ def solve(headers, beats, memory, available):
             groups.setdefault(nonzero.beat, [None] * 4)[nonzero.slot] = product
             if kind in (NEAR, MISS):
                 parked_beats.add(nonzero.beat)
+                keys.setdefault(nonzero.beat, PARKED_KEY_NONE)
+            if kind == NEAR:
+                keys[nonzero.beat] = min(keys[nonzero.beat], row.index - nonzero.column)
 
         # Stream and parked passes
         streamed_sums = []
         parked_sums = []
+        parked_keys = []
         for beat in sorted(groups):
             if beat in parked_beats:
                 parked_sums.append(group_sum(groups[beat]))
+                parked_keys.append(keys[beat])
             else:
                 streamed_sums.append(group_sum(groups[beat]))
         counts["streamed"] += len(streamed_sums)
         counts["parked"] += len(parked_sums)
 
-        row_sum = present_sum(pass_sum(streamed_sums), pass_sum(parked_sums))
+        row_sum = present_sum(pass_sum(streamed_sums),
+                              pass_sum(parked_order(parked_sums, parked_keys)))
         if row_sum is None:
             row_sum = POSITIVE_ZERO
 

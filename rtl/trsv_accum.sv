@@ -14,10 +14,14 @@ module trsv_accum #(
   input  logic        issue_group0_replay,
   input  logic [1:0]  issue_group0_set,
   input  logic        issue_group0_parity,
+  input  logic        issue_group0_displace,
+  input  logic        issue_group0_first,
+  input  logic        issue_group0_held,
   input  logic        issue_group1_stream,
   input  logic        issue_group1_parked,
   input  logic [1:0]  issue_group1_set,
   input  logic        issue_group1_parity,
+  input  logic        issue_group1_displace,
   input  logic        issue_replay_set,
   input  logic        issue_end_valid,
   input  logic        issue_end_replay,
@@ -41,6 +45,8 @@ module trsv_accum #(
   input  logic [31:0] restore_a1,
   input  logic        restore_a0_present,
   input  logic        restore_a1_present,
+  input  logic [31:0] restore_held,
+  input  logic        restore_held_present,
   output logic [1:0]  replay_set_busy,
 
   // Parked-loop state into the parked store
@@ -71,8 +77,10 @@ module trsv_accum #(
   output logic        row_parked_present
 );
 
-  // Lane register, multiply and tree, from issue to this stage
+  // Lane register, multiply and tree, from issue to this stage, and the
+  // distance between two issue slots
   localparam int DELAY = (LANES == 4) ? 7 : 8;
+  localparam int LOOK  = (LANES == 4) ? 1 : 2;
 
   // ==========================================================================
   // Beat description pipeline
@@ -84,6 +92,7 @@ module trsv_accum #(
     logic group0_stream;
     logic group0_parked;
     logic group0_replay;
+    logic group0_held;
     logic group1_stream;
     logic group1_parked;
   } group_control_t;
@@ -96,8 +105,11 @@ module trsv_accum #(
   typedef struct packed {
     logic [1:0] group0_set;
     logic       group0_parity;
+    logic       group0_displace;
+    logic       group0_first;
     logic [1:0] group1_set;
     logic       group1_parity;
+    logic       group1_displace;
     logic       replay_set;
     logic       end_replay;
     logic       end_storing;
@@ -119,6 +131,7 @@ module trsv_accum #(
   assign group_in.group0_stream = issue_group0_stream;
   assign group_in.group0_parked = issue_group0_parked;
   assign group_in.group0_replay = issue_group0_replay;
+  assign group_in.group0_held   = issue_group0_held;
   assign group_in.group1_stream = issue_group1_stream;
   assign group_in.group1_parked = issue_group1_parked;
   assign marker_in.end_valid    = issue_end_valid;
@@ -126,6 +139,9 @@ module trsv_accum #(
 
   assign data_in.group0_set    = issue_group0_set;
   assign data_in.group0_parity = issue_group0_parity;
+  assign data_in.group0_displace = issue_group0_displace;
+  assign data_in.group0_first  = issue_group0_first;
+  assign data_in.group1_displace = issue_group1_displace;
   assign data_in.group1_set    = issue_group1_set;
   assign data_in.group1_parity = issue_group1_parity;
   assign data_in.replay_set    = issue_replay_set;
@@ -165,16 +181,22 @@ module trsv_accum #(
     end
   end
 
-  // Only the group fields of the early stage are used
+  // Only some fields of each stage are used
   /* verilator lint_off UNUSEDSIGNAL */
   beat_data_t      early;
+  beat_data_t      next;
+  group_control_t  next_control;
+  marker_control_t early_marker;
+  beat_data_t      beat;
   /* verilator lint_on UNUSEDSIGNAL */
   group_control_t  early_control;
   marker_control_t beat_control;
-  beat_data_t      beat;
 
   assign early_control = group_pipe[DELAY-2];
   assign early         = data_pipe[DELAY-2];
+  assign early_marker  = marker_pipe[DELAY-2];
+  assign next_control  = group_pipe[DELAY-2-LOOK];
+  assign next          = data_pipe[DELAY-2-LOOK];
   assign beat_control  = marker_pipe[DELAY-1];
   assign beat          = data_pipe[DELAY-1];
 
@@ -383,8 +405,36 @@ module trsv_accum #(
     end
   end
 
+  // Held group sums of the stream-time parked loops and of the replayed
+  // rows. A held sum is set aside when its group arrives and added when a
+  // later group displaces it, or at the row's end (specification 2.2).
+  logic [31:0] held_sum [6];
+  logic [5:0]  held_present;
+  logic [5:0]  held_next;
+  logic [5:0]  held_set;
+  logic [5:0]  held_clear;
+
+  // Actions of a stream-time parked group
+  //   at once    displacing, nothing held, and the row ends or the next
+  //              slot brings a group that displaces it: added at its index
+  //   hold       displacing, nothing held, otherwise: set aside
+  //   swap       displacing over a held sum: the held sum is added
+  //   add        not displacing: added after the held group's place
   logic [2:0]  early_parked_set0;
   logic [2:0]  early_parked_set1;
+  logic        early_end0;
+  logic        early_end1;
+  logic        early_next0;
+  logic        early_next1;
+  logic        early_held0;
+  logic        early_held1;
+  logic        early_op0;
+  logic        early_op1;
+  logic        early_hold0;
+  logic        early_hold1;
+  logic        early_use_held0;
+  logic        early_acc0;
+  logic        early_acc1;
   logic        early_parked_add0;
   logic        early_parked_add1;
   logic [2:0]  early_parked_set;
@@ -392,12 +442,60 @@ module trsv_accum #(
 
   assign early_parked_set0 = early_control.group0_replay ? {2'b10, early.replay_set} : {1'b0, early.group0_set};
   assign early_parked_set1 = {1'b0, early.group1_set};
-  assign early_parked_add0 = (early_control.group0_parked | early_control.group0_replay)
-                           & parked_present[early.group0_parity][early_parked_set0] & !parked_clearing[early_parked_set0];
-  assign early_parked_add1 = early_control.group1_parked & parked_present[early.group1_parity][early_parked_set1]
-                           & !parked_clearing[early_parked_set1];
+
+  assign early_end0  = early_marker.end_valid & !early.end_replay & (early.end_tag[1:0] == early.group0_set);
+  assign early_end1  = early_marker.end_valid & !early.end_replay & (early.end_tag[1:0] == early.group1_set);
+  assign early_next0 = next_control.group0_parked & (next.group0_set == early.group0_set)
+                     & next.group0_displace & !next.group0_first;
+  assign early_next1 = next_control.group0_parked & (next.group0_set == early.group1_set)
+                     & next.group0_displace & !next.group0_first;
+  assign early_held0 = held_next[early_parked_set0] & !parked_clearing[early_parked_set0];
+  assign early_held1 = held_next[early_parked_set1] & !parked_clearing[early_parked_set1];
+
+  always_comb begin
+    early_op0       = 1'b0;
+    early_hold0     = 1'b0;
+    early_use_held0 = 1'b0;
+    early_acc0      = early.group0_parity;
+    if (early_control.group0_replay) begin
+      early_op0       = 1'b1;
+      early_use_held0 = early_control.group0_held;
+    end else if (early_control.group0_held) begin
+      early_op0       = 1'b1;
+      early_use_held0 = 1'b1;
+    end else if (early_control.group0_parked) begin
+      if (!early.group0_displace) begin
+        early_op0  = 1'b1;
+        early_acc0 = !early.group0_parity;
+      end else if (early_held0) begin
+        early_op0       = 1'b1;
+        early_hold0     = 1'b1;
+        early_use_held0 = 1'b1;
+        early_acc0      = !early.group0_parity;
+      end else if (early_end0 || early_next0) begin
+        early_op0 = 1'b1;
+      end else begin
+        early_hold0 = 1'b1;
+      end
+    end
+
+    // The second group starts its row, so it loads A0 or is held
+    early_op1   = 1'b0;
+    early_hold1 = 1'b0;
+    early_acc1  = early.group1_parity;
+    if (early_control.group1_parked) begin
+      if (early.group1_displace && !early_held1 && (early_end1 || early_next1)) begin
+        early_op1 = 1'b1;
+      end else begin
+        early_hold1 = 1'b1;
+      end
+    end
+  end
+
+  assign early_parked_add0 = early_op0 & parked_present[early_acc0][early_parked_set0] & !parked_clearing[early_parked_set0];
+  assign early_parked_add1 = early_op1 & parked_present[early_acc1][early_parked_set1] & !parked_clearing[early_parked_set1];
   assign early_parked_set  = early_parked_add0 ? early_parked_set0 : early_parked_set1;
-  assign early_parked_acc  = early_parked_add0 ? early.group0_parity : early.group1_parity;
+  assign early_parked_acc  = early_parked_add0 ? early_acc0 : early_acc1;
 
   logic        parked_add;
   logic [2:0]  parked_add_set;
@@ -408,6 +506,11 @@ module trsv_accum #(
 
   logic       parked_load0;
   logic       parked_load1;
+  logic       parked_hold0;
+  logic       parked_hold1;
+  logic       parked_use_held0;
+  logic       parked_acc0;
+  logic       parked_acc1;
   logic [2:0] parked_set0;
   logic [2:0] parked_set1;
 
@@ -416,10 +519,14 @@ module trsv_accum #(
       parked_add   <= 1'b0;
       parked_load0 <= 1'b0;
       parked_load1 <= 1'b0;
+      parked_hold0 <= 1'b0;
+      parked_hold1 <= 1'b0;
     end else begin
       parked_add   <= early_parked_add0 | early_parked_add1;
-      parked_load0 <= (early_control.group0_parked | early_control.group0_replay) & !early_parked_add0;
-      parked_load1 <= early_control.group1_parked & !(early_parked_add1 & !early_parked_add0);
+      parked_load0 <= early_op0 & !early_parked_add0;
+      parked_load1 <= early_op1 & !(early_parked_add1 & !early_parked_add0);
+      parked_hold0 <= early_hold0;
+      parked_hold1 <= early_hold1;
     end
   end
 
@@ -428,19 +535,45 @@ module trsv_accum #(
     parked_add_acc    <= early_parked_acc;
     parked_add_second <= !early_parked_add0;
     parked_set0       <= early_parked_set0;
+    parked_use_held0  <= early_use_held0;
+    parked_acc0       <= early_acc0;
+    parked_acc1       <= early_acc1;
     parked_add_bypass <= parked_lands_next[early_parked_acc][early_parked_set];
     parked_add_sum    <= parked_lands[early_parked_acc][early_parked_set] ? parked_adder_out : parked_sum[early_parked_set][early_parked_acc];
   end
 
   logic [31:0] parked_add_base;
+  logic [31:0] parked_value0;
+  logic        parked_value0_present;
   logic [31:0] parked_add_group;
   logic        parked_add_group_present;
 
+  assign parked_value0            = parked_use_held0 ? held_sum[parked_set0] : group0_sum;
+  assign parked_value0_present    = parked_use_held0 | group0_present;
   assign parked_add_base          = parked_add_bypass ? parked_adder_out : parked_add_sum;
-  assign parked_add_group         = parked_add_second ? group1_sum : group0_sum;
-  assign parked_add_group_present = parked_add_second ? group1_present : group0_present;
+  assign parked_add_group         = parked_add_second ? group1_sum : parked_value0;
+  assign parked_add_group_present = parked_add_second ? group1_present : parked_value0_present;
 
   assign parked_set1 = {1'b0, beat.group1_set};
+
+  // Held sums: a dummy beat or a replay beat of a held sum uses it up, a
+  // swap replaces it
+  always_comb begin
+    held_set   = '0;
+    held_clear = '0;
+    if (parked_hold0) begin
+      held_set[parked_set0] = 1'b1;
+    end
+    if (parked_hold1) begin
+      held_set[parked_set1] = 1'b1;
+    end
+    if ((parked_load0 || (parked_add && !parked_add_second)) && parked_use_held0 && !parked_hold0) begin
+      held_clear[parked_set0] = 1'b1;
+    end
+    for (int t = 0; t < 6; t++) begin
+      held_next[t] = held_set[t] | (held_present[t] & !held_clear[t] & !parked_clearing[t]);
+    end
+  end
 
   // The accumulator is always present, so the sum is too
   /* verilator lint_off PINCONNECTEMPTY */
@@ -511,14 +644,37 @@ module trsv_accum #(
       parked_sum[parked_adder_set[1]][parked_adder_acc[1]] <= parked_adder_out;
     end
     if (parked_load0) begin
-      parked_sum[parked_set0][beat.group0_parity] <= group0_sum;
+      parked_sum[parked_set0][parked_acc0] <= parked_value0;
     end
     if (parked_load1) begin
-      parked_sum[parked_set1][beat.group1_parity] <= group1_sum;
+      parked_sum[parked_set1][parked_acc1] <= group1_sum;
     end
     if (restore_valid) begin
       parked_sum[{2'b10, restore_set}][0] <= restore_a0;
       parked_sum[{2'b10, restore_set}][1] <= restore_a1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parked_hold0) begin
+      held_sum[parked_set0] <= group0_sum;
+    end
+    if (parked_hold1) begin
+      held_sum[parked_set1] <= group1_sum;
+    end
+    if (restore_valid) begin
+      held_sum[{2'b10, restore_set}] <= restore_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_present <= '0;
+    end else begin
+      held_present <= held_next;
+      if (restore_valid) begin
+        held_present[{2'b10, restore_set}] <= restore_held_present;
+      end
     end
   end
 
@@ -536,10 +692,10 @@ module trsv_accum #(
         replay_busy[end_set[1]] <= 1'b0;
       end
       if (parked_load0) begin
-        parked_present[beat.group0_parity][parked_set0] <= group0_present;
+        parked_present[parked_acc0][parked_set0] <= parked_value0_present;
       end
       if (parked_load1) begin
-        parked_present[beat.group1_parity][parked_set1] <= group1_present;
+        parked_present[parked_acc1][parked_set1] <= group1_present;
       end
       if (restore_valid) begin
         parked_present[0][{2'b10, restore_set}] <= restore_a0_present;
@@ -561,8 +717,13 @@ module trsv_accum #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       state_write_address[h] = save_address[1][h];
-      state_write_sums[h]    = {parked_sum[{1'b0, save_tag[1][h][1:0]}][1], parked_sum[{1'b0, save_tag[1][h][1:0]}][0]};
-      state_write_flags[h]   = {54'd0,
+      for (int k = 0; k < 2; k++) begin
+        state_write_sums[h][32*k +: 32] = parked_lands[k][{1'b0, save_tag[1][h][1:0]}]
+                                        ? parked_adder_out : parked_sum[{1'b0, save_tag[1][h][1:0]}][k];
+      end
+      state_write_flags[h]   = {21'd0,
+                                held_sum[{1'b0, save_tag[1][h][1:0]}],
+                                held_present[{1'b0, save_tag[1][h][1:0]}],
                                 save_parity[1][h],
                                 parked_present[1][{1'b0, save_tag[1][h][1:0]}],
                                 parked_present[0][{1'b0, save_tag[1][h][1:0]}],

@@ -86,6 +86,7 @@ module trsv_ingress
   logic        current_new_window;
   logic [1:0]  current_any;
   logic [1:0]  current_parity;
+  logic [6:0]  current_held_key;
 
   logic        next_valid;
   logic [31:0] next_row;
@@ -281,6 +282,38 @@ module trsv_ingress
   assign second_end = (act_second & !current_left_three)
                     | (act_beat & current_left_three & !current_left_five);
 
+  // Parked-group keys
+  // A parked group's key is the distance to its nearest producer, or 64
+  // without a near slot. The held group is the row's first parked group or
+  // the latest one whose key is at most the held key (specification 2.2).
+  localparam logic [6:0] KEY_NONE = 7'd64;
+
+  logic [6:0] slot_key [4];
+  logic [6:0] first_key;
+  logic [6:0] second_key;
+  logic [6:0] low_key;
+  logic       first_displace;
+  logic       second_displace;
+
+  function automatic logic [6:0] lower_key(input logic [6:0] a, input logic [6:0] b);
+    lower_key = (a < b) ? a : b;
+  endfunction
+
+  always_comb begin
+    logic [31:0] row;
+    for (int k = 0; k < 4; k++) begin
+      row = ((k >= 2) && second_next) ? next_row : current_row;
+      slot_key[k] = (slot_class[k] == CLASS_NEAR) ? {1'b0, 6'(row - slot_column[k])} : KEY_NONE;
+    end
+  end
+
+  assign low_key    = lower_key(slot_key[0], slot_key[1]);
+  assign second_key = lower_key(slot_key[2], slot_key[3]);
+  assign first_key  = same_row ? lower_key(low_key, second_key) : low_key;
+
+  assign first_displace  = !current_any[1] | (first_key <= current_held_key);
+  assign second_displace = second_next | !current_any[1] | (second_key <= current_held_key);
+
   half_meta_t first_meta;
   half_meta_t second_meta;
 
@@ -290,23 +323,27 @@ module trsv_ingress
     first_meta.parked  = first_used & first_parked;
     first_meta.first   = first_used & !current_any[first_parked];
     first_meta.parity  = first_used & current_parity[first_parked];
+    first_meta.displace = first_used & first_parked & first_displace;
     first_meta.row_tag = current_row[6:0];
 
     second_meta.valid   = second_used;
     second_meta.row_end = second_end;
     second_meta.parked  = second_used & (same_row ? first_parked : second_parked);
     if (second_next) begin
-      second_meta.first   = 1'b1;
-      second_meta.parity  = 1'b0;
-      second_meta.row_tag = next_row[6:0];
+      second_meta.first    = 1'b1;
+      second_meta.parity   = 1'b0;
+      second_meta.displace = second_parked;
+      second_meta.row_tag  = next_row[6:0];
     end else if (same_row) begin
-      second_meta.first   = first_meta.first;
-      second_meta.parity  = first_meta.parity;
-      second_meta.row_tag = current_row[6:0];
+      second_meta.first    = first_meta.first;
+      second_meta.parity   = first_meta.parity;
+      second_meta.displace = first_meta.displace;
+      second_meta.row_tag  = current_row[6:0];
     end else begin
-      second_meta.first   = second_current & !current_any[second_parked];
-      second_meta.parity  = second_current & current_parity[second_parked];
-      second_meta.row_tag = current_row[6:0];
+      second_meta.first    = second_current & !current_any[second_parked];
+      second_meta.parity   = second_current & current_parity[second_parked];
+      second_meta.displace = second_current & second_parked & second_displace;
+      second_meta.row_tag  = current_row[6:0];
     end
   end
 
@@ -366,7 +403,7 @@ module trsv_ingress
   // operand +0 in its lane, so its product is +0.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      lane_write_entry[k].spare = 6'd0;
+      lane_write_entry[k].spare = '0;
       lane_write_entry[k].meta  = (k < 2) ? first_meta : second_meta;
       lane_write_entry[k].cls   = slot_class[k];
       if (miss_slot[k]) begin
@@ -421,9 +458,10 @@ module trsv_ingress
         current_row        <= next_row;
         current_new_window <= 1'b0;
         if (second_next) begin
-          current_left   <= next_left_two ? next_left - 32'd2 : 32'd0;
-          current_any    <= second_parked ? 2'b10 : 2'b01;
-          current_parity <= second_parked ? 2'b10 : 2'b01;
+          current_left     <= next_left_two ? next_left - 32'd2 : 32'd0;
+          current_any      <= second_parked ? 2'b10 : 2'b01;
+          current_parity   <= second_parked ? 2'b10 : 2'b01;
+          current_held_key <= second_key;
         end else begin
           current_left   <= next_left;
           current_any    <= 2'b00;
@@ -441,6 +479,11 @@ module trsv_ingress
       for (int kind = 0; kind < 2; kind++) begin
         current_any[kind]    <= current_any[kind] | (group_count[kind] != 2'd0);
         current_parity[kind] <= current_parity[kind] ^ group_count[kind][0];
+      end
+      if (first_meta.displace) begin
+        current_held_key <= first_key;
+      end else if (second_current && !same_row && second_meta.displace) begin
+        current_held_key <= second_key;
       end
     end
 

@@ -20,6 +20,7 @@ module trsv_issue
   input  logic             replay_end,
   input  logic             replay_set,
   input  logic             replay_parity,
+  input  logic             replay_held,
   input  logic [6:0]       replay_tag,
   input  logic [3:0]       replay_present,
   input  logic [31:0]      replay_value [4],
@@ -30,6 +31,7 @@ module trsv_issue
   output logic [1:0]       store_state,
   output logic [1:0]       store_group,
   output logic             store_merged,
+  output logic [1:0]       store_displace,
   output logic [63:0]      store_word [4],
   output logic [3:0]       store_resolved,
   input  logic [7:0]       store_state_address [2],
@@ -53,10 +55,14 @@ module trsv_issue
   output logic             group0_replay,
   output logic [1:0]       group0_set,
   output logic             group0_parity,
+  output logic             group0_displace,
+  output logic             group0_first,
+  output logic             group0_held,
   output logic             group1_stream,
   output logic             group1_parked,
   output logic [1:0]       group1_set,
   output logic             group1_parity,
+  output logic             group1_displace,
   output logic             beat_replay_set,
   output logic             end_valid,
   output logic             end_replay,
@@ -101,54 +107,6 @@ module trsv_issue
   assign group1_ready     = &resolved[3:2];
 
   // ==========================================================================
-  // Storing rows
-  // ==========================================================================
-
-  // Once a row stores a parked group, all its later parked groups are
-  // stored too, so that replay keeps the parked order
-  logic       storing_active;
-  logic [6:0] storing_tag;
-  logic       next_active;
-  logic [6:0] next_tag;
-  logic       group0_store;
-  logic       group0_new;
-  logic       group1_store;
-  logic       group1_new;
-  logic       row_end;
-  logic [6:0] row_end_tag;
-  logic       row_end_storing;
-
-  always_comb begin
-    next_active     = storing_active;
-    next_tag        = storing_tag;
-    row_end         = meta0.row_end | meta1.row_end;
-    row_end_tag     = meta0.row_end ? meta0.row_tag : meta1.row_tag;
-    row_end_storing = 1'b0;
-
-    group0_store = group0_valid & group0_is_parked & (!group0_ready | (next_active & (next_tag == meta0.row_tag)));
-    group0_new   = group0_store & !(next_active & (next_tag == meta0.row_tag));
-    if (group0_store) begin
-      next_active = 1'b1;
-      next_tag    = meta0.row_tag;
-    end
-    if (meta0.row_end) begin
-      row_end_storing = next_active & (next_tag == meta0.row_tag);
-      next_active     = next_active & !row_end_storing;
-    end
-
-    group1_store = group1_valid & meta1.parked & (!group1_ready | (next_active & (next_tag == meta1.row_tag)));
-    group1_new   = group1_store & !(next_active & (next_tag == meta1.row_tag));
-    if (group1_store) begin
-      next_active = 1'b1;
-      next_tag    = meta1.row_tag;
-    end
-    if (meta1.row_end && !meta0.row_end) begin
-      row_end_storing = next_active & (next_tag == meta1.row_tag);
-      next_active     = next_active & !row_end_storing;
-    end
-  end
-
-  // ==========================================================================
   // Stalls and issue
   // ==========================================================================
 
@@ -165,17 +123,246 @@ module trsv_issue
   // replay read was refused, so that the replay gets the store.
   assign stall = !store_space | (|state_write_soon) | stream_sum_full | replay_store_wait;
 
+  logic       dummy_pending;
+  logic       dummy_start;
+  logic [6:0] dummy_tag_q;
+  logic       dummy_parity_q;
+
   assign boundary     = !phase;
-  assign replay_start = boundary & replay_valid;
-  assign stream_start = boundary & !replay_valid & (&head_valid) & !stall;
+  assign dummy_start  = boundary & dummy_pending;
+  assign replay_start = boundary & !dummy_pending & replay_valid;
+  assign stream_start = boundary & !dummy_pending & !replay_valid & (&head_valid) & !stall;
+
+  // ==========================================================================
+  // Storing rows and held groups
+  // ==========================================================================
+
+  // The accumulate stage sets aside the sum of a row's held parked group
+  // and adds it last. A held group is added at once when the next issue
+  // slot brings the row's next parked group and that group displaces it,
+  // or when the row ends with it. This copy of that rule tells whether a
+  // held sum is left when the row ends, and then a dummy beat follows the
+  // row's last beat to add it, carrying the row end instead.
+  //
+  // A held group that is not ready goes to the store alone, and the row's
+  // later parked groups that are ready and do not displace it are still
+  // summed in the stream. A later group that would displace it or is not
+  // ready starts storing, and so does any group not ready. The state entry
+  // is reserved at the row's first store and written when storing starts
+  // or the row ends.
+  logic       row_valid;
+  logic [6:0] row_tag;
+  logic       row_held_stored;
+  logic       row_storing;
+  logic [7:0] row_address;
+  logic       row_parity;
+  logic       track_held;
+  logic       track_open;
+
+  logic       group0_store;
+  logic       group0_new;
+  logic       group1_store;
+  logic       group1_new;
+  logic       group0_parked_now;
+  logic       held_add;
+  logic       row_end;
+  logic [6:0] row_end_tag;
+  logic       row_end_storing;
+  logic       marker;
+  logic [6:0] marker_tag;
+  logic       marker_parity;
+  logic       dummy_needed;
+  logic       dummy_parity;
+
+  logic       next_valid;
+  logic [6:0] next_tag;
+  logic       next_held_stored;
+  logic       next_storing;
+  logic [1:0] next_fresh;
+  logic [1:0] marker_fresh;
+  logic       next_parity;
+  logic       next_held;
+  logic       next_open;
+
+  assign row_end     = meta0.row_end | meta1.row_end;
+  assign row_end_tag = meta0.row_end ? meta0.row_tag : meta1.row_tag;
+
+  // A merged group's row ends with the second half's flag
+  logic end0;
+  logic end1;
+
+  assign end0 = meta0.row_end | (merged & meta1.row_end);
+  assign end1 = group1_valid & meta1.row_end & !meta0.row_end;
+
+  always_comb begin
+    logic absorbed;
+    logic same;
+    logic held_now;
+
+    next_valid       = row_valid;
+    next_tag         = row_tag;
+    next_held_stored = row_held_stored;
+    next_storing     = row_storing;
+    next_parity      = row_parity;
+    next_fresh       = 2'b00;
+    next_open        = 1'b0;
+    group0_store     = 1'b0;
+    group0_new       = 1'b0;
+    group1_store     = 1'b0;
+    group1_new       = 1'b0;
+    held_add         = 1'b0;
+    held_now         = 1'b0;
+    row_end_storing  = 1'b0;
+    marker           = 1'b0;
+    marker_tag       = row_tag;
+    marker_fresh     = 2'b00;
+    marker_parity    = 1'b0;
+    dummy_needed     = 1'b0;
+    dummy_parity     = row_parity;
+
+    // Group 0 continues the row or starts one
+    same = row_valid & (meta0.row_tag == row_tag);
+    if (group0_valid && !same) begin
+      next_valid       = 1'b1;
+      next_tag         = meta0.row_tag;
+      next_held_stored = 1'b0;
+      next_storing     = 1'b0;
+    end
+    if (group0_valid && group0_is_parked) begin
+      if (next_storing) begin
+        group0_store = 1'b1;
+      end else if (next_held_stored) begin
+        if (!group0_ready || meta0.displace) begin
+          group0_store     = 1'b1;
+          next_held_stored = 1'b0;
+          next_storing     = 1'b1;
+          marker           = 1'b1;
+          marker_tag       = meta0.row_tag;
+          marker_parity    = meta0.parity;
+        end
+      end else if (!group0_ready) begin
+        group0_store = 1'b1;
+        group0_new   = 1'b1;
+        next_fresh   = 2'b01;
+        if (meta0.displace) begin
+          next_held_stored = 1'b1;
+          held_now         = 1'b1;
+        end else begin
+          next_storing  = 1'b1;
+          marker        = 1'b1;
+          marker_tag    = meta0.row_tag;
+          marker_fresh  = 2'b01;
+          marker_parity = meta0.parity;
+        end
+      end
+      next_parity = meta0.parity;
+    end
+    group0_parked_now = group0_valid & group0_is_parked & !group0_store;
+
+    // The held sum left when the previous slot brought no group displacing
+    // it, and what group 0 does to it
+    absorbed  = track_open & stream_start & group0_parked_now & same & meta0.displace & !meta0.first;
+    next_held = (track_held | (track_open & !absorbed)) & (same | !group0_valid);
+    if (held_now) begin
+      held_add  = next_held;
+      next_held = 1'b0;
+    end
+    if (group0_parked_now && meta0.displace && !next_held) begin
+      next_open = !end0;
+    end
+
+    // Row end with group 0's half, or an end marker
+    if (end0 && (group0_valid || same)) begin
+      row_end_storing = next_held_stored | next_storing;
+      if (next_held_stored) begin
+        marker        = 1'b1;
+        marker_tag    = next_tag;
+        marker_fresh  = next_fresh;
+        marker_parity = !next_parity;
+      end
+      dummy_needed     = !row_end_storing & next_held;
+      dummy_parity     = next_parity;
+      next_held_stored = 1'b0;
+      next_storing     = 1'b0;
+      next_held        = 1'b0;
+      next_open        = 1'b0;
+    end
+
+    // Group 1 always starts its row, and its first group displaces
+    if (group1_valid) begin
+      next_valid       = 1'b1;
+      next_tag         = meta1.row_tag;
+      next_held_stored = 1'b0;
+      next_storing     = 1'b0;
+      next_held        = 1'b0;
+      next_open        = 1'b0;
+      if (meta1.parked) begin
+        next_parity = meta1.parity;
+        if (!group1_ready) begin
+          group1_store     = 1'b1;
+          group1_new       = 1'b1;
+          next_held_stored = 1'b1;
+          next_fresh       = 2'b10;
+        end else begin
+          next_open = !meta1.row_end;
+        end
+      end
+      if (end1) begin
+        row_end_storing = next_held_stored;
+        if (next_held_stored) begin
+          marker        = 1'b1;
+          marker_tag    = next_tag;
+          marker_fresh  = next_fresh;
+          marker_parity = !next_parity;
+        end
+        next_held_stored = 1'b0;
+        next_open        = 1'b0;
+      end
+    end
+  end
+
+  // Reserved state entries
+  logic [7:0] next_address;
+  logic [7:0] marker_address;
+
+  assign next_address   = next_fresh[1] ? store_state_address[1]
+                        : next_fresh[0] ? store_state_address[0] : row_address;
+  assign marker_address = marker_fresh[1] ? store_state_address[1]
+                        : marker_fresh[0] ? store_state_address[0] : row_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      storing_active <= 1'b0;
-      storing_tag    <= 7'd0;
-    end else if (stream_start) begin
-      storing_active <= next_active;
-      storing_tag    <= next_tag;
+      row_valid       <= 1'b0;
+      row_tag         <= 7'd0;
+      row_held_stored <= 1'b0;
+      row_storing     <= 1'b0;
+      track_held      <= 1'b0;
+      track_open      <= 1'b0;
+      dummy_pending   <= 1'b0;
+    end else if (boundary) begin
+      if (stream_start) begin
+        row_valid       <= next_valid;
+        row_tag         <= next_tag;
+        row_held_stored <= next_held_stored;
+        row_storing     <= next_storing;
+        track_held      <= next_held;
+        track_open      <= next_open;
+      end else begin
+        track_held <= track_held | track_open;
+        track_open <= 1'b0;
+      end
+      dummy_pending <= stream_start & row_end & dummy_needed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      row_address <= next_address;
+      row_parity  <= next_parity;
+    end
+    if (stream_start && row_end && dummy_needed) begin
+      dummy_tag_q    <= row_end_tag;
+      dummy_parity_q <= dummy_parity;
     end
   end
 
@@ -185,7 +372,8 @@ module trsv_issue
 
   assign store_state  = stream_start ? {group1_new, group0_new} : 2'b00;
   assign store_group  = stream_start ? {group1_store, group0_store} : 2'b00;
-  assign store_merged = merged;
+  assign store_merged   = merged;
+  assign store_displace = {meta1.displace, meta0.displace};
 
   // A resolved slot keeps {L, x}. Any other keeps L with its class and
   // reference, and absent and error slots are resolved again at replay.
@@ -244,7 +432,7 @@ module trsv_issue
 
   logic issue;
 
-  assign issue = replay_start | stream_start;
+  assign issue = replay_start | stream_start | dummy_start;
 
   // The lanes take their operands from registers
   if (LANES == 4) begin : g_four_lanes
@@ -322,22 +510,28 @@ module trsv_issue
 
   assign group0_stream   = stream_start & group0_valid & !group0_is_parked;
   assign group0_parked   = stream_start & group0_valid & group0_is_parked & !group0_store;
-  assign group0_replay   = replay_start & (|replay_present);
-  assign group0_set      = meta0.row_tag[1:0];
-  assign group0_parity   = replay_valid ? replay_parity : meta0.parity;
+  assign group0_replay   = replay_start & ((|replay_present) | replay_held);
+  assign group0_set      = dummy_pending ? dummy_tag_q[1:0] : meta0.row_tag[1:0];
+  assign group0_parity   = dummy_pending ? dummy_parity_q : (replay_valid ? replay_parity : (meta0.parity ^ held_add));
+  assign group0_displace = meta0.displace;
+  assign group0_first    = meta0.first;
+  assign group0_held     = dummy_start | (replay_start & replay_held) | (stream_start & held_add);
   assign group1_stream   = stream_start & group1_valid & !meta1.parked;
   assign group1_parked   = stream_start & group1_valid & meta1.parked & !group1_store;
   assign group1_set      = meta1.row_tag[1:0];
   assign group1_parity   = meta1.parity;
+  assign group1_displace = meta1.displace;
   assign beat_replay_set = replay_set;
-  assign end_valid       = replay_start ? replay_end : (stream_start & row_end);
-  assign end_replay      = replay_valid;
-  assign end_storing     = row_end_storing;
-  assign end_tag         = replay_valid ? replay_tag : row_end_tag;
-  assign save_valid      = stream_start ? {group1_new, group0_new} : 2'b00;
-  assign save_tag[0]     = meta0.row_tag;
-  assign save_tag[1]     = meta1.row_tag;
-  assign save_parity     = {meta1.parity, meta0.parity};
-  assign save_address    = store_state_address;
+  assign end_valid       = dummy_start | (replay_start ? replay_end : (stream_start & row_end & !dummy_needed));
+  assign end_replay      = !dummy_pending & replay_valid;
+  assign end_storing     = !dummy_pending & row_end_storing;
+  assign end_tag         = dummy_pending ? dummy_tag_q : (replay_valid ? replay_tag : row_end_tag);
+  // One state is written a beat at most, through pair 0
+  assign save_valid      = {1'b0, stream_start & marker};
+  assign save_tag[0]     = marker_tag;
+  assign save_tag[1]     = marker_tag;
+  assign save_parity     = {1'b0, marker_parity};
+  assign save_address[0] = marker_address;
+  assign save_address[1] = marker_address;
 
 endmodule

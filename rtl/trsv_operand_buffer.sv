@@ -533,7 +533,7 @@ module trsv_operand_buffer
                     & ((state[0] == READY) | (state[0] == WAIT_RESULT)
                        | (state[0] == WAIT_MISS));
 
-  assign head.entry.spare     = 6'd0;
+  assign head.entry.spare     = '0;
   assign head.entry.meta      = slot_meta[head_slot];
   assign head.entry.cls       = slot_class[head_slot];
   assign head.entry.ref_index = ref_index[0];

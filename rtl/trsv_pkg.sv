@@ -40,6 +40,7 @@ package trsv_pkg;
     logic       parked;      // group is of the parked kind
     logic       first;       // first group of its kind in the row
     logic       parity;      // group index of its kind, mod 2
+    logic       displace;    // parked group that becomes the held group
     logic [6:0] row_tag;
   } half_meta_t;
 
@@ -51,7 +52,7 @@ package trsv_pkg;
   // for miss slots. Lanes 0 and 1 carry the first half's descriptor, lanes
   // 2 and 3 the second's.
   typedef struct packed {
-    logic [5:0]  spare;
+    logic [4:0]  spare;
     half_meta_t  meta;
     slot_class_t cls;
     logic [10:0] ref_index;

@@ -53,10 +53,14 @@ module trsv_rob
   output logic             group0_replay,
   output logic [1:0]       group0_set,
   output logic             group0_parity,
+  output logic             group0_displace,
+  output logic             group0_first,
+  output logic             group0_held,
   output logic             group1_stream,
   output logic             group1_parked,
   output logic [1:0]       group1_set,
   output logic             group1_parity,
+  output logic             group1_displace,
   output logic             beat_replay_set,
   output logic             end_valid,
   output logic             end_replay,
@@ -80,6 +84,8 @@ module trsv_rob
   output logic [31:0]      restore_a1,
   output logic             restore_a0_present,
   output logic             restore_a1_present,
+  output logic [31:0]      restore_held,
+  output logic             restore_held_present,
 
   // Row words for finishing rows
   input  logic             bd_read_valid,
@@ -110,6 +116,7 @@ module trsv_rob
   logic        replay_end;
   logic        replay_set;
   logic        replay_parity;
+  logic        replay_held;
   logic [6:0]  replay_tag;
   logic [3:0]  replay_present;
   logic [31:0] replay_value [4];
@@ -119,6 +126,7 @@ module trsv_rob
   logic [1:0]  store_state;
   logic [1:0]  store_group;
   logic        store_merged;
+  logic [1:0]  store_displace;
   logic [63:0] store_word [4];
   logic [3:0]  store_resolved;
   logic [7:0]  store_state_address [2];
@@ -140,6 +148,7 @@ module trsv_rob
     .replay_end          (replay_end),
     .replay_set          (replay_set),
     .replay_parity       (replay_parity),
+    .replay_held         (replay_held),
     .replay_tag          (replay_tag),
     .replay_present      (replay_present),
     .replay_value        (replay_value),
@@ -148,6 +157,7 @@ module trsv_rob
     .store_state         (store_state),
     .store_group         (store_group),
     .store_merged        (store_merged),
+    .store_displace      (store_displace),
     .store_word          (store_word),
     .store_resolved      (store_resolved),
     .store_state_address (store_state_address),
@@ -165,10 +175,14 @@ module trsv_rob
     .group0_replay       (group0_replay),
     .group0_set          (group0_set),
     .group0_parity       (group0_parity),
+    .group0_displace     (group0_displace),
+    .group0_first        (group0_first),
+    .group0_held         (group0_held),
     .group1_stream       (group1_stream),
     .group1_parked       (group1_parked),
     .group1_set          (group1_set),
     .group1_parity       (group1_parity),
+    .group1_displace     (group1_displace),
     .beat_replay_set     (beat_replay_set),
     .end_valid           (end_valid),
     .end_replay          (end_replay),
@@ -187,12 +201,15 @@ module trsv_rob
   logic        store_empty;
   logic        store_head_state;
   logic        store_head_group;
+  logic        store_head_held_next;
+  logic        store_read_next;
   logic        store_read_request;
   logic        store_read_grant;
   logic [63:0] store_read_word [4];
   logic        store_read_state;
   logic [1:0]  store_read_halves;
   logic [3:0]  store_read_resolved;
+  logic [1:0]  store_read_displace;
   logic [7:0]  stream_sums_written;
 
   trsv_store u_store (
@@ -201,6 +218,7 @@ module trsv_rob
     .reserve_state         (store_state),
     .reserve_group         (store_group),
     .reserve_merged        (store_merged),
+    .reserve_displace      (store_displace),
     .reserve_word          (store_word),
     .reserve_resolved      (store_resolved),
     .reserve_state_address (store_state_address),
@@ -212,12 +230,15 @@ module trsv_rob
     .empty                 (store_empty),
     .head_state            (store_head_state),
     .head_group            (store_head_group),
+    .head_held_next        (store_head_held_next),
     .read_request          (store_read_request),
+    .read_next             (store_read_next),
     .read_grant            (store_read_grant),
     .read_word             (store_read_word),
     .read_state            (store_read_state),
     .read_halves           (store_read_halves),
     .read_resolved         (store_read_resolved),
+    .read_displace         (store_read_displace),
     .ev_stored             (ev_stored)
   );
 
@@ -227,13 +248,16 @@ module trsv_rob
     .store_empty         (store_empty),
     .store_head_state    (store_head_state),
     .store_head_group    (store_head_group),
+    .store_head_held_next (store_head_held_next),
     .store_read_request  (store_read_request),
+    .store_read_next     (store_read_next),
     .store_read_grant    (store_read_grant),
     .store_read_refused  (store_read_refused),
     .store_read_word     (store_read_word),
     .store_read_state    (store_read_state),
     .store_read_halves   (store_read_halves),
     .store_read_resolved (store_read_resolved),
+    .store_read_displace (store_read_displace),
     .replay_set_busy     (replay_set_busy),
     .restore_valid       (restore_valid),
     .restore_set         (restore_set),
@@ -241,6 +265,8 @@ module trsv_rob
     .restore_a1          (restore_a1),
     .restore_a0_present  (restore_a0_present),
     .restore_a1_present  (restore_a1_present),
+    .restore_held        (restore_held),
+    .restore_held_present (restore_held_present),
     .stream_sums_written (stream_sums_written),
     .oldest_tag          (oldest_tag),
     .done_bits           (done_bits),
@@ -262,6 +288,7 @@ module trsv_rob
     .beat_end            (replay_end),
     .beat_set            (replay_set),
     .beat_parity         (replay_parity),
+    .beat_held           (replay_held),
     .beat_tag            (replay_tag),
     .beat_present        (replay_present),
     .beat_value          (replay_value),

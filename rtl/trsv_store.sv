@@ -13,6 +13,7 @@ module trsv_store
   input  logic [1:0]  reserve_state,
   input  logic [1:0]  reserve_group,
   input  logic        reserve_merged,
+  input  logic [1:0]  reserve_displace,
   input  logic [63:0] reserve_word [4],
   input  logic [3:0]  reserve_resolved,
   output logic [7:0]  reserve_state_address [2],
@@ -28,19 +29,23 @@ module trsv_store
   output logic        empty,
   output logic        head_state,
   output logic        head_group,
+  output logic        head_held_next,
   input  logic        read_request,
+  input  logic        read_next,
   output logic        read_grant,
   output logic [63:0] read_word [4],
   output logic        read_state,
   output logic [1:0]  read_halves,
   output logic [3:0]  read_resolved,
+  output logic [1:0]  read_displace,
 
   output logic [1:0]  ev_stored
 );
 
-  localparam logic [1:0] ENTRY_EMPTY = 2'd0;
-  localparam logic [1:0] ENTRY_GROUP = 2'd1;
-  localparam logic [1:0] ENTRY_STATE = 2'd2;
+  localparam logic [1:0] ENTRY_EMPTY    = 2'd0;
+  localparam logic [1:0] ENTRY_GROUP    = 2'd1;
+  localparam logic [1:0] ENTRY_STATE    = 2'd2;
+  localparam logic [1:0] ENTRY_DISPLACE = 2'd3;
 
   // ==========================================================================
   // Pointers
@@ -49,6 +54,7 @@ module trsv_store
   logic [8:0] write_pointer;
   logic [8:0] read_pointer;
   logic [8:0] used;
+  logic       skip;
   logic [2:0] reserve_count;
 
   assign used          = write_pointer - read_pointer;
@@ -66,7 +72,7 @@ module trsv_store
       space         <= 1'b1;
     end else begin
       write_pointer <= write_pointer + {6'd0, reserve_count};
-      read_pointer  <= read_pointer + {8'd0, read_grant};
+      read_pointer  <= read_pointer + {8'd0, read_grant & !read_next} + {8'd0, read_grant & !read_next & skip};
       space         <= used <= 9'(STORE_ENTRIES - 8);
     end
   end
@@ -90,6 +96,7 @@ module trsv_store
   logic [1:0]  reserved_state;
   logic [1:0]  reserved_group;
   logic        reserved_merged;
+  logic [1:0]  group_displace;
   logic [63:0] group_word [4];
   logic [3:0]  group_resolved;
 
@@ -103,11 +110,15 @@ module trsv_store
     end
   end
 
+  // A state entry may be reserved without a group
   always_ff @(posedge clk) begin
+    if ((reserve_group | reserve_state) != 2'b00) begin
+      reserved_base  <= write_pointer[7:0];
+      reserved_state <= reserve_state;
+    end
     if (reserve_group != 2'b00) begin
-      reserved_base   <= write_pointer[7:0];
-      reserved_state  <= reserve_state;
       reserved_merged <= reserve_merged;
+      group_displace  <= reserve_merged ? {2{reserve_displace[0]}} : reserve_displace;
       group_word      <= reserve_word;
       group_resolved  <= reserve_resolved;
     end
@@ -192,7 +203,7 @@ module trsv_store
           end else if (state_select[h][FIRST + i]) begin
             kind[i] <= ENTRY_STATE;
           end else if (pair_select[h][FIRST + i]) begin
-            kind[i] <= ENTRY_GROUP;
+            kind[i] <= group_displace[h] ? ENTRY_DISPLACE : ENTRY_GROUP;
           end else if (reserve_clear[FIRST + i]) begin
             kind[i] <= ENTRY_EMPTY;
           end
@@ -213,22 +224,44 @@ module trsv_store
   // Head of the FIFO
   // ==========================================================================
 
+  // A row whose held group was stored first has its state entry ahead of
+  // that group and written only later. The group behind the unwritten
+  // state entry may be read first, and the state's read then steps over it.
+  logic [7:0] read_address;
   logic [1:0] head_kind [2];
+  logic [1:0] next_kind [2];
+  logic [1:0] read_kind [2];
 
-  assign head_kind[0] = entry_kind[0][read_pointer[7:0]];
-  assign head_kind[1] = entry_kind[1][read_pointer[7:0]];
-  assign head_state   = !empty & ((head_kind[0] == ENTRY_STATE) | (head_kind[1] == ENTRY_STATE));
-  assign head_group   = !empty & ((head_kind[0] == ENTRY_GROUP) | (head_kind[1] == ENTRY_GROUP));
+  assign head_kind[0]   = entry_kind[0][read_pointer[7:0]];
+  assign head_kind[1]   = entry_kind[1][read_pointer[7:0]];
+  assign next_kind[0]   = entry_kind[0][read_pointer[7:0] + 8'd1];
+  assign next_kind[1]   = entry_kind[1][read_pointer[7:0] + 8'd1];
+  assign head_state     = !empty & ((head_kind[0] == ENTRY_STATE) | (head_kind[1] == ENTRY_STATE));
+  assign head_group     = !empty & (head_kind[0][0] | head_kind[1][0]);
+  assign head_held_next = (used >= 9'd2) & !skip & (head_kind[0] == ENTRY_EMPTY) & (head_kind[1] == ENTRY_EMPTY)
+                        & ((next_kind[0] == ENTRY_DISPLACE) | (next_kind[1] == ENTRY_DISPLACE));
+  assign read_address   = read_pointer[7:0] + {7'd0, read_next};
+  assign read_kind      = read_next ? next_kind : head_kind;
 
   // Reads wait for any write, because a group read needs all four banks
   assign read_grant = read_request & !(|state_write_valid) & !(|pair_write);
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+    end else if (read_grant) begin
+      skip <= read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_state       <= head_state;
-      read_halves[0]   <= head_kind[0] != ENTRY_EMPTY;
-      read_halves[1]   <= head_kind[1] != ENTRY_EMPTY;
-      read_resolved    <= {entry_resolved[1][read_pointer[7:0]], entry_resolved[0][read_pointer[7:0]]};
+      read_state       <= (read_kind[0] == ENTRY_STATE) | (read_kind[1] == ENTRY_STATE);
+      read_halves[0]   <= read_kind[0] != ENTRY_EMPTY;
+      read_halves[1]   <= read_kind[1] != ENTRY_EMPTY;
+      read_resolved    <= {entry_resolved[1][read_address], entry_resolved[0][read_address]};
+      read_displace[0] <= read_kind[0] == ENTRY_DISPLACE;
+      read_displace[1] <= read_kind[1] == ENTRY_DISPLACE;
     end
   end
 
@@ -255,7 +288,7 @@ module trsv_store
       end else if (!pair_write[PAIR]) begin
         bank_enable  = read_grant;
         bank_write   = 1'b0;
-        bank_address = read_pointer[7:0];
+        bank_address = read_address;
       end
     end
 

@@ -251,10 +251,14 @@ module trsv_tile
   logic             group0_replay;
   logic [1:0]       group0_set;
   logic             group0_parity;
+  logic             group0_displace;
+  logic             group0_first;
+  logic             group0_held;
   logic             group1_stream;
   logic             group1_parked;
   logic [1:0]       group1_set;
   logic             group1_parity;
+  logic             group1_displace;
   logic             beat_replay_set;
   logic             end_valid;
   logic             end_replay;
@@ -277,6 +281,8 @@ module trsv_tile
   logic [31:0]      restore_a1;
   logic             restore_a0_present;
   logic             restore_a1_present;
+  logic [31:0]      restore_held;
+  logic             restore_held_present;
 
   logic             bd_read_valid;
   logic [5:0]       bd_read_slot;
@@ -330,10 +336,14 @@ module trsv_tile
     .group0_replay       (group0_replay),
     .group0_set          (group0_set),
     .group0_parity       (group0_parity),
+    .group0_displace     (group0_displace),
+    .group0_first        (group0_first),
+    .group0_held         (group0_held),
     .group1_stream       (group1_stream),
     .group1_parked       (group1_parked),
     .group1_set          (group1_set),
     .group1_parity       (group1_parity),
+    .group1_displace     (group1_displace),
     .beat_replay_set     (beat_replay_set),
     .end_valid           (end_valid),
     .end_replay          (end_replay),
@@ -355,6 +365,8 @@ module trsv_tile
     .restore_a1          (restore_a1),
     .restore_a0_present  (restore_a0_present),
     .restore_a1_present  (restore_a1_present),
+    .restore_held        (restore_held),
+    .restore_held_present (restore_held_present),
     .bd_read_valid       (bd_read_valid),
     .bd_read_slot        (bd_read_slot),
     .bd_read_data        (bd_read_data),
@@ -461,10 +473,14 @@ module trsv_tile
     .issue_group0_replay (group0_replay),
     .issue_group0_set    (group0_set),
     .issue_group0_parity (group0_parity),
+    .issue_group0_displace (group0_displace),
+    .issue_group0_first  (group0_first),
+    .issue_group0_held   (group0_held),
     .issue_group1_stream (group1_stream),
     .issue_group1_parked (group1_parked),
     .issue_group1_set    (group1_set),
     .issue_group1_parity (group1_parity),
+    .issue_group1_displace (group1_displace),
     .issue_replay_set    (beat_replay_set),
     .issue_end_valid     (end_valid),
     .issue_end_replay    (end_replay),
@@ -484,6 +500,8 @@ module trsv_tile
     .restore_a1          (restore_a1),
     .restore_a0_present  (restore_a0_present),
     .restore_a1_present  (restore_a1_present),
+    .restore_held        (restore_held),
+    .restore_held_present (restore_held_present),
     .replay_set_busy     (replay_set_busy),
     .state_write_soon    (state_write_soon),
     .state_write_valid   (state_write_valid),

@@ -57,15 +57,8 @@ $(REPAIR_DIR)/runs/%.log: $(REPAIR_DIR)/sources.f $(REPAIR_CASES)
 # repair-test with its figure and cause. A run passes when the checks that
 # fail are exactly its listed ones, so a listed check that starts to pass
 # fails the run until the list is brought up to date.
-REPAIR_LISTED  = chain-4:hop_held_band_slot2_descending_32 chain-4:hop_held_band_descending_48 \
-                 chain-4:hop_descending_9 chain-4:hop_descending_12 chain-4:hop_descending_16 \
-                 chain-2:hop_producer_5 chain-2:hop_producer_6 chain-2:hop_producer_7 chain-2:hop_producer_8 \
-                 chain-2:hop_held_band_32 chain-2:hop_held_band_descending_32 chain-2:hop_held_band_slot2_descending_32 \
-                 chain-2:hop_held_band_descending_48 \
-                 chain-2:hop_ascending_9 chain-2:hop_ascending_12 chain-2:hop_ascending_16 \
-                 chain-2:hop_descending_9 chain-2:hop_descending_12 chain-2:hop_descending_16 \
-                 band-4:hop_band_descending_48 \
-                 band-2:hop_band_descending_32 band-2:hop_band_descending_48
+REPAIR_LISTED  = chain-2:hop_producer_5 chain-2:hop_producer_6 chain-2:hop_producer_7 chain-2:hop_producer_8 \
+                 chain-2:hop_descending_16
 
 repair_listed  = $(sort $(patsubst $(1):%,%,$(filter $(1):%,$(REPAIR_LISTED))))
 

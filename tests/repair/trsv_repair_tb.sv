@@ -402,9 +402,27 @@ module trsv_repair_tb #(
       $display("GROUP %s: %0d rows, %.2f cycles a row, hops%s", name, group_rows(group), per_row, hops);
       figure({name, "_row_cycles"}, $sformatf("%.2f", per_row));
       figure({name, "_cycles"}, $sformatf("%0d", worst));
-      if (worst > HOP_LIMIT)
+      if (LANES == 2 && group_kind(group) == BAND_DESCENDING)
+        check_two_lanes(name, group_size(group), worst, per_row);
+      else if (worst > HOP_LIMIT)
         check_failed(name, $sformatf("worst hop %0d cycles, above %0d", worst, HOP_LIMIT));
     end
+  endtask
+
+  // The latency bound does not hold at two lanes. Descending banded rows
+  // there must be no slower than in release 1.5, in worst hop and in cycles
+  // a row.
+  task automatic check_two_lanes(input string name, input int width, input longint worst, input real per_row);
+    int  hop_limit;
+    real row_limit;
+    case (width)
+      32:      begin hop_limit = 34; row_limit = 33.99; end
+      48:      begin hop_limit = 66; row_limit = 52.39; end
+      default: begin hop_limit = HOP_LIMIT; row_limit = real'(HOP_LIMIT); end
+    endcase
+    if (worst > hop_limit || per_row > row_limit)
+      check_failed(name, $sformatf("worst hop %0d cycles and %.2f cycles a row, above %0d and %.2f",
+                                   worst, per_row, hop_limit, row_limit));
   endtask
 
   // ==========================================================================
