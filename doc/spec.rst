@@ -87,15 +87,26 @@ starts with its first group's sum, and
 
    F = A0 + A1     (A0 alone when the row has one streamed group)
 
-The parked sum P(r) is formed the same way over the row's parked groups.
+The parked sum P(r) is formed the same way over the row's parked groups,
+taken in an order of adds that puts the group with the row's nearest
+producer last. A parked group's key is the least r - c over its near
+nonzeros, or 64 when it has none. The row's first parked group is held.
+Each later parked group whose key is at most the held group's key is held
+in its place, and the group it replaces is added at that point. Any other
+group is added at its place, and the held group is added after the row's
+last parked group. Add k of the row goes to A0 when k is even and to A1
+when it is odd. When every key is at most the one before, as in a row whose
+columns ascend, the order of adds is stream order.
+
 The row sum is
 
    S = F + P       when the row has streamed and parked groups
    S = F  or  P    when only one kind exists
    S = +0          for a row with no nonzeros
 
-The classes depend only on the row index, the column and the window start,
-so every result is independent of timing, stalls and back-pressure.
+The classes and keys depend only on the row index, the columns and the
+window start, so every result is independent of timing, stalls and
+back-pressure.
 
 3 Input stream
 ==============
@@ -200,20 +211,27 @@ for the younger row that took its slot.
 
 Every group passes the multipliers exactly once. A parked group whose near
 producers are done and whose miss values are present when it reaches the
-issue stage is summed in the stream, into the row's parked loop. The first
-parked group of a row that is not ready is written to the parked-group
-store, and so is every later parked group of the same row, ready or not,
-together with the row's parked-loop state at that point. Streamed groups of
-the row continue in the stream.
+issue stage is summed in the stream, into the row's parked loop, which sets
+the held group's sum aside until its add (section 2.2). A held group that
+is not ready is written to the parked-group store alone, and the row's
+later parked groups are still summed in the stream while they are ready and
+do not displace it. The first later parked group that displaces it or is
+not ready, or any parked group that is not ready while the row has no held
+group stored, is written to the store, and so is every later parked group
+of the same row, ready or not. The row's parked-loop state is written to
+the store when storing starts or, for a row with only its held group
+stored, when the row's stream part ends. Streamed groups of the row
+continue in the stream.
 
 The parked-group store is a first-in first-out queue of 256 beats. The
-replay sequencer takes stored rows oldest first, one row at a time, restores
-the row's parked-loop state, and issues the row's stored groups, each once
-all its operands are present. The groups of each accumulator of the parked
-loop (section 2.2) issue in their stream order, and a group may pass a
-waiting group of the other accumulator, so P is that of stream order. A
-row whose stored
-groups are all issued, and whose stream part has ended, completes with
+replay sequencer takes stored rows oldest first, restores the row's
+parked-loop state, and issues the row's stored groups in their order of
+adds, each once all its operands are present. The adds of each accumulator
+issue in that order, and an add may pass a waiting add of the other
+accumulator, so P is that of section 2.2. The held group issues last. Once
+all of a row's stored groups have been read, its held group waits apart
+from the other groups, and the next stored row starts. A row whose held
+group has issued, and whose stream part has ended, completes with
 S = F + P. Replay groups enter the multipliers at a beat boundary with
 priority over the stream.
 
@@ -354,7 +372,9 @@ result register                             1
 total, against the bound of 24              20 to 22
 ==========================================  ======
 
-F + P is skipped when only one kind exists. A dependency hop, from a
+F + P is skipped when only one kind exists, and a row whose held parked
+sum is left at its end takes one cycle more, for the dummy beat of section
+7.5. A dependency hop, from a
 producer on the result bus to a dependent row on the result bus with the
 dependent's groups already stored, takes the multiply (2), the tree (4),
 the accumulate (2), pass combine and F + P (4), b - S and scale (4) and the
@@ -363,18 +383,17 @@ result one cycle ahead, so a stored group whose last missing operand is
 that result issues in the cycle the result is on the bus, with the bus
 value (section 7.6). At ``LANES`` = 2 a hop takes 18 cycles.
 
-After the producer's result, each accumulator of the dependent takes its
-remaining stored groups in stream order, one every second cycle, and the
-issue stage takes one group a cycle (one every second cycle at ``LANES`` =
-2). The groups that wait on the producer and the later groups of their
-accumulators issue after the result; the others issue before it once their
-operands are present. When n groups issue after the result, k of them of
-one accumulator, the hop is therefore at least 17 + max(n - 1, 2(k - 1))
-cycles at ``LANES`` = 4. With the first stored group waiting, eight stored
-groups give k = 4 and nine give k = 5.
+The group that reads the nearest producer is the row's held group, added
+last (section 2.2), so the row's other groups are summed before the
+producer's result, in the stream or by the replay, as soon as their own
+operands are present. A row's held group waits for the producer apart from
+the replay queue, and the next stored row is read meanwhile. When n
+further groups read the producer, they issue after the result one a cycle
+(one every second cycle at ``LANES`` = 2), and the hop is 17 + n cycles at
+``LANES`` = 4.
 
 The repair test (``make repair-test``, tests/repair) measures the hops
-below, in cycles. Each row has G stored groups behind a row whose miss is
+below, in cycles. Rows of G stored groups stand behind a row whose miss is
 held until all are stored; beat b holds one near column in slot 0 and three
 far columns. Banded rows read r - w to r - 1, at full rate after rows of no
 nonzeros or behind a held miss.
@@ -382,32 +401,34 @@ nonzeros or behind a held miss.
 ==============================================  ==================  ==================
 Rows                                            ``LANES`` = 4       ``LANES`` = 2
 ==============================================  ==================  ==================
-G = 1 to 8, last beat reads the producer        17 each             18, 18, 18, 18,
-(ascending columns)                                                 18, 19, 21, 23
-G = 1 to 8, first beat reads the producer       17, 17, 19, 19,     18, 18, 20, 20,
-(descending columns)                            21, 21, 23, 23      22, 22, 24, 24
+G = 1 to 8, last beat reads the producer        17 each             18 each
+(ascending columns)
+G = 1 to 8, first beat reads the producer       17 each             18, 18, 19, 19,
+(descending columns)                                                19, 19, 19, 19
 G = 1 to 8, every beat reads the producer       17 to 24, one more  18 to 32, two more
                                                 a group             a group
-banded at full rate, width 1 to 12, and 48      17                  18, 18, 18, 18,
-                                                                    19; 24
-banded at full rate, width 16, 24 and 32        21, 24, 23          19, 18, 19
-banded behind a held miss, width 16, 24, 32     17, 21, 24          18, 21, 25
-width 32 behind a held miss, descending         23                  28
-width 32 behind a held miss, descending, each   25                  30
+G = 9, 12 and 16, ascending                     17, 17, 17          18, 20, 20
+G = 9, 12 and 16, descending                    17, 17, 20          18, 24, 32
+banded at full rate, width 1, 2, 4 and 8        17                  18
+banded at full rate, width 12, 16, 24, 32, 48   17                  19, 19, 19, 20, 24
+banded at full rate, descending, width 32, 48   17, 22              26, 30
+banded behind a held miss, width 16, 24, 32     17                  18, 18, 19
+width 32 behind a held miss, descending         17                  19
+width 32 behind a held miss, descending, each   17                  20
 row starting in slot 2 (nine stored groups)
+width 48 behind a held miss, descending         19                  24
 ==============================================  ==================  ==================
 
-Every hop that the repair test measures on rows of up to eight stored
-groups is within 24 cycles at ``LANES`` = 4. A row whose stored groups
-span nine beats or more, such as a row of 31 or 32 nonzeros that starts in
-slot 2, with its first group waiting on the producer, gives k = 5 and
-takes 25 cycles or more, because the accumulator's adds are serial at two
-cycles each and section 2.2 fixes their order. Banded rows of width 24 and
-32 reach 24 cycles because each row makes up to sixteen replay cache
-reads, one a cycle, and starts its replay only when the previous row's
-last group has issued. At ``LANES`` = 2 the latency bound does not hold
-(section 7.5), and hops above 24 cycles there come from the issue rate of
-one beat every second cycle.
+Every hop that the repair test measures is within 24 cycles at ``LANES`` =
+4. Hops above 17 come from groups besides the held group that read recent
+rows: rows of sixteen stored groups each read one of the previous sixteen
+rows, and the replay reads and issues them one a cycle. At ``LANES`` = 2
+the latency bound does not hold (section 7.5), and hops above 24 cycles
+there come from the issue rate of one beat every second cycle: rows with
+more than four groups that read the producer, rows of sixteen stored
+groups, and descending banded rows at full rate, whose stream part takes
+two cycles a beat. Descending banded rows of width 32 and 48 at full rate
+take 18.07 and 26.03 cycles a row at ``LANES`` = 2.
 
 7.2 Ingress
 -----------
@@ -622,15 +643,27 @@ replay beat, which has priority. For each group of a stream beat it decides:
 
 - streamed group: multiply and accumulate into F;
 - parked group, all operands present, row not storing: multiply and
-  accumulate into the row's parked loop;
+  accumulate into the row's parked loop, or, when the group displaces a
+  held group that is stored, write it to the parked store;
+- a held group that is not ready: write it to the parked store, the row
+  keeping on in the stream;
 - otherwise: write to the parked store, marking the row as storing.
 
 At a row's first store the issue stage reserves a store entry for the
-row's parked-loop state and sends a marker down the pipeline behind the
-row's earlier groups. When the marker leaves the accumulate stage and the
-loop's last add has finished, the state is written into the reserved entry.
-Each half of a beat writes the store through its own pair of banks, so a
-beat that stores a group of each of two rows is issued in one cycle.
+row's parked-loop state. When the row starts storing, or when its stream
+part ends with only its held group stored, it sends a marker down the
+pipeline behind the row's earlier groups. When the marker leaves the
+accumulate stage and the loop's last add has finished, the state is
+written into the reserved entry. Each half of a beat writes the store
+through its own pair of banks, so a beat that stores a group of each of two
+rows is issued in one cycle, and a state is written through pair 0.
+
+The accumulate stage adds a held parked sum when a later group displaces
+it, or at once when the next issue slot brings the row's next parked group
+and that group displaces it, or when the row ends with it. The issue stage
+follows the same rule, and when a row that stores nothing ends with a held
+sum left, it issues a dummy beat in the next slot that adds the held sum
+and carries the row end.
 
 With ``LANES`` = 2 the two multipliers take slots 0 and 1, then 2 and 3,
 and a beat issues every second cycle, so beats that arrive faster queue
@@ -660,26 +693,35 @@ The store is four ``sram_1p_256x64`` banks, one per slot, used as a FIFO of
 256 entries. A group entry holds for each slot {L, x} when the operand is
 resolved, or {L, reference} when it is not (the near producer's column, or
 the miss table index), with four resolved bits and an entry kind kept in
-flip-flops. A state entry holds the row's A0, A1 and their count bits.
-Writes have priority over replay reads; a read that meets a write waits one
-cycle. A reserved state entry stays marked empty until its marker writes
-it, and replay never reads an empty entry, so a row's replay cannot start
-on a state that is not final. The replay loop holds two rows, so the next
-stored row can be restored while the previous row's end is still in the
-accumulate stage.
+flip-flops. The kind tells a group that displaces the held group from one
+that does not. A state entry holds the row's A0, A1, their count bits and
+the held sum set aside in the stream. Writes have priority over replay
+reads; a read that meets a write waits one cycle. A reserved state entry
+stays marked empty until its marker writes it, and replay never reads an
+empty entry, so a row's replay cannot start on a state that is not final.
+When a reserved state entry at the head is followed by a displacing group,
+the row's stored held group, that group may be read first, and the state's
+read then steps over it. The replay loop holds two rows.
 
-The replay sequencer reads the state entry at the head, then the row's
-group entries, into a queue of eight groups, the stored groups of a row of
-32 nonzeros that starts in slot 0. A group is read from the store in every
-cycle in which the queue has room for it. Pending slots of every queued
-group are resolved by the done rule, the cache, the result bus and the miss
-table, as in the lanes. Each queued group carries its accumulator, and the
-oldest group whose operands are present issues, unless an older group of
-its accumulator still waits or a group of its accumulator issued in the
-cycle before, which the two-cycle loop adder needs. Once their operands are
-present a row's stored groups therefore issue one a cycle (one every second
-cycle at ``LANES`` = 2, the issue rate), and each accumulator's in stream
-order. A group leaves the queue when it and every older group have issued.
+The replay sequencer reads the state entry, then the row's group entries,
+into a queue of eight groups kept in the order of adds, and an entry HELD
+for the held group: a group that displaces the held group takes HELD and
+puts the group it replaces into the queue in its place, and the held sum
+restored from the state stands in HELD as an entry without slots. A group
+is read from the store in every cycle in which the queue has room for it.
+Pending slots of every queued group are resolved by the done rule, the
+cache, the result bus and the miss table, as in the lanes. Each queued
+group carries its accumulator, and the oldest group whose operands are
+present issues, unless an older group of its accumulator still waits or a
+group of its accumulator issued in the cycle before, which the two-cycle
+loop adder needs. Once their operands are present a row's stored groups
+therefore issue one a cycle (one every second cycle at ``LANES`` = 2, the
+issue rate). A group leaves the queue when it and every older group have
+issued. HELD issues last, with the row end. When every group of the row
+has been read and HELD cannot issue yet, its group moves to an entry PARK,
+where it waits for its operands and for the row's queued groups, and the
+next stored row starts into the queue behind them. PARK issues ahead of
+the queue.
 
 The finish stage gives the tag of the row that will be on the result bus in
 the next cycle. A pending near slot whose producer has that tag is resolved
@@ -698,16 +740,16 @@ arrives one cycle later. A returning word that meets a result of its own
 word in the cycle before resolves only its own slot. When the stream's
 group writes refuse a replay read of the store, the stream waits for one
 cycle, so a stream that stores every beat cannot keep the replay from the
-store. The row's replay ends when its next entry belongs to another row,
-or the store is empty, and the row's stream part has ended. F then comes
-from the ROB.
+store. A row's stored groups are all read when its next entry belongs to
+another row, or the store is empty, and the row's stream part has ended.
+The row's F comes from the ROB.
 
 7.7 Accumulate and finish
 -------------------------
 
 ``trsv_accum`` holds the stream loop (A0, A1 of F and of P in four sets,
 selected by the low bits of the row tag) and the replay loop (A0, A1 of P
-for the replayed row).
+for two replayed rows), and a held sum for each parked set.
 One two-cycle adder serves each loop; a new group for an accumulator always
 arrives at least two cycles after the previous one, so the loop runs at one
 group a cycle without stalls. At a row's stream end, F is combined and
