@@ -263,7 +263,7 @@ module trsv_replay
                              & (result_next_tag == slot_ref[e][k][6:0]);
         producer_ready[e][k] = slot_pending[e][k] & !slot_miss[e][k]
                              & producer_done(slot_ref[e][k][6:0], oldest_tag, done_bits);
-        miss_wait[e][k]      = slot_pending[e][k] & slot_miss[e][k];
+        miss_wait[e][k]      = entry_valid[e] & slot_pending[e][k] & slot_miss[e][k];
       end
     end
   end
@@ -284,7 +284,7 @@ module trsv_replay
       for (int k = 0; k < SLOTS; k++) begin
         pair_hit[e][k]    = return_valid[2] & !pair_block & producer_ready[e][k]
                           & (slot_ref[e][k][10:1] == return_column[2][10:1]);
-        read_wanted[e][k] = producer_ready[e][k] & !pair_hit[e][k]
+        read_wanted[e][k] = entry_valid[e] & producer_ready[e][k] & !pair_hit[e][k]
                           & !(return_valid[0] & (slot_ref[e][k][10:1] == replay_read_column[10:1]))
                           & !(return_valid[1] & (slot_ref[e][k][10:1] == return_column[1][10:1]));
       end
@@ -671,8 +671,13 @@ module trsv_replay
         slot_reading[HELD] <= 4'd0;
         slot_bypass[HELD]  <= 4'd0;
       end
+      // The group leaves HELD with nothing pending, so that no read or
+      // miss lookup is made for it there
       if (park_move) begin
         entry_valid[HELD]  <= 1'b0;
+        slot_pending[HELD] <= 4'd0;
+        slot_reading[HELD] <= 4'd0;
+        slot_bypass[HELD]  <= 4'd0;
         entry_valid[PARK]  <= 1'b1;
         slot_pending[PARK] <= next_pending[HELD];
         slot_reading[PARK] <= next_reading[HELD];
