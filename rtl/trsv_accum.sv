@@ -548,7 +548,20 @@ module trsv_accum #(
   logic [31:0] parked_add_group;
   logic        parked_add_group_present;
 
-  assign parked_value0            = parked_use_held0 ? held_sum[parked_set0] : group0_sum;
+  // The held sum goes straight into the adder, so its select is defined
+  // for every set number, the two that do not exist included
+  logic [31:0] parked_held0;
+
+  always_comb begin
+    parked_held0 = 32'd0;
+    for (int t = 0; t < 6; t++) begin
+      if (parked_set0 == 3'(t)) begin
+        parked_held0 = held_sum[t];
+      end
+    end
+  end
+
+  assign parked_value0            = parked_use_held0 ? parked_held0 : group0_sum;
   assign parked_value0_present    = parked_use_held0 | group0_present;
   assign parked_add_base          = parked_add_bypass ? parked_adder_out : parked_add_sum;
   assign parked_add_group         = parked_add_second ? group1_sum : parked_value0;
