@@ -667,6 +667,18 @@ def case_replay():
         row = case.next_index
         columns = [row - 1 if column == -1 else column for column in columns]
         add(columns + [None] * (100 - len(columns)))
+
+    # Held group stored alone on a slow lone miss, then a ready group that
+    # displaces it, which starts storing, and a ready group that does not.
+    # A column of -k stands for row r - k, one of the rows of no nonzeros.
+    add([], 9500)
+    while case.next_index < 9564:
+        add([])
+    for columns in [[miss(), None, None, None, -20, None, None, None, -30, None, None, None, None, None, None, None],
+                    [None, None, -40, None, miss(), None, -25, None, -50, None],
+                    [miss(), -33, None, None, -10, None, -60, None, None, None, -15, None]]:
+        row = case.next_index
+        add([row + column if column is not None and column < 0 else column for column in columns])
     return case
 
 
