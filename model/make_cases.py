@@ -679,6 +679,20 @@ def case_replay():
                     [miss(), -33, None, None, -10, None, -60, None, None, None, -15, None]]:
         row = case.next_index
         add([row + column if column is not None and column < 0 else column for column in columns])
+
+    # The same after parked groups summed in the stream: rows 9608 to 9613
+    # each sum a ready group, store a held group on row 9567, which waits on
+    # row 9564, sum a ready group that does not displace it, and start
+    # storing at a ready group on the done row 9568, the fourth of their
+    # parked groups
+    waiting = case.next_index
+    add([9564])
+    while case.next_index < waiting + 41:
+        add([])
+    for _ in range(6):
+        row = case.next_index
+        add([row - 60, None, None, None, waiting, None, None, None, row - 62, None, None, None,
+             waiting + 1, None, None, None, row - 61, None, None, None])
     return case
 
 
