@@ -58,7 +58,7 @@ $(REPAIR_DIR)/runs/%.log: $(REPAIR_DIR)/sources.f $(REPAIR_CASES)
 # fail are exactly its listed ones, so a listed check that starts to pass
 # fails the run until the list is brought up to date.
 REPAIR_LISTED  = chain-2:hop_producer_5 chain-2:hop_producer_6 chain-2:hop_producer_7 chain-2:hop_producer_8 \
-                 chain-2:hop_descending_16
+                 chain-2:hop_producer_slot2_8 chain-2:hop_producer_slot3_8 chain-2:hop_descending_16
 
 repair_listed  = $(sort $(patsubst $(1):%,%,$(filter $(1):%,$(REPAIR_LISTED))))
 

@@ -34,9 +34,14 @@ module trsv_repair_tb #(
   localparam int         PRODUCER        = 3;
   localparam int         BAND_DESCENDING = 4;
   localparam int         SLOT            = 6;
+  localparam int         PRODUCER_SLOT   = 8;
 
   // Hop of a row of one stored group, tile specification, section 7.1
   localparam int         HOP_CYCLES     = (LANES == 4) ? 17 : 18;
+
+  function automatic int producer_hop(input int groups);
+    return HOP_CYCLES + (groups - 1) * ((LANES == 4) ? 1 : 2);
+  endfunction
 
   // Core reset assertions after a rising edge, in ps
   localparam int         CORE_OFFSETS [5] = '{100, 350, 600, 850, 1100};
@@ -365,7 +370,10 @@ module trsv_repair_tb #(
         BAND_DESCENDING:
                     name = $sformatf("hop_held_band_descending_%0d", group_size(group));
         SLOT:       name = $sformatf("hop_slot_%0d", group_size(group));
-        default:    name = $sformatf("hop_held_band_slot2_descending_%0d", group_size(group));
+        BAND_DESCENDING + 1:
+                    name = $sformatf("hop_held_band_slot2_descending_%0d", group_size(group));
+        default:    name = $sformatf("hop_producer_slot%0d_%0d", group_kind(group) - PRODUCER_SLOT,
+                                     group_size(group));
       endcase
       hops = hop_list(group_first(group), group_first(group) + group_rows(group) - 1, worst, least);
       $display("GROUP %s: %0d rows, hops%s", name, group_rows(group), hops);
@@ -376,6 +384,12 @@ module trsv_repair_tb #(
       // waiting slot in any entry of the replay queue
       if (group_kind(group) == SLOT && (worst != HOP_CYCLES || least != HOP_CYCLES))
         check_failed({name, "_exact"}, $sformatf("hops %0d to %0d cycles, specified %0d", least, worst, HOP_CYCLES));
+      // Producer rows of G groups take the hop and one more issue slot for
+      // each further group that waits for the producer
+      if (group_kind(group) >= PRODUCER_SLOT
+          && (worst != producer_hop(group_size(group)) || least != producer_hop(group_size(group))))
+        check_failed({name, "_exact"}, $sformatf("hops %0d to %0d cycles, specified %0d", least, worst,
+                                                 producer_hop(group_size(group))));
     end
   endtask
 
