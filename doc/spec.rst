@@ -550,7 +550,7 @@ kept words and twice seven older entries of the operand buffer). Those rows
 take the worst base that this leaves, so the second phase has a bound of
 its own, computed by ``model/bank_map.py --case`` from the case. The
 figures of both phases come from the strides run (``+test=strides
-+seed=1``) on the case and RTL of release 1.6, in the four-state
++seed=1``) on the case and RTL of release 1.7, in the four-state
 simulator (``make bench-sim``). The 18 points are listed in the table
 below.
 
