@@ -611,7 +611,7 @@ At ``LANES`` = 2 a row is bounded by N / (2 L) of its peak of two
 nonzeros a cycle, so only seven of the 18 points stay below 85%. ``make
 strides-two-lanes`` runs the strides case with the tile at two lanes and
 gives each phase as a share of the two-lane peak. The seven are listed
-below with the figures of the RTL of release 1.6, and every other point of
+below with the figures of the RTL of release 1.7, and every other point of
 the case measures 100.00 to 100.31% in both phases.
 
 ======  =======  ====  ======  ==========  ======
