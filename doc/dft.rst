@@ -30,7 +30,7 @@ afterwards. Both run the stitched netlist with the kit's Verilog cell models
 and the project's own macro models in ``sim/``, with no cell delays, in a
 four-state simulator.
 
-The chains of the final netlist of release 1.6 are listed in the next
+The chains of the final netlist of release 1.7 are listed in the next
 table. The final stage traces every chain on the routed netlist and writes
 the chain report ``final/scan_chains.txt`` beside it, from which the
 lengths and end flops are read. Flop names are given without the suffix
@@ -39,22 +39,22 @@ that synthesis appends.
 =====  ==========  ======  ==========  ==================================================
 Chain  Clock       Flops   Polarity    First flop, last flop
 =====  ==========  ======  ==========  ==================================================
-0      core_clk    2,371   inverted    u_ingress.current_left[19],
-                                       u_ingress.current_left[20]
-1      core_clk    2,371   inverted    u_rob.u_replay.slot_value[7][3][0],
-                                       u_rob.u_store.group_word[3][50]
-2      core_clk    2,371   inverted    u_accum.parked_sum[3][16],
-                                       u_accum.parked_sum[4][16]
-3      core_clk    2,371   inverted    u_accum.u_parked_loop.sum_q[27],
-                                       g_four_lanes.g_lane[1].u_lane.u_mul.exponent_q[4]
-4      core_clk    2,371   inverted    g_four_lanes.g_lane[3].u_lane.u_mul.exponent_q[9],
-                                       g_four_lanes.g_lane[3].u_lane.u_mul.product[29]
-5      core_clk    2,371   inverted    u_tree.u_high.sum[0],
-                                       u_tree.u_top.sum_q[2]
-6      core_clk    2,370   true        u_accum.stream_add_bypass,
-                                       u_accum.u_stream_loop.sum_q[7]
-7      ring_clk    141     inverted    u_ring.ring_out_data[7],
-                                       u_ring.ring_out_data[1]
+0      core_clk    2,509   inverted    u_ingress.current_left[31],
+                                       u_ingress.current_left[30]
+1      core_clk    2,509   inverted    u_rob.u_replay.slot_value[9][16],
+                                       u_rob.u_store.group_word[3][44]
+2      core_clk    2,509   inverted    u_rob.u_store.group_word[1][33],
+                                       u_rob.u_store.group_word[1][32]
+3      core_clk    2,509   inverted    u_accum.held_sum[2][3],
+                                       u_accum.held_sum[4][15]
+4      core_clk    2,509   inverted    g_four_lanes.g_lane[0].u_lane.u_mul.inf_q,
+                                       g_four_lanes.g_lane[0].u_lane.u_mul.nan_q
+5      core_clk    2,509   inverted    u_tree.u_low.exponent_q[0],
+                                       u_tree.u_low.sum_q[6]
+6      core_clk    2,507   inverted    u_finish.u_scale.low_sticky_q,
+                                       u_finish.u_scale.top_q[0]
+7      ring_clk    141     inverted    u_ring.ring_out_data[4],
+                                       u_ring.ring_out_data[3]
 =====  ==========  ======  ==========  ==================================================
 
 The order within each chain is given in the next table, as leaf changes
@@ -66,14 +66,14 @@ stage.
 =====  ==================  ==================
 Chain  Stitch order        Final order
 =====  ==================  ==================
-0      1,770, 6,847.1 um   168, 5,132.9 um
-1      2,167, 10,020.0 um  202, 6,330.0 um
-2      1,984, 8,206.7 um   191, 5,600.4 um
-3      1,771, 8,854.7 um   180, 4,835.1 um
-4      1,893, 7,633.8 um   210, 5,764.3 um
-5      1,628, 7,327.3 um   132, 4,645.9 um
-6      1,473, 6,418.8 um   88, 3,916.3 um
-7      49, 241.7 um        8, 226.7 um
+0      2,113, 6,416.8 um   186, 5,223.7 um
+1      2,259, 6,978.6 um   226, 5,887.5 um
+2      2,031, 7,115.6 um   196, 6,216.3 um
+3      2,016, 8,053.7 um   242, 5,286.0 um
+4      1,748, 8,718.8 um   210, 5,503.3 um
+5      1,700, 7,400.6 um   147, 4,732.1 um
+6      1,653, 7,221.9 um   122, 4,435.4 um
+7      62, 296.9 um        13, 266.8 um
 =====  ==================  ==================
 
 2 Scan shift simulation
@@ -194,8 +194,8 @@ three flavours have the same functions.
 5.1 Final netlist
 -----------------
 
-The results of ``make signoff`` on the final netlist of release 1.6
-(clean checkout of commit 695fe42) are given in the next table.
+The results of ``make signoff`` on the final netlist of release 1.7
+(clean checkout of commit 873e98f) are given in the next table.
 
 ============  ======  =========================================================
 Target        Result  Detail
@@ -216,7 +216,7 @@ below are from the runs on the final netlist.
 .. code-block:: text
 
    scan_shift: chain  clock     length  polarity  faults
-   scan_shift:     6  core_clk    2370  true           0
+   scan_shift:     6  core_clk    2507  inverted       0
    scan_shift:     7  ring_clk     141  inverted       0
    SCAN SHIFT PASS
    reset_sim: hdr_ready       1                    0                   -
@@ -235,8 +235,8 @@ flops. The results are given in the next table.
 Input                              Result
 =================================  ==========================================
 chain 3 reported one flop short    fail, 54 faults on chain 3, where the
-(``make scan-shift-fault``, final  report's 2,370 flops lead the testbench
-netlist of release 1.6)            to expect true polarity; the other seven
+(``make scan-shift-fault``, final  report's 2,508 flops lead the testbench
+netlist of release 1.7)            to expect true polarity; the other seven
                                    chains shift without a fault
 SI of one flop tied low            fail, chain 1 shows 0 where X is expected
 (u_fetch.g_lane[3].u_buffer        63 edges before its length, 186 faults
