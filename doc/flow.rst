@@ -438,16 +438,17 @@ integration notes, section 12.
 
 Synthesis gives each constant one tie cell for the whole tile, and the
 constant macro inputs hang on it: the write masks of the four lane FIFOs
-and of the reorder buffer's {b, d} memory, all held high, and six unused
+and of the reorder buffer's {b, d} memory, all held high, and five unused
 data bits of each FIFO, held low. Design repair would part that net into a
 tie cell for every pin, 347 cells on release 1.4. After the spare cells,
 ``flow/macro_ties.tcl`` gives each macro its own tie cell for each
 constant, started beside the macro edge that holds the pins and legalized
 with the rest, and marks the new nets dont-touch so that repair leaves them
 whole. A tie output has no load or slew limit, and each net runs along one
-macro edge. The step writes ``macro_ties: 9 tie cells for 344 macro pins``
-to the placement log, and the tie cells of the final netlist fall from 349
-to 13 (``make cell-classes``).
+macro edge. The step writes ``macro_ties: 9 tie cells for 340 macro pins``
+to the placement log. The tie cells of the final netlist fell from 349 to
+13 when the step came in on release 1.4, and the final netlist of release
+1.7 holds 15 (``make cell-classes``).
 
 7 Clock tree
 ============
@@ -651,7 +652,7 @@ without a layout stops the merge.
 9.3 Results
 -----------
 
-The figures of each stage of the layout of release 1.6 are given in the
+The figures of each stage of the layout of release 1.7 are given in the
 next table, from the summary that each stage writes. Placement is timed
 with ideal clocks, the later stages with the tree. Stages up to the global
 route are timed on estimated wires, the final stage on extracted ones.
@@ -661,10 +662,10 @@ estimates.
 ===========  ==========  ==========  =========  =========  =========  ======
 Stage        SS WNS      SS TNS      SS hold    FF WNS     FF hold    DRC
 ===========  ==========  ==========  =========  =========  =========  ======
-placement    +20.0 ps    0           -8.7 ps    not timed  not timed
-clock tree   +25.6 ps    0           +27.8 ps   +324.2 ps  +10.0 ps
-global       +35.3 ps    0           +35.5 ps   +307.7 ps  +11.1 ps
-final        +50.7 ps    0           +35.6 ps   +300.4 ps  +9.7 ps    0
+placement    +17.5 ps    0           -9.0 ps    not timed  not timed
+clock tree   +12.7 ps    0           +30.1 ps   +309.0 ps  +10.0 ps
+global       +15.7 ps    0           +33.5 ps   +314.6 ps  +11.5 ps
+final        +41.7 ps    0           +28.8 ps   +317.0 ps  +9.8 ps    0
 ===========  ==========  ==========  =========  =========  =========  ======
 
 The clock tree of the final database against its targets is given below,
@@ -673,17 +674,17 @@ at SS (``make check-clock-tree``).
 ==================  ==========  ======
 Figure              Final       Limit
 ==================  ==========  ======
-insertion delay     321.5 ps    350 ps
-skew (all sinks)    53.8 ps     80 ps
+insertion delay     312.9 ps    350 ps
+skew (all sinks)    52.8 ps     80 ps
 ==================  ==========  ======
 
 The latest sink is the write clock pin of lane FIFO 0 and the earliest a
-kept-word tag register of lane 2's operand buffer. Register-to-register
-paths keep +9.7 ps of hold at FF (``make check-hold``). Sign-off of the
-layout read +71.3 ps of setup at SS, on the reorder buffer's load row
-counter, and +9.1 ps of hold at FF, on a scan shift path from lane 0's FIFO
-output register into its operand buffer. That is 20.6 ps more setup and
-0.6 ps less hold than the flow's final stage.
+register of the accumulate stage's data pipeline. Register-to-register
+paths keep +11.4 ps of hold at FF (``make check-hold``). Sign-off of the
+layout read +49.1 ps of setup at SS, from the ingress into the write data
+of lane 3's FIFO macro, and +8.6 ps of hold at FF, from the ring input
+``ring_in_valid``. That is 7.4 ps more setup and 1.2 ps less hold than the
+flow's final stage.
 
 Clock gating is given in the next table, on the final netlist. The share
 comes from ``make check-clock-gating`` and the cell counts from ``make
@@ -692,18 +693,18 @@ cell-classes``.
 =====================================  ==========================
 Figure                                 Final netlist
 =====================================  ==========================
-register bits behind a clock gate      11,535 of 16,741 (68.9%)
-clock gates (ICGx1)                    664
-enable multiplexers                    1,623
-polarity inverters                     5,921
+register bits behind a clock gate      12,632 of 17,706 (71.3%)
+clock gates (ICGx1)                    740
+enable multiplexers                    2,263
+polarity inverters                     6,440
 =====================================  ==========================
 
 ``make check-vt-share``, which counts the cells of the final netlist with
-the ties, gives 106,732 cells, as sign-off's placed_cells does, 20.3% of
-them LVT, 72.8% RVT and 7.0% SLVT. The final stage counts 106,591 logic
-cells, leaving out the 141 tie cells (13 of the logic, 128 of the spare
-groups). Synthesis gave 92,201 cells, and the scan netlist fills the frozen
-outline to 66.5% at the floorplan. Global routing left 126 gcell edges over
+the ties, gives 114,958 cells, as sign-off's placed_cells does, 23.7% of
+them LVT, 68.8% RVT and 7.5% SLVT. The final stage counts 114,815 logic
+cells, leaving out the 143 tie cells (15 of the logic, 128 of the spare
+groups). Synthesis gave 100,152 cells, and the scan netlist fills the frozen
+outline to 69.9% at the floorplan. Global routing left 196 gcell edges over
 the reduced capacity and none short of tracks, and detailed routing ended
 with no violation.
 
@@ -827,7 +828,7 @@ points of section 4.6 and the hand-off views (section 9.4), and runs the full si
 ``signoff/trsv_tile.toml`` on 4 cores with ``--record``. It then runs the
 project's own scripts, listed below. Every step runs even when an earlier
 one fails, and the target fails if any of them did. A full sign-off takes
-about 65 minutes and up to 36 GB at this size, so only one runs at a time.
+about 80 minutes and up to 36 GB at this size, so only one runs at a time.
 Between layouts, ``make signoff-timing`` runs the slack, electrical and
 clock checks alone.
 

@@ -15,15 +15,18 @@ its abstract, times it from its timing views and feeds it from a bump array
 over its own M9 straps. The views stand in ``views/`` (section 11).
 
 Every figure of the layout below comes from the routed tile of release
-1.6, unless it is marked as a figure of an earlier release. Release 1.6
+1.7, unless it is marked as a figure of an earlier release. Release 1.7
 is a new layout of every layer in the outline and with the pins of
-release 1.2. It repairs the dependency hops of rows of five to eight
-stored groups. The replay sequencer keeps eight stored groups and issues
-the groups of each accumulator in stream order, and the finish stage
-announces the next cycle's result one cycle ahead, so that a waiting group
-issues in the cycle of that result. A hop with the dependent's groups
-stored takes 17 cycles.
-The release build and a clean ``make signoff`` run of commit 695fe42
+release 1.2. It repairs the dependency hops of rows of nine to sixteen
+stored groups. The parked sum now adds the group that reads the row's
+nearest producer, the held group, last (Hapuku-TRSV tile specification,
+section 2.2). A held group that is not ready is stored alone while the
+row's later ready groups go on in the stream, and the replay sequencer
+keeps its queue in the order of adds, so that the held group waits for
+its producer apart from the queue and the next row starts. Every hop
+that the repair test measures at ``LANES`` = 4 is within 24 cycles, and
+most take 17.
+The release build and a clean ``make signoff`` run of commit 873e98f
 wrote the same final DEF and netlist. Port slacks, clock arrivals
 and the view comparison were measured on that layout by ``make
 check-views`` (section 11.3), the insertion delay by ``make
@@ -32,7 +35,7 @@ scan chains by ``make scan-shift``, all in that run. The sign-off figures
 (IR drop, power, DRC and the worst hold path) come from its sign-off
 report. Sign-off passed every check but its goals, where the project's
 own goals for placed cells and power stay open (section 13), so release
-1.6 is not signed off. Of the project's own scripts in that run, only
+1.7 is not signed off. Of the project's own scripts in that run, only
 ``make check-correlation`` failed, on the route stage (section 13).
 
 2 Outline and pins
@@ -157,7 +160,7 @@ Chain  scan_in (um)  scan_out (um)
 
 Every pin but ``core_clk`` moved against release 1.1, so the chip must take
 the abstract of release 1.2 once. From then on the pins stay where the
-plan puts them. On the layout of release 1.6, ``make check-pins`` found
+plan puts them. On the layout of release 1.7, ``make check-pins`` found
 all 594 pins at the places of the plan.
 
 2.3 Supply pins and routing over the tile
@@ -213,15 +216,15 @@ of 2% per rail.
 Figure                   VDD           VSS           Source
 =======================  ============  ============  =========================
 limit                    3%            3%            specification
-tile, measured           1.88%         1.64%         sign-off ir, release 1.6
-                         (11.8 mV)     (10.3 mV)
+tile, measured           1.85%         1.59%         sign-off ir, release 1.7
+                         (11.6 mV)     (10.0 mV)
 tile share               2%            2%            sign-off limit
 chip share               1% (6.3 mV)   1% (6.3 mV)   what the tile leaves
 =======================  ============  ============  =========================
 
-Sign-off took 55.4 mW for the tile on the workload run at SS, which is
-88 mA a rail at 0.63 V, or 7.3 mA through each of the 12 bumps. The chip's
-6.3 mV then allow about 0.86 ohm in series from the supply to each pad,
+Sign-off took 56.2 mW for the tile on the workload run at SS, which is
+89 mA a rail at 0.63 V, or 7.4 mA through each of the 12 bumps. The chip's
+6.3 mV then allow about 0.85 ohm in series from the supply to each pad,
 bumps and package included, if the chip's grid drops nothing else. The
 macros count at the specification's 3, 2 and 1 mW.
 
@@ -233,33 +236,32 @@ and ``ring_clk`` on M5 at x = 178.572 um (section 2.2). The arrivals below are
 late arrivals at every register clock pin and, for ``core_clk``, at the 32
 macro clock pins, with the port driven by a BUFx2 and the SDC's derates.
 Skew is the spread over all sinks. They were measured by ``make
-check-views`` on the layout of release 1.6.
+check-views`` on the layout of release 1.7.
 
 ==========  =======  ========  ========  ========  ========  ==============
 Clock       Corner   Earliest  Mean      Latest    Skew      Sinks
 ==========  =======  ========  ========  ========  ========  ==============
-core_clk    SS       267.7 ps  277.5 ps  321.5 ps  53.8 ps   16,758
-core_clk    FF       156.3 ps  164.3 ps  193.4 ps  37.1 ps   16,758
-ring_clk    SS       190.8 ps  197.7 ps  202.2 ps  11.4 ps   143
-ring_clk    FF       114.0 ps  117.8 ps  119.4 ps  5.5 ps    143
+core_clk    SS       260.2 ps  270.3 ps  312.9 ps  52.8 ps   17,723
+core_clk    FF       150.0 ps  157.7 ps  184.6 ps  34.6 ps   17,723
+ring_clk    SS       210.2 ps  217.9 ps  223.2 ps  13.0 ps   143
+ring_clk    FF       128.1 ps  132.6 ps  134.2 ps  6.1 ps    143
 ==========  =======  ========  ========  ========  ========  ==============
 
 The latest ``core_clk`` arrival at SS is the insertion delay that the
 specification limits to 350 ps, and ``make check-clock-tree`` gives the
 same insertion delay and skew. The latest sink is the write clock pin of
-the FIFO macro of lane 0, and the earliest a register of the kept-word
-tags in the operand buffer of lane 2
-(``u_fetch.g_lane[2].u_buffer.kept_tag[5][0]``). The clock buffer of that
-FIFO macro hangs on the parent net of the nearest register leaf, which
-stands 44.2 um from its clock pins (``cts/macro_clocks.txt``). The skew
-stays under the 80 ps limit. Both checks
-count 16,758 ``core_clk`` sinks, which are 16,726 register clock pins (the
+the FIFO macro of lane 0, and the earliest a register of the data
+pipeline of the accumulate stage (``u_accum.data_pipe[3][12]``). The clock
+buffer of that FIFO macro hangs on the parent net of the nearest register
+leaf, which stands 35.3 um from its clock pins (``cts/macro_clocks.txt``).
+The skew stays under the 80 ps limit. Both checks
+count 17,723 ``core_clk`` sinks, which are 17,691 register clock pins (the
 128 spare flops of section 12 included) and the 32 macro clock pins, each
-once. The clock gates pass the clock on and are not counted, 662 on
+once. The clock gates pass the clock on and are not counted, 738 on
 ``core_clk`` and 2 on ``ring_clk``. Every
 gate is an ICGx1. The 16 gates of the miss table take their test enable
 from ``test_mode`` or ``scan_en``, and the 64 gates of the parked-store
-flags and the 584 that synthesis inferred from ``scan_en``, so all of
+flags and the 660 that synthesis inferred from ``scan_en``, so all of
 them are open in shift mode. The timing views
 carry the tree as min and max clock tree path arcs of ``core_clk`` and
 ``ring_clk``.
@@ -270,16 +272,16 @@ the clock, with the spare flops (``spare_*``), the clock gates and the
 macros left out, it is the one whose late arrival on the extracted layout
 lies nearest their mean, ties going to the first name. A spare flop is
 never taken, because a metal-only change may rewire it (section 12). The
-references of the layout of release 1.6 and their arrivals are given
+references of the layout of release 1.7 and their arrivals are given
 below.
 
 ========  ======  ============================================================  ========  ========
 Clock     Corner  Reference register                                            Late      Early
 ========  ======  ============================================================  ========  ========
-core_clk  SS      ``u_rob.u_store.g_flag_half[0].g_flags[4].resolved[0][0]``    277.5 ps  229.3 ps
-core_clk  FF      ``u_rob.u_replay.slot_value[4][1][29]``                       164.3 ps  138.8 ps
-ring_clk  SS      ``u_ring.data_word[8]``                                       197.7 ps  168.2 ps
-ring_clk  FF      ``u_ring.command_byte[5]``                                    117.8 ps  101.7 ps
+core_clk  SS      ``u_fetch.g_lane[3].u_buffer.kept_word[7][50]``               270.3 ps  224.5 ps
+core_clk  FF      ``u_finish.b_late[0][11]``                                    157.7 ps  134.0 ps
+ring_clk  SS      ``u_ring.scratch[24]``                                        218.0 ps  186.5 ps
+ring_clk  FF      ``u_cdc.read_data[11]``                                       132.6 ps  113.1 ps
 ========  ======  ============================================================  ========  ========
 
 The chip must therefore balance ``core_clk`` so that this arrival in every
@@ -291,8 +293,8 @@ holds for ``ring_clk`` along the ring.
 
 The SDC itself picks the register nearest the mean as it is read, spare
 flops included, and the hand-off constraints keep the pick of the session
-that wrote them (``u_fetch.g_lane[2].u_buffer.slot_value[3][13]`` for
-``core_clk`` and ``u_cdc.done`` for ``ring_clk``). The timing views carry
+that wrote them (``u_rob.u_replay.slot_value[1][84]`` for ``core_clk``
+and ``u_ring.address_byte[4]`` for ``ring_clk``). The timing views carry
 no internal pin, so the arrivals of the table are the ones to align with.
 
 5 Port budgets
@@ -328,7 +330,7 @@ low. ``test_mode`` and ``scan_en`` are held at 0 and are not timed.
 
 The worst slack of the paths from the inputs and to the outputs of each
 group, at SS for setup and at FF for hold, is given below as ``make
-check-views`` measured it on the layout of release 1.6.
+check-views`` measured it on the layout of release 1.7.
 It is what the
 chip may spend beyond the budgets: setup slack on wires and skew, hold
 slack on early clocks at the partners.
@@ -336,29 +338,29 @@ slack on early clocks at the partners.
 =======  ============  =============  ===========  ============
 Group    Setup in, SS  Setup out, SS  Hold in, FF  Hold out, FF
 =======  ============  =============  ===========  ============
-West     111.0 ps      239.1 ps       14.9 ps      80.6 ps
-East     98.4 ps       195.2 ps       42.1 ps      58.6 ps
-North    71.5 ps       179.9 ps       23.0 ps      64.2 ps
-South    5,027.5 ps    5,411.8 ps     15.0 ps      146.2 ps
-scan     451.8 ps      no path        25.6 ps      no path
+West     134.7 ps      316.6 ps       21.3 ps      94.5 ps
+East     120.9 ps      215.0 ps       32.7 ps      60.9 ps
+North    144.1 ps      157.1 ps       22.0 ps      63.5 ps
+South    4,998.3 ps    5,407.2 ps     8.0 ps       127.3 ps
+scan     460.5 ps      no path        9.2 ps       no path
 =======  ============  =============  ===========  ============
 
-The least hold is left at the West inputs, then at the South inputs.
-Sign-off takes its own clock reference. On release 1.6 its worst hold at
-FF is +9.1 ps, on a path between two registers, so no input path reads
-less there.
+The least hold is left at the South inputs, then at the scan inputs.
+Sign-off takes its own clock reference. On release 1.7 its worst hold at
+FF is +8.6 ps, from ``ring_in_valid`` to ``u_ring.in_position[1]``, 0.6 ps
+more than this check gives for the South inputs.
 On release 1.1 it read +6.2 ps from ``nz_data[144]``, 3.8 ps less than
 this check gave for the West inputs then, so the lower of sign-off's
 figure and the table's is the one to budget with. Paths between registers
-inside the tile keep at least +9.7 ps of hold at FF in ``make
+inside the tile keep at least +11.4 ps of hold at FF in ``make
 check-hold`` (which fails below 6 ps), from
-``u_fetch.g_lane[0].u_fifo.out_entry[30]`` to the scan input of
-``u_fetch.g_lane[0].u_buffer.slot_class[5][0]``, and sign-off reads
-+9.1 ps on the same path. The data inputs of
+``u_ingress.u_beat_buffer.spare_data[213]`` to the scan input of
+``u_cdc.ack``, and sign-off reads +11.2 ps on the same path and +11.0 ps
+at its least between registers. The data inputs of
 registers kept +17.8 ps on the layout of release 1.0, and this figure was
 not measured again.
 
-The timing views give these figures within 1.1 ps (section 11.3).
+The timing views give these figures within 1.0 ps (section 11.3).
 
 5.3 Reset inputs
 ----------------
@@ -376,10 +378,10 @@ Reset           Assertion, source to    Release at the pin
 
 The assertion of each reset must reach every ``reset_sync`` flop within
 1,250 ps of the pin. The tile keeps 300 ps of that for itself and uses
-242 ps at SS (a slack of 1,008.0 ps, ``make check-views``). The chip must
-bring each reset from its source to the tile's pin within the remaining
-950 ps. The timing view shows 1,233.9 ps for the same bound and must not
-be used for it (section 11.2).
+363 ps at SS (a slack of 886.7 ps, ``make check-views``), 63 ps more than
+it keeps (section 13). The chip must bring each reset from its source to
+the tile's pin within the remaining 950 ps. The timing view shows
+1,095.9 ps for the same bound and must not be used for it (section 11.2).
 
 The release skew of ``ring_rst_n`` is half the 10 ns ``ring_clk`` period.
 When e1 and e2 are the first two rising edges of ``ring_clk`` after the
@@ -448,7 +450,7 @@ Full scan has eight chains. Chain k runs from ``scan_in[k]`` to
 each chain is reordered within itself with its members and end flops kept.
 The final stage traces the chains of the routed netlist into
 ``final/scan_chains.txt``, which is handed over with the netlist. The
-chains of the routed tile of release 1.6, as ``make scan-shift`` shifted
+chains of the routed tile of release 1.7, as ``make scan-shift`` shifted
 them through from that report, are given below. The kit's scan flop has
 only an inverted output, so a chain of odd length delivers the complement
 of what entered it.
@@ -456,8 +458,8 @@ of what entered it.
 =====  ==========  ======  ==========
 Chain  Clock       Flops   Polarity
 =====  ==========  ======  ==========
-0-5    core_clk    2,371   inverted
-6      core_clk    2,370   true
+0-5    core_clk    2,509   inverted
+6      core_clk    2,507   inverted
 7      ring_clk    141     inverted
 =====  ==========  ======  ==========
 
@@ -580,7 +582,7 @@ for the chip's own analysis on the netlist. The views carry no power.
 The writer leaves out path exceptions with ``-to`` or ``-through``. The
 exceptions between ``core_clk`` and ``ring_clk`` therefore drop out, which
 affects only crossings inside the tile. On the reset bound of section 5.3
-the view reads about 226 ps more slack than the tile, so the tile's figure
+the view reads about 209 ps more slack than the tile, so the tile's figure
 governs there.
 
 The clock-to-output arcs of the views come out about 5% shorter than the
@@ -616,37 +618,37 @@ with no timed path must have none in either run. The check fails on any
 other difference, on a missing file and on a session that does not finish.
 It takes about 5 minutes on one thread.
 
-The run on the layout of release 1.6, with the views now in ``views/``,
+The run on the layout of release 1.7, with the views now in ``views/``,
 gave the table below.
 
 ======  =====  ======  ==========  ==========  ==========  ==========
 Group   Dir    Corner  Tile        View        Difference  Result
 ======  =====  ======  ==========  ==========  ==========  ==========
-West    in     SS      111.0 ps    110.8 ps    -0.2 ps     pass
-West    out    SS      239.1 ps    240.1 ps    +1.1 ps     pass
-East    in     SS      98.4 ps     98.2 ps     -0.1 ps     pass
-East    out    SS      195.2 ps    195.0 ps    -0.2 ps     pass
-North   in     SS      71.5 ps     71.2 ps     -0.2 ps     pass
-North   out    SS      179.9 ps    179.5 ps    -0.4 ps     pass
-South   in     SS      5,027.5 ps  5,027.5 ps  +0.0 ps     pass
-South   out    SS      5,411.8 ps  5,411.0 ps  -0.8 ps     pass
-scan    in     SS      451.8 ps    451.7 ps    -0.1 ps     pass
-West    in     FF      14.9 ps     14.8 ps     -0.1 ps     pass
-West    out    FF      80.6 ps     80.5 ps     -0.1 ps     pass
-East    in     FF      42.1 ps     42.0 ps     -0.1 ps     pass
-East    out    FF      58.6 ps     58.7 ps     +0.1 ps     pass
-North   in     FF      23.0 ps     23.8 ps     +0.7 ps     pass
-North   out    FF      64.2 ps     64.3 ps     +0.1 ps     pass
-South   in     FF      15.0 ps     14.9 ps     -0.1 ps     pass
-South   out    FF      146.2 ps    146.2 ps    -0.0 ps     pass
-scan    in     FF      25.6 ps     25.4 ps     -0.2 ps     pass
+West    in     SS      134.7 ps    134.3 ps    -0.3 ps     pass
+West    out    SS      316.6 ps    317.6 ps    +1.0 ps     pass
+East    in     SS      120.9 ps    120.8 ps    -0.1 ps     pass
+East    out    SS      215.0 ps    214.7 ps    -0.3 ps     pass
+North   in     SS      144.1 ps    144.0 ps    -0.0 ps     pass
+North   out    SS      157.1 ps    158.2 ps    +1.0 ps     pass
+South   in     SS      4,998.3 ps  4,998.0 ps  -0.3 ps     pass
+South   out    SS      5,407.2 ps  5,407.3 ps  +0.1 ps     pass
+scan    in     SS      460.5 ps    460.3 ps    -0.2 ps     pass
+West    in     FF      21.3 ps     21.2 ps     -0.1 ps     pass
+West    out    FF      94.5 ps     94.4 ps     -0.1 ps     pass
+East    in     FF      32.7 ps     32.6 ps     -0.1 ps     pass
+East    out    FF      60.9 ps     61.0 ps     +0.1 ps     pass
+North   in     FF      22.0 ps     21.9 ps     -0.1 ps     pass
+North   out    FF      63.5 ps     63.6 ps     +0.1 ps     pass
+South   in     FF      8.0 ps      7.9 ps      -0.0 ps     pass
+South   out    FF      127.3 ps    127.2 ps    -0.0 ps     pass
+scan    in     FF      9.2 ps      9.6 ps      +0.4 ps     pass
 ======  =====  ======  ==========  ==========  ==========  ==========
 
 The scan outputs have no timed path in either run, as they are held low.
-The reset inputs are listed but not judged (1,008.0 ps on the tile and
-1,233.9 ps in the view at SS).
+The reset inputs are listed but not judged (886.7 ps on the tile and
+1,095.9 ps in the view at SS).
 
-Every group agrees within 1.1 ps, and the check passes at both corners.
+Every group agrees within 1.0 ps, and the check passes at both corners.
 The views of release 1.1 were written with the inputs of a gate timed as
 switching together, and read up to 21.7 ps less setup slack than the tile
 at the West, East and South inputs. The check still fails on them (run
@@ -690,8 +692,8 @@ a piece that is 6.534 um long, and is fixed there before the logic is
 legalized around it.
 
 Every group holds the RVT cells of the next table, 15 cells in all, or 960
-spare cells in the tile (0.9% of the 106,591 core cells that the flow's
-final stage counts on the layout of release 1.6, tie cells left out).
+spare cells in the tile (0.8% of the 114,815 core cells that the flow's
+final stage counts on the layout of release 1.7, tie cells left out).
 
 ==========  ======================  =====  ================================
 Name        Cell                    Count  Inputs or pins
@@ -721,7 +723,7 @@ The spare flops are plain flops and lie on no scan chain, because the
 groups are inserted after the chains are stitched. Their clock pins were
 put on the ``core_clk`` root before the clock tree was built, so each is
 clocked from a nearby leaf buffer and timed like every other register. The
-128 spare flops are counted among the 16,758 ``core_clk`` sinks of ``make
+128 spare flops are counted among the 17,723 ``core_clk`` sinks of ``make
 check-clock-tree``.
 
 12.2 List of the groups
@@ -732,7 +734,7 @@ name, the lower-left corner of its row piece in um and its cells by name
 and count. The stage stops if a spare is no longer fixed, if an input is
 not driven by a tie cell or if a spare flop's clock pin is not driven.
 
-The 64 groups of release 1.6 stand at the places of release 1.5, and its
+The 64 groups of release 1.7 stand at the places of release 1.6, and its
 report agrees with the next table on every name and corner. The groups
 are listed by grid column in the table, where columns 9 and 11 hold
 row pieces at two places. The row pieces of grid rows 0 to 7 start at
@@ -790,13 +792,13 @@ with the spares and no setting for them (run record Spare cells). The
 spare outputs drive no net, so the structure check finds no constant
 output among them. It rejects an allow-list entry that matches no finding,
 so the spares are not listed. Both comparisons leave the spare flops out,
-because they reach no output. On release 1.6 the equiv item proved all
-16,741 registers and 2,332 macro inputs equal to the synthesized netlist.
-The rtl item proved the next states of 15,944 of the 16,229 registers
-that it compares and 2,288 macro inputs equal to the RTL and left the
-other 329 compare points to its
+because they reach no output. On release 1.7 the equiv item proved all
+17,706 registers and 2,332 macro inputs equal to the synthesized netlist.
+The rtl item proved the next states of 17,421 of the 17,708 registers
+that it compares and 2,271 macro inputs equal to the RTL and left the
+other 348 compare points to its
 random runs, which found no difference. The clocks check counts the 128
-spare flops among its 16,887 clock pins.
+spare flops among its 17,852 clock pins.
 
 12.5 Release 1.3
 ----------------
@@ -808,14 +810,14 @@ on, ``reuse_off`` is in the RTL. The bit and its copy
 ``kept_words_off``, which takes ``test_mode`` at its input, are ordinary
 registers on the scan chains (section 8), and the kept-word masks are
 ordinary logic. The spares that release 1.3 took, its two flops outside the
-chains and its freed inverter therefore have no counterpart in release 1.6.
+chains and its freed inverter therefore have no counterpart in release 1.7.
 
 13 Open items
 =============
 
 The open items and listed misses that integration should know of are
 given below, with the figures of the layout and the sign-off run of
-release 1.6.
+release 1.7.
 
 =========================================  ==================================
 Item                                       State
@@ -823,14 +825,13 @@ Item                                       State
 throughput below 85% at some strides       listed misses, given in
                                            Hapuku-TRSV tile specification,
                                            section 7.4 (Bank arbiter)
-dependency hop above 24 cycles             25 cycles on descending banded
-                                           rows of width 32 that start in
-                                           slot 2 (nine stored groups) at
-                                           ``LANES`` = 4, and 25 to 32
-                                           cycles on rows of five to nine
-                                           stored groups at ``LANES`` = 2,
-                                           listed misses (``make
-                                           repair-test``), given in
+dependency hop above 24 cycles             at ``LANES`` = 2 only, 26 to 32
+                                           cycles on rows of five to eight
+                                           stored groups that all read the
+                                           producer and 32 cycles on
+                                           descending chains of sixteen
+                                           stored groups, listed misses
+                                           (``make repair-test``), given in
                                            Hapuku-TRSV tile specification,
                                            section 7.1 (Pipeline)
 ``reuse_off`` at 1                         strides phases 19 and 21 stay
@@ -839,24 +840,31 @@ dependency hop above 24 cycles             25 cycles on descending banded
                                            and merged reads, and no kept
                                            word is used in any lane (``make
                                            reuse-off-test``)
-hold at the inputs at FF                   +14.9 ps at the West inputs
-                                           and +15.0 ps at the South inputs
+hold at the inputs at FF                   +8.0 ps at the South inputs
+                                           and +9.2 ps at the scan inputs
                                            (``make check-views``), and
-                                           sign-off reads no input path
-                                           below its worst, +9.1 ps
+                                           sign-off reads +8.6 ps at its
+                                           worst, from ``ring_in_valid``
                                            (section 5.2)
-hold between registers at FF               +9.7 ps (``make check-hold``),
-                                           3.7 ps above its limit, and
-                                           +9.1 ps in sign-off on the same
+hold between registers at FF               +11.4 ps (``make check-hold``),
+                                           5.4 ps above its limit, and
+                                           +11.2 ps in sign-off on the same
                                            path
-placed cells                               106,732 in sign-off, 106,591 in
-                                           the flow without tie cells, 94%
+reset assertion inside the tile            363 ps at SS (``make
+                                           check-views``) against the 300 ps
+                                           that the tile keeps of the
+                                           1,250 ps bound, so the bound holds
+                                           only if the chip brings the reset
+                                           to the pin within 886 ps, not the
+                                           950 ps of section 5.3
+placed cells                               114,958 in sign-off, 114,815 in
+                                           the flow without tie cells, 109%
                                            over the upper end of the
                                            specification's estimate (55,000
                                            at four lanes) and above the
                                            project's goal of 80,000 (open
                                            in sign-off)
-power at the workload                      55.384 mW in sign-off, above the
+power at the workload                      56.246 mW in sign-off, above the
                                            project's goal of 54.0 mW (open
                                            in sign-off)
 stage correlation after routing            the route stage's worst slack
