@@ -887,20 +887,19 @@ must lie within its margin (section 3) of the reference's worst slack. A
 missing file, a reference with fewer than 200 endpoints and an endpoint
 that a stage does not time each fail the check.
 
-The figures of the layout of release 1.6 are given in the next table, as
-the clean ``make signoff`` run of commit 695fe42 measured them against its
-own sign-off. The route stage lies 5.6 ps outside its margin, a listed
-miss whose cause is not isolated. Its largest differences are on the
-product registers of the lane multipliers and the replay read column.
+The figures of the layout of release 1.7 are given in the next table, as
+the clean ``make signoff`` run of commit 873e98f measured them against its
+own sign-off. Every stage lies within its margin, the route stage 7.3 ps
+under sign-off.
 
 =====  ========  ========  =========  ==========  ======
 Stage  Against   Worst     Reference  Difference  Margin
 =====  ========  ========  =========  ==========  ======
-synth  route     -75.3 ps  +50.7 ps   -126.0 ps   150 ps
-place  route     +20.1 ps  +50.7 ps   -30.7 ps    60 ps
-cts    route     +62.6 ps  +50.7 ps   +11.9 ps    40 ps
-grt    route     +35.3 ps  +50.7 ps   -15.4 ps    45 ps
-route  sign-off  +50.7 ps  +71.3 ps   -20.6 ps    15 ps
+synth  route     -68.3 ps  +41.7 ps   -110.0 ps   150 ps
+place  route     +17.5 ps  +41.7 ps   -24.3 ps    60 ps
+cts    route     +12.7 ps  +41.7 ps   -29.0 ps    40 ps
+grt    route     +15.7 ps  +41.7 ps   -26.0 ps    45 ps
+route  sign-off  +41.7 ps  +49.1 ps   -7.3 ps     15 ps
 =====  ========  ========  =========  ==========  ======
 
 ``make check-vt-share`` counts the final netlist's cells by flavour,
