@@ -371,23 +371,23 @@ The reset inputs have the budgets below in place of port budgets.
 Reset           Assertion, source to    Release at the pin
                 pin
 ==============  ======================  ===================================
-``core_rst_n``  950 ps                  free
-``ring_rst_n``  950 ps                  no later than 5 ns after the ring
+``core_rst_n``  886 ps                  free
+``ring_rst_n``  886 ps                  no later than 5 ns after the ring
                                         master, earlier allowed
 ==============  ======================  ===================================
 
 The assertion of each reset must reach every ``reset_sync`` flop within
-1,250 ps of the pin. The tile keeps 300 ps of that for itself and uses
-363 ps at SS (a slack of 886.7 ps, ``make check-views``), 63 ps more than
-it keeps (section 13). The chip must bring each reset from its source to
-the tile's pin within the remaining 950 ps. The timing view shows
+1,250 ps of the source. The tile uses 363 ps of that at SS (a slack of
+886.7 ps, ``make check-views``), so the chip must bring each reset from
+its source to the tile's pin within the remaining 886 ps. Up to release
+1.6 the tile kept 300 ps and the chip had 950 ps (section 13). The timing view shows
 1,095.9 ps for the same bound and must not be used for it (section 11.2).
 
 The release skew of ``ring_rst_n`` is half the 10 ns ``ring_clk`` period.
 When e1 and e2 are the first two rising edges of ``ring_clk`` after the
 release at the master, the release reaches each tile's pin at least 5 ns
-before e2, and its synchronizer at least 4.7 ns before e2 after the
-tile's own 300 ps. The synchronizer's first stage therefore takes it at e2
+before e2, and its synchronizer at least 4.6 ns before e2 after the
+tile's own 363 ps. The synchronizer's first stage therefore takes it at e2
 at the latest, and the tile takes bytes by the fourth edge after the
 release at the master, the first edge at which byte 0 of the master's
 first frame may be taken (Hapuku-TRSV interface, section 6). The pin
@@ -851,12 +851,13 @@ hold between registers at FF               +11.4 ps (``make check-hold``),
                                            +11.2 ps in sign-off on the same
                                            path
 reset assertion inside the tile            363 ps at SS (``make
-                                           check-views``) against the 300 ps
-                                           that the tile keeps of the
-                                           1,250 ps bound, so the bound holds
-                                           only if the chip brings the reset
-                                           to the pin within 886 ps, not the
-                                           950 ps of section 5.3
+                                           check-views``), through nine
+                                           repair buffers where release 1.6
+                                           had six (242 ps), so the chip's
+                                           budget from the source to the pin
+                                           falls from 950 ps to 886 ps
+                                           (section 5.3), a change that
+                                           integration must take
 placed cells                               114,958 in sign-off, 114,815 in
                                            the flow without tie cells, 109%
                                            over the upper end of the
