@@ -38,3 +38,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,release-1.4-second-build,final,64.9,0.0,10.1,42,0,19525.7,2026-12-25-release-1.4-second-build.rst
 2026-12-25,release-1.5,final,56.3,0.0,8.2,21,0,21052.6,2026-12-25-release-1.5.rst
 2026-12-26,release-1.6,final,71.3,0.0,9.1,126,0,22848.3,2026-12-26-release-1.6.rst
+2026-12-26,release-1.7,final,49.1,0.0,8.6,196,0,23992.5,2026-12-26-release-1.7.rst
